@@ -1,0 +1,215 @@
+Huasco-SW interface
+===================
+
+This document gives every port and register of ``huasco_sw`` and the outcome
+wherever two requests meet on one address or resource. The packet format and
+the function are in the specification (``doc/spec.rst``).
+
+Parameters
+----------
+
+========= ======= ===================================================
+name      default meaning
+========= ======= ===================================================
+``PATHS`` 16      path queues per egress adapter, 8 to 20
+========= ======= ===================================================
+
+Adapter ports
+-------------
+
+For each adapter ``A`` (``lane0``, ``lane1``, ``lane2`` on ``lane_clk``;
+``pcie``, ``usb3``, ``dp`` on ``prot_clk``):
+
+====================== ===== ==== ================================================
+port                   dir   edge function
+====================== ===== ==== ================================================
+``A_in_data[127:0]``   in    west ingress beat
+``A_in_valid``         in    west beat present
+``A_in_sop``           in    west first beat of a packet
+``A_in_eop``           in    west last beat of a packet
+``A_in_ready``         out   west the switch takes a beat at this edge
+``A_out_data[127:0]``  out   east egress beat
+``A_out_valid``        out   east beat present
+``A_out_sop``          out   east first beat of a packet
+``A_out_eop``          out   east last beat of a packet
+``A_out_ready``        in    east the adapter takes a beat at this edge
+``A_credit_valid``     in    east one link credit returned at this edge
+``A_credit_path[4:0]`` in    east path of the returned credit
+====================== ===== ==== ================================================
+
+The adapters' port clocks are ``lane_clk`` and ``prot_clk``, which the adapters
+derive from ``core_clk`` with the same restart on ``sync_strobe``. Every port of
+an adapter is sampled and driven at the rising edges of its port clock only, and
+each core cycle in which ``lane_phase`` (``prot_phase``) is high ends with such
+an edge.
+
+* A beat moves on an ingress port at an edge where ``valid`` and ``ready`` are
+  both high. ``ready`` may fall while ``valid`` is high. Beats of one adapter
+  are taken in order. ``valid`` low between beats of a packet is allowed.
+* A beat moves on an egress port at an edge where ``valid`` and ``ready`` are
+  both high. ``out_valid`` may be low inside a packet, when the switch cuts
+  through ahead of the ingress. ``out_data``, ``out_sop`` and ``out_eop`` hold
+  while ``out_valid`` is high and ``out_ready`` is low.
+* A credit return moves at every edge with ``credit_valid`` high, one credit
+  each, and there is no ready. A return for a path of ``PATHS`` or more is
+  ignored.
+* After ``core_rst_n`` is seen, every ``in_ready`` and ``out_valid`` is low from
+  the second port edge on, before the core logic enters reset, and stays low
+  until the core logic has left reset. No transfer moves in between.
+
+North edge
+----------
+
+================== ===== ===================================================
+port               dir   function
+================== ===== ===================================================
+``core_clk``       in    core clock, 1.0 GHz
+``hclk``           in    AHB clock, 200 MHz, asynchronous to ``core_clk``
+``scan_clk``       in    scan shift clock, 100 MHz
+``core_rst_n``     in    reset of the core, lane and prot domains, low active, asynchronous
+``hresetn``        in    reset of the AHB domain, low active, asynchronous
+``sync_strobe``    in    divider restart, on ``core_clk``
+``lane_phase``     out   high in each core cycle that ends with a ``lane_clk`` rising edge
+``prot_phase``     out   high in each core cycle that ends with a ``prot_clk`` rising edge
+``ahb_*``          both  AHB-Lite slave on ``hclk``, below
+``scan_mode``      in    1 in test
+``scan_en``        in    1 while the chains shift
+``scan_in[15:0]``  in    chain inputs
+``scan_out[15:0]`` out   chain outputs
+================== ===== ===================================================
+
+``sync_strobe`` must be high for one core cycle at least once after power-up and
+before ``core_rst_n`` is first released. ``lane_phase`` and ``prot_phase`` are
+valid from the third core edge after the strobe.
+
+AHB-Lite slave
+--------------
+
+======================= ===== ==================================================
+port                    dir   function
+======================= ===== ==================================================
+``ahb_hsel``            in    slave select
+``ahb_haddr[11:0]``     in    byte address
+``ahb_htrans[1:0]``     in    NONSEQ (2) or SEQ (3) start a transfer
+``ahb_hwrite``          in    1 for a write
+``ahb_hsize[2:0]``      in    must be 2 (32 bits)
+``ahb_hwdata[31:0]``    in    write data, in the data phase
+``ahb_hready``          in    the bus's ready
+``ahb_hreadyout``       out   the slave's ready
+``ahb_hrdata[31:0]``    out   read data
+``ahb_hresp``           out   1 for an error response
+======================= ===== ==================================================
+
+A transfer starts in an address phase with ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` high. Register accesses take wait states (``ahb_hreadyout``
+low) while the request crosses to the core and back, about eight ``hclk``
+cycles. An error is the usual two-cycle response (``ahb_hresp`` high with
+``ahb_hreadyout`` low, then both high). The slave answers with an error for an
+``ahb_hsize`` other than 2, an address that is not in the map, a write to a
+read-only register, and any core register while the core is in reset.
+
+Register map
+------------
+
+========================= ====== ====== =============================================
+address                   name   access function
+========================= ====== ====== =============================================
+0x000                     ID     RO     0x48535701
+0x004                     STATUS RO     bit 0: core out of reset; served on ``hclk``
+0x008                     SNAPSHOT WO   any write latches all statistics together
+0x010                     CELLS_WRITTEN RO  snapshot: cells written into the pool
+0x014                     CELLS_READ RO snapshot: cells read from the pool
+0x018                     CORE_CYCLES RO snapshot: core cycles since reset
+0x01C                     DROP_HEC RO   snapshot: packets dropped, bad HEC
+0x020                     DROP_HOPID_RANGE RO snapshot: packets dropped, HopID 32 or more
+0x024                     DROP_ENTRY_INVALID RO snapshot: packets dropped, entry not valid
+0x028                     DROP_ROUTE RO snapshot: packets dropped, adapter or path missing
+0x02C                     PADDED RO     snapshot: packets padded after an early ``eop``
+0x030                     TRUNCATED RO  snapshot: packets with beats dropped after their Length
+0x100 + 4a                WEIGHTS RW    WRR weights of egress adapter ``a`` (0 to 5)
+0x400 + 4i                ROUTE  RW     HopID table entry ``i = {adapter[2:0], HopID[4:0]}``, adapter 0 to 5
+0x800 + 128a + 4p         PATH   RW     configuration of path ``p`` of egress adapter ``a``
+========================= ====== ====== =============================================
+
+The counters are 32 bits, start at zero after ``core_rst_n`` and wrap. Reads of
+0x010 to 0x030 return the values latched by the last SNAPSHOT write, or zero.
+
+WEIGHTS
+^^^^^^^
+
+========= ======== ========= ===========================================
+bits      field    reset     meaning
+========= ======== ========= ===========================================
+7:0       weight0  1         picks per turn of group 0; 0 never serves it
+15:8      weight1  1         group 1
+23:16     weight2  1         group 2
+31:24     weight3  1         group 3
+========= ======== ========= ===========================================
+
+ROUTE
+^^^^^
+
+========= ========== ===================================================
+bits      field      meaning
+========= ========== ===================================================
+10:0      out_hopid  HopID written into the forwarded header
+13:11     adapter    egress adapter, 0 to 5
+18:14     path       path of that adapter, below ``PATHS``
+30:19     --         kept, no function
+31        valid      entry valid; cleared by ``core_rst_n``
+========= ========== ===================================================
+
+The 256x32 table has no reset, so only the valid bits, held in 192 flops, are
+defined after ``core_rst_n``. A write stores bits 30:0 in the table and bit 31
+in the valid flop. A read returns the stored word with bit 31 from the flop. A
+packet whose entry names adapter 6 or 7, or a path of ``PATHS`` or more, is
+dropped with reason ``route``.
+
+PATH
+^^^^
+
+========= ============ ====== ==============================================
+bits      field        reset  meaning
+========= ============ ====== ==============================================
+5:0       credit_limit 0      link credits of the path
+7:6       --           0
+9:8       group        0      WRR group
+15:10     credits      0      RO: credits now held
+25:16     cell_limit   64     most cells the queue may hold
+31:26     --           0
+========= ============ ====== ==============================================
+
+A write loads the credit count with ``credit_limit``.
+
+Where requests meet
+-------------------
+
+============================================== =========================================
+case                                           outcome
+============================================== =========================================
+ROUTE write and a lookup of that entry in one   The table port takes the AHB access in
+cycle                                          that cycle and the lookup waits one cycle,
+                                               so the lookup sees the new entry.
+Credit return and a pick of the same path in   Both apply: count + 1 - 1, capped at the
+one cycle                                      limit after the return.
+PATH write and a credit return or pick of that The write wins: the count becomes the new
+path in one cycle                              limit, and the return or the pick's
+                                               decrement is lost for that path.
+Two packets for one queue, from two ingress    The first admitted is written whole first.
+units                                          The other waits in its ingress unit until
+                                               the first's last cell is written. The
+                                               order between two first cells that arrive
+                                               in one cycle is the arbiter's (round
+                                               robin) and is free.
+A pool read and a pool write in one bank in    Never granted: the write goes to another
+one cycle                                      bank.
+A link, head or tail descriptor read of a word The read returns the new value: the write
+written in the same cycle                      is forwarded, or the read is held a cycle.
+AHB access while the core is in reset          Error response. ID and STATUS answer.
+AHB access in flight when ``core_rst_n``       The access completes with an error.
+asserts
+AHB access in flight when ``hresetn`` asserts  The core completes it. A write takes effect;
+                                               the response is discarded.
+SNAPSHOT write in the cycle a counter counts   The snapshot holds the counts up to the
+                                               cycle before; the event counts afterwards.
+============================================== =========================================

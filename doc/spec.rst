@@ -1,0 +1,332 @@
+Huasco-SW specification
+=======================
+
+Huasco-SW is the transport-layer packet switch of a USB4 dock router. Three
+USB4 lane adapters and three protocol adapters (PCIe, USB3, DisplayPort) send
+128-bit packet streams in on the west edge. We cut each packet into 32-byte
+cells, look up its path, keep the cells in a shared pool of 1,024 cells,
+schedule them per egress adapter against link credits, and send them out on
+the east edge. The level is ``huasco_sw``, one flat block in ASAP7 with nine
+SRAM macros, closed at a 1.0 GHz core clock.
+
+The core writes one cell and reads one cell in every core cycle, 256 Gb/s in
+each direction. The adapters together offer 288 Gb/s (three lane adapters at
+64 Gb/s and three protocol adapters at 32 Gb/s), so the pool, not the ports,
+sets the throughput.
+
+Ports, registers and their ordering rules are in the interface document
+(``doc/interface.rst``). This document covers function, units, memories,
+clocks, resets and the floorplan.
+
+Adapters and sizes
+------------------
+
+========= ======= ============ ============
+index     name    port clock   port rate
+========= ======= ============ ============
+0         lane0   ``lane_clk`` 500 MHz
+1         lane1   ``lane_clk`` 500 MHz
+2         lane2   ``lane_clk`` 500 MHz
+3         pcie    ``prot_clk`` 250 MHz
+4         usb3    ``prot_clk`` 250 MHz
+5         dp      ``prot_clk`` 250 MHz
+========= ======= ============ ============
+
+``PATHS`` is the number of path queues per egress adapter (8 to 20). Queue
+``q = adapter * PATHS + path`` numbers the 6 x ``PATHS`` queues from 0.
+
+Packets
+-------
+
+A packet starts with its 32-bit header in ``data[31:0]`` of its first beat:
+
+=========== ======= ===================================================
+bits        field   use
+=========== ======= ===================================================
+31:28       PDF     carried unchanged
+27          SuppID  carried unchanged
+26:16       HopID   input HopID on ingress, output HopID on egress
+15:8        Length  payload bytes, 0 to 255
+7:0         HEC     CRC-8 of bits 31:8
+=========== ======= ===================================================
+
+The HEC is the CRC-8 with generator x^8 + x^2 + x + 1 and a zero start value,
+taken over header bits 31 down to 8, most significant bit first. Payload byte
+``k`` of a packet is byte ``(4 + k) mod 16`` of beat ``(4 + k) / 16``, and byte
+``i`` of a beat is ``data[8i+7:8i]``.
+
+A packet holds ``4 + Length`` bytes, so it takes ``ceil((4 + Length) / 16)``
+beats (1 to 17) and ``ceil((4 + Length) / 32)`` cells (1 to 9). A cell is two
+beats, the even beat in bits 127:0 and the odd beat in bits 255:128. Bytes of
+the last beat beyond ``4 + Length`` are zero on egress.
+
+The header's Length is authoritative:
+
+* A packet whose ``eop`` comes early is padded with zero bytes up to its
+  Length, and the pad is counted.
+* Beats after the one that completes the Length are accepted and dropped up to
+  ``eop``, and the truncation is counted.
+* A beat with ``sop`` inside a packet ends the packet as an early ``eop`` would,
+  and starts the next one.
+
+A packet is dropped whole and counted by reason when:
+
+=================== ====================================================
+reason              case
+=================== ====================================================
+``hec``             the header's HEC is wrong
+``hopid_range``     the input HopID is 32 or more
+``entry_invalid``   the table entry of ``{adapter, HopID[4:0]}`` is not valid
+``route``           the entry names an adapter above 5 or a path of ``PATHS`` or more
+=================== ====================================================
+
+Units and data flow
+-------------------
+
+=================== ============== ===========================================
+unit                clock          function
+=================== ============== ===========================================
+``clock_unit``      ``core_clk``   dividers with sync-strobe restart, phase
+                                   enables, scan clock muxes, reset sequencing
+``ingress_port`` x6 lane or prot   port registers and ``in_ready``
+``ingress_unit`` x6 ``core_clk``   beat capture, header check, lookup request,
+                                   cell assembly, pad and truncate, two-cell
+                                   FIFO
+``hopid_unit``      ``core_clk``   table lookup, one a cycle, entry valid bits
+``buffer_manager``  ``core_clk``   admission, joint arbiter, pool, links, free
+                                   rows, descriptors, per-queue state
+``scheduler`` x6    ``core_clk``   WRR over four groups, round robin over
+                                   paths, credit counters
+``egress_unit`` x6  ``core_clk``   two contexts, head and cell reads, cell
+                                   FIFO, serialization to beats
+``egress_port`` x6  lane or prot   port registers
+``credit_port`` x6  lane or prot   credit return registers
+``ahb_slave``       ``hclk``       AHB-Lite decode and the request side of the
+                                   handshake
+``config_regs``     ``core_clk``   registers, statistics and snapshot, table
+                                   access
+=================== ============== ===========================================
+
+A beat moves on an ingress port when ``valid`` and ``ready`` are both high at a
+rising edge of its port clock. The ingress unit checks the header, asks the
+HopID unit for the route and rewrites HopID and HEC. It assembles the packet
+into cells in a two-cell FIFO and offers each complete cell, with its queue,
+to the buffer manager. The buffer manager admits a packet at its first cell,
+writes its cells into the pool and links them into the path queue. The
+scheduler of each egress adapter picks a path that has a waiting packet and a
+credit, and an egress context reads that packet cell by cell and sends it out
+as beats.
+
+Pool and queues
+---------------
+
+The pool is four banks of 256 rows (fakeram7_256x256), each with one port that
+does one read or one write a cycle. A cell's address is ``{bank[1:0],
+row[7:0]}``. A path queue is a linked list of cells in the order they were
+written, across packets.
+
+Each core cycle the joint arbiter grants at most one read and one write. The
+read goes to the bank of the cell that the chosen egress context needs. The
+write takes a free row in any other bank that has one, the bank with most free
+rows first. A write therefore waits only when every free row lies in the bank
+being read, which cannot last, since the write then gets the next cycle in
+which the read is idle or in another bank.
+
+Free rows are held as a bitmap of 1,024 flops, one per cell, all free after
+``core_rst_n``. A write clears the row's bit and a read sets it again.
+
+Links are 14 bits: the next cell's address and, where the next cell starts a
+packet, that packet's cell count. They are kept four to a 64-bit word in two
+fakeregfile_128x64 macros, one for the cells of banks 0 and 1 and one for
+banks 2 and 3 (word ``{bank[0], row[7:2]}``, field ``row[1:0]``, written with
+the mask). The link of cell ``c`` is written when the next cell of its queue is
+written.
+
+Per path queue we keep in flops:
+
+================= ====================================================
+state             meaning
+================= ====================================================
+``unread``        cells written and not yet granted for reading
+``waiting``       packets whose first cell is written and that are not picked
+``busy``          a packet of the queue is picked and its last cell not yet granted
+``head_pending``  a head descriptor write for the queue is queued
+``drained``       the queue holds no cell and its head descriptor is stale
+``open``          an ingress packet for the queue is admitted and not complete
+================= ====================================================
+
+The head descriptor (one fakeregfile_128x64, word ``q``) holds the address
+and cell count of the first cell of the queue's oldest unpicked packet. The
+tail descriptor (one fakeregfile_128x64, word ``q``) holds the address of the
+queue's last written cell.
+
+Queue rules:
+
+* ``core_rst_n`` sets every ``drained`` flag and clears the counters, so no
+  memory needs an initialization walk.
+* The first cell of a packet, written into a drained queue, queues a head
+  write of its own address and cell count, and clears ``drained``. Written into
+  a queue that is not drained, it writes the link of the tail cell with its
+  address and cell count.
+* Any other cell writes the link of the previous cell with its own address.
+* An egress context may read a cell that is not the last of its packet only
+  when ``unread`` is at least 2, so its link is written. It may read the last
+  cell of its packet when ``unread`` is at least 1.
+* Reading the last cell of a packet with ``unread`` at 2 or more queues a head
+  write of that cell's link. With ``unread`` at 1 it sets ``drained``, and the
+  next first cell writes the head instead.
+* A queue is eligible for a pick when ``waiting > 0`` and neither ``busy`` nor
+  ``head_pending``. A path is therefore never picked twice for one head, and
+  a head read always returns a written head.
+* A cell's row is freed when the cell is granted for reading. The tail cell of
+  a queue that is not drained is never freed, since its link is still to be
+  written.
+
+Admission
+^^^^^^^^^
+
+A packet is admitted when its first cell reaches the buffer manager, the queue
+is not ``open``, the pool's unreserved free rows cover the packet's cells, and
+``unread`` plus the packet's cells stays within the queue's cell limit. The
+packet's cells are then reserved, and each write uses one reservation. A packet
+that is not admitted waits in its ingress unit, which then holds its port. The
+reservation lets every admitted packet complete, so an egress context that has
+picked a packet under cut-through always gets all of its cells.
+
+Egress contexts
+^^^^^^^^^^^^^^^
+
+Each egress unit has two contexts. A free context takes a pick from the
+scheduler, asks for the queue's head descriptor, and then waits for its turn.
+Contexts send their packets in pick order. The active context requests its
+cells one at a time, and each grant returns the cell's link two cycles later
+and its data some cycles after that. A request is made only when the cell FIFO
+has room for the cell. The second context does its pick and head read while
+the first sends, so a new packet starts without a gap.
+
+Head reads are arbitrated over the six egress units (round robin), since the
+head descriptor has one read port. A context that loses holds its request, its
+credit already taken. Head writes go through a four-entry queue, since both the
+ingress side (first cell into a drained queue) and the egress side (end of a
+packet) write heads. At most one head write is queued per packet, so the rate
+stays within one a cycle.
+
+Scheduler
+---------
+
+Each egress adapter has its own scheduler over its ``PATHS`` paths. A path
+belongs to one of four groups and has a credit counter. A path is eligible when
+its queue is eligible and its credit count is above zero. In each cycle in
+which a context is free and a path is eligible, the scheduler picks exactly
+one path and takes one credit from it. The pick, the credit decrement and the
+queue's ``busy`` flag all take effect at the same clock edge, so the next
+cycle's pick sees them. A credit returned in the same cycle is added in the
+same update.
+
+Groups are served by weighted round robin. The scheduler stays on a group for
+up to its weight in picks, while that group has an eligible path, and then
+moves to the next group, in order 0 to 3, that has an eligible path. A group
+of weight 0 is never served. Within a group, paths are served round robin from
+the one after the last picked.
+
+Credits
+^^^^^^^
+
+A credit return names one path of its egress adapter. The count rises by one
+and never beyond the path's credit limit. A write of the path's configuration
+loads the count with the new limit and ignores returns that arrive in the same
+cycle. Software writes a path's limit only when the egress adapter has emptied
+that path's buffers and every credit it owes has returned, for example after
+a reset of either side. Returns for a path of ``PATHS`` or more are ignored.
+
+Pipeline and latencies
+----------------------
+
+The first beat of a one-cell packet, from an idle lane port to an idle lane
+egress, is planned as below, in core cycles from the lane edge that accepts
+beat 0. Measured figures are in the README.
+
+The table is kept with the RTL.
+
+Clocks
+------
+
+============= ================= ========== ====================================
+clock         source            frequency  use
+============= ================= ========== ====================================
+``core_clk``  port              1.0 GHz    every core register, SRAMs, dividers
+``lane_clk``  core / 2          500 MHz    lane port registers
+``prot_clk``  core / 4          250 MHz    protocol port registers
+``hclk``      port              200 MHz    AHB slave
+``scan_clk``  port              100 MHz    every register in mode ``shift``
+============= ================= ========== ====================================
+
+The dividers are one two-bit counter ``c`` on an early branch of ``core_clk``.
+``lane_clk`` is ``~c[0]`` and ``prot_clk`` is ``c[1]``, each behind a clock
+gate and a scan clock mux, so their rising edges coincide at the step from
+``c = 01`` to ``c = 10``. The counter is never reset. A ``sync_strobe`` seen at
+core edge E0 moves it to ``11`` if it was ``10`` and to ``00`` otherwise, and at
+E0+1 it is loaded with ``00``. No high or low phase is shortened. The first
+aligned rising edge of both divided clocks is at E0+3, and lane edges follow
+every two core cycles and prot edges every four. One strobe is needed after
+power-up, before ``core_rst_n`` is first released.
+
+A copy of the counter on the balanced core tree gives the core-side phase
+enables. ``lane_end`` and ``prot_end`` are high in the core cycle that ends
+with a rising edge of that divided clock. The outputs ``lane_phase`` and
+``prot_phase`` are those enables, registered, so they are high in the same
+cycles.
+
+Every crossing between a port register and the core is a single timed path of
+one core cycle. A core register that captures a port register does so in the
+core cycle after the port edge, with an enable from the phase, and a port
+register captures a core register that was stable for the whole core cycle
+before its edge. No crossing among the three clocks has a synchronizer, a
+multicycle path or a false path. ``hclk`` crossings are covered under the AHB
+interface.
+
+Resets
+------
+
+``core_rst_n`` resets the core, lane and prot domains, and ``hresetn`` the AHB
+domain. Each is taken through a two-flop synchronizer into its domain, so every
+other register resets synchronously and can be a scan flop.
+
+The reset of the core side is sequenced so that no port moves a transfer while
+the logic behind it is in reset:
+
+1. ``core_rst_n`` low is seen by the core synchronizer within two core cycles.
+2. At the next rising edge of its port clock, each port's reset register
+   asserts, and at the edge after that every ``in_ready``, ``out_valid`` is
+   low. No transfer completes from then on.
+3. Twelve core cycles after the synchronizer saw the reset, the core logic
+   enters reset. By then every port has dropped ``ready`` and ``valid``.
+4. When ``core_rst_n`` rises, the core logic leaves reset twelve core cycles
+   after the synchronizer sees it, and the ports leave reset at their first
+   edge after that.
+
+``ready`` and ``valid`` change only at edges of their own port clock, so an
+adapter that keeps running never samples them mid-change.
+
+The minimum length of ``core_rst_n`` low is 8 core cycles (8 ns), which covers
+the synchronizer and one prot port edge. A shorter pulse may be missed, or may
+reset only part of the core. After the core logic leaves reset no walk is
+needed, so ingress ports take beats from their first edge after release.
+
+``core_rst_n`` alone keeps the dividers running, and the adapters keep their
+phase. Packets in the pool are lost, and credit counts restart from zero until
+software writes the path limits again. The HopID entry valid bits are cleared.
+AHB accesses to core registers while the core is in reset get an error
+response. An access that has reached the core completes.
+
+``hresetn`` alone resets the AHB slave. The core keeps switching. A request
+that reached the core before ``hresetn`` asserted completes in the core, and
+its response is discarded. The minimum length of ``hresetn`` low is 3 ``hclk``
+cycles.
+
+Modes
+-----
+
+In mode ``func`` ``scan_mode`` and ``scan_en`` are 0. In mode ``shift`` both
+are 1, and the clock muxes put every domain on ``scan_clk``. The reset
+synchronizers are held released while ``scan_mode`` is 1.

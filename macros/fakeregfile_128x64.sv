@@ -1,0 +1,29 @@
+// Simulation model of the 128-word by 64-bit register file with one read and one masked write port.
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wmask_in,
+  input  logic [63:0] wdata_in
+);
+
+  logic [63:0] mem [128];
+
+  // WRITE PORT
+  always_ff @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // READ PORT
+  // A read of a word written at the same edge returns the old word.
+  always_ff @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+endmodule
