@@ -179,7 +179,10 @@ bits      field        reset  meaning
 31:26     --           0
 ========= ============ ====== ==============================================
 
-A write loads the credit count with ``credit_limit``.
+A write moves the credit count by the change of ``credit_limit`` (new limit
+minus old limit), and a count that would fall below zero stays at zero. After
+``core_rst_n`` limit and count are zero, so the first write loads the count
+with the limit.
 
 Where requests meet
 -------------------
@@ -192,9 +195,9 @@ cycle                                          that cycle and the lookup waits o
                                                so the lookup sees the new entry.
 Credit return and a pick of the same path in   Both apply: count + 1 - 1, capped at the
 one cycle                                      limit after the return.
-PATH write and a credit return or pick of that The write wins: the count becomes the new
-path in one cycle                              limit, and the return or the pick's
-                                               decrement is lost for that path.
+PATH write and a credit return or pick of that All three apply: count + return - pick +
+path in one cycle                              new limit - old limit, held between zero
+                                               and the new limit.
 Two packets for one queue, from two ingress    The first admitted is written whole first.
 units                                          The other waits in its ingress unit until
                                                the first's last cell is written. The

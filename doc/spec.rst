@@ -68,6 +68,11 @@ The header's Length is authoritative:
   ``eop``, and the truncation is counted.
 * A beat with ``sop`` inside a packet ends the packet as an early ``eop`` would,
   and starts the next one.
+* A beat without ``sop`` outside a packet is accepted and discarded, and is not
+  counted.
+* A packet that reaches its Length without ``eop`` and is followed by a beat
+  with ``sop`` is complete, and counts as neither padded nor truncated.
+* Pads and truncations are counted only for packets that are forwarded.
 
 A packet is dropped whole and counted by reason when:
 
@@ -181,6 +186,12 @@ Queue rules:
 * A cell's row is freed when the cell is granted for reading. The tail cell of
   a queue that is not drained is never freed, since its link is still to be
   written.
+* When the first cell of a packet is written in the cycle in which the
+  queue's last unread cell is granted for reading, the write treats the queue
+  as drained and queues its own head write, and the read leaves ``drained``
+  clear.
+* A write reaches its bank no sooner after its grant than a read does, so a
+  row freed by a read is never overwritten before the read has taken it.
 
 Admission
 ^^^^^^^^^
@@ -234,10 +245,16 @@ Credits
 
 A credit return names one path of its egress adapter. The count rises by one
 and never beyond the path's credit limit. A write of the path's configuration
-loads the count with the new limit and ignores returns that arrive in the same
-cycle. Software writes a path's limit only when the egress adapter has emptied
-that path's buffers and every credit it owes has returned, for example after
-a reset of either side. Returns for a path of ``PATHS`` or more are ignored.
+moves the count by the change of the limit, so the credits outstanding at the
+adapter (limit minus count) are kept, and a count that would go below zero
+stays at zero. A pick and a return in the same cycle as the write are counted
+too. Returns for a path of ``PATHS`` or more are ignored.
+
+After ``core_rst_n`` every limit and count is zero, so returns are ignored
+until software writes the limit, which then loads the count with it. Software
+writes a path's first limit after a reset of either side only when the egress
+adapter has emptied that path's buffers and every credit it owes has
+returned.
 
 Pipeline and latencies
 ----------------------

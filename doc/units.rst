@@ -137,7 +137,7 @@ port                        dir   function
 ``cell_ncells[23:0]``       in
 ``cell_take[5:0]``          out   comb
 ``cell_limit[NQ*10-1:0]``   in    from ``config_regs``
-``queue_ready[NQ-1:0]``     out   register: ``waiting > 0``, not ``busy``, not ``head_pending``
+``queue_ready[NQ-1:0]``     out   register loaded from the flags after the edge: ``waiting > 0``, not ``busy``, not ``head_pending``
 ``pick_valid[5:0]``         in    comb from the schedulers, applied at this edge
 ``pick_path[29:0]``         in
 ``head_req[5:0]``           in    level, from the egress units
@@ -177,7 +177,7 @@ port                            dir   function
 ``credit_limit[PATHS*6-1:0]``   in    from ``config_regs``
 ``group[PATHS*2-1:0]``          in
 ``weights[31:0]``               in
-``limit_load[PATHS-1:0]``       in    pulse: load that path's count with its limit
+``limit_load[PATHS-1:0]``       in    pulse: apply the change of that path's limit; ``credit_limit`` already shows the new limit
 ``credits[PATHS*6-1:0]``        out   counts, for register reads
 =============================== ===== =======================================
 
