@@ -79,8 +79,10 @@ port               dir   function
 ================== ===== ===================================================
 
 ``sync_strobe`` must be high for one core cycle at least once after power-up and
-before ``core_rst_n`` is first released. ``lane_phase`` and ``prot_phase`` are
-valid from the third core edge after the strobe.
+before ``core_rst_n`` is first released. With the strobe sampled high at core
+edge E0, the first aligned rising edge of both divided clocks is at E0+4, and
+``lane_phase`` and ``prot_phase`` are valid in every core cycle from the one
+that ends at E0+3.
 
 AHB-Lite slave
 --------------

@@ -281,12 +281,14 @@ clock         source            frequency  use
 The dividers are one two-bit counter ``c`` on an early branch of ``core_clk``.
 ``lane_clk`` is ``~c[0]`` and ``prot_clk`` is ``c[1]``, each behind a clock
 gate and a scan clock mux, so their rising edges coincide at the step from
-``c = 01`` to ``c = 10``. The counter is never reset. A ``sync_strobe`` seen at
-core edge E0 moves it to ``11`` if it was ``10`` and to ``00`` otherwise, and at
-E0+1 it is loaded with ``00``. No high or low phase is shortened. The first
-aligned rising edge of both divided clocks is at E0+3, and lane edges follow
-every two core cycles and prot edges every four. One strobe is needed after
-power-up, before ``core_rst_n`` is first released.
+``c = 01`` to ``c = 10``. The counter is never reset. ``sync_strobe`` is
+registered at core edge E0, the edge that samples it high. At E0+1 the counter
+moves to ``11`` if it was ``10`` and to ``00`` otherwise, and at E0+2 it is
+loaded with ``00``. No high or low phase is shortened. The first aligned rising
+edge of both divided clocks is at E0+4, and lane edges follow every two core
+cycles and prot edges every four. A strobe held for W cycles gives the first
+aligned edge at E0+W+3. One strobe is needed after power-up, before
+``core_rst_n`` is first released.
 
 A copy of the counter on the balanced core tree gives the core-side phase
 enables. ``lane_end`` and ``prot_end`` are high in the core cycle that ends
@@ -312,15 +314,17 @@ other register resets synchronously and can be a scan flop.
 The reset of the core side is sequenced so that no port moves a transfer while
 the logic behind it is in reset:
 
-1. ``core_rst_n`` low is seen by the core synchronizer within two core cycles.
-2. At the next rising edge of its port clock, each port's reset register
-   asserts, and at the edge after that every ``in_ready``, ``out_valid`` is
-   low. No transfer completes from then on.
-3. Twelve core cycles after the synchronizer saw the reset, the core logic
-   enters reset. By then every port has dropped ``ready`` and ``valid``.
-4. When ``core_rst_n`` rises, the core logic leaves reset twelve core cycles
-   after the synchronizer sees it, and the ports leave reset at their first
-   edge after that.
+1. ``core_rst_n`` low is seen at the output of the core synchronizer at core
+   edge S, two core edges after it falls.
+2. Each port's reset register asserts at the first rising edge of its port
+   clock at or after S+2 (lane S+2 or S+3, prot S+2 to S+5), and at the next
+   port edge every ``in_ready`` and ``out_valid`` is low. No transfer completes
+   from then on.
+3. The core logic enters reset at S+12. By then every port has dropped
+   ``ready`` and ``valid``.
+4. When ``core_rst_n`` rises and the synchronizer shows it at edge R, the core
+   logic leaves reset at R+12, and the ports leave reset at their first edge
+   after that. STATUS bit 0 reads 0 from S+1 to R+12.
 
 ``ready`` and ``valid`` change only at edges of their own port clock, so an
 adapter that keeps running never samples them mid-change.

@@ -8,6 +8,7 @@ module egress_unit
   input  logic                     clock,
   input  logic                     rst_n,
   input  logic                     port_first,
+  input  logic                     port_end,
 
   // SCHEDULER
   output logic                     ctx_free,
@@ -193,7 +194,9 @@ module egress_unit
 
   assign taken = port_first && port_loaded;
   assign available = stored != '0;
-  assign load = (!obeat_valid || taken) && available;
+  // A beat that starts while the port is empty is loaded only at an edge that
+  // is not a port edge, so the port register always samples a stable value.
+  assign load = ((!obeat_valid && !port_end) || taken) && available;
   assign head_cell = slot[read_slot];
   assign length = head_cell[HDR_LENGTH_MSB:HDR_LENGTH_LSB];
   // A Length below 13 fits the header beat, and (Length + 3) / 16 beats follow it.
