@@ -1,0 +1,58 @@
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = huasco_sw
+export DESIGN_NICKNAME = huasco_sw
+
+# The first Vt gives taps, ties, fillers and hold buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# MACROS
+MACRO_NAMES = fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64
+MACRO_LIBS  = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# CORNERS
+# The macros have a typical view only, which stands in both corners. Steps that take
+# one corner, and the supply voltage of the IR analysis, take the slow one.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/huasco_sw.v
+export SDC_FILE            ?= $(PROJECT_DIR)/build/synth/huasco_sw.sdc
+
+# FLOORPLAN
+export FLOORPLAN_UTILIZATION = 53
+export FLOORPLAN_ASPECT      = 1.3
+export FLOORPLAN_MARGIN      = 2.16
+export POOL_CHANNEL          = 14.0
+export REGFILE_CHANNEL       = 8.64
+export MACRO_HALO            = 1.08
+
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# TAPS AND GRID
+# Rows are cut at the macro halo, so no cell can sit in a keep-out.
+export MACRO_ROWS_HALO_X = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
+export PDN_TCL           = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY_LB_ADDON = 0.20
+
+# IR ANALYSIS
+export MACRO_POWER_MW    = fakeram7_256x256 3.0 fakeregfile_128x64 1.0 fakeram7_256x32 0.6
+export IR_DROP_LIMIT_PCT = 1.5

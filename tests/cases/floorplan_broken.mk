@@ -1,0 +1,9 @@
+export PLATFORM = asap7
+export ASAP7_USE_VT = RVT
+MACRO_NAMES = fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64
+export FLOORPLAN_UTILIZATION = 53
+export FLOORPLAN_ASPECT = 1.3
+export POOL_CHANNEL = 14.0
+export MACRO_HALO = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M9
