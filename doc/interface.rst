@@ -11,7 +11,7 @@ Parameters
 ========= ======= ===================================================
 name      default meaning
 ========= ======= ===================================================
-``PATHS`` 16      path queues per egress adapter, 8 to 20
+``PATHS`` 8       path queues per egress adapter, 8 to 20
 ========= ======= ===================================================
 
 Adapter ports
@@ -53,8 +53,9 @@ an edge.
 * A credit return moves at every edge with ``credit_valid`` high, one credit
   each, and there is no ready. A return for a path of ``PATHS`` or more is
   ignored.
-* After ``core_rst_n`` is seen, every ``in_ready`` and ``out_valid`` is low from
-  the second port edge on, before the core logic enters reset, and stays low
+* After ``core_rst_n`` falls, every ``in_ready`` and ``out_valid`` is low from
+  the fourth rising edge of its port clock on (the exact edge is in the
+  specification, Resets), before the core logic enters reset, and stays low
   until the core logic has left reset. No transfer moves in between.
 
 North edge
@@ -103,7 +104,11 @@ port                    dir   function
 ======================= ===== ==================================================
 
 A transfer starts in an address phase with ``ahb_hsel``, ``ahb_hready`` and
-``ahb_htrans[1]`` high. Register accesses take wait states (``ahb_hreadyout``
+``ahb_htrans[1]`` high. ``hresetn`` is taken through a two-flop synchronizer,
+so the slave leaves reset at the second ``hclk`` edge after ``hresetn`` rises.
+A master starts its first transfer no earlier than the cycle after that edge.
+A write whose data phase sees ``hresetn`` fall is dropped and never reaches a
+register. Register accesses take wait states (``ahb_hreadyout``
 low) while the request crosses to the core and back, about eight ``hclk``
 cycles. An error is the usual two-cycle response (``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then both high). The slave answers with an error for an

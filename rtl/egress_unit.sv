@@ -197,7 +197,12 @@ module egress_unit
   // A beat that starts while the port is empty is loaded only at an edge that
   // is not a port edge, so the port register always samples a stable value.
   assign load = ((!obeat_valid && !port_end) || taken) && available;
-  assign head_cell = slot[read_slot];
+  always_comb begin
+    head_cell = slot[0];
+    for (int i = 1; i < CELLS; i++)
+      if (read_slot == SLOT_W'(i))
+        head_cell = slot[i];
+  end
   assign length = head_cell[HDR_LENGTH_MSB:HDR_LENGTH_LSB];
   // A Length below 13 fits the header beat, and (Length + 3) / 16 beats follow it.
   assign next_eop = in_packet ? remain == 5'd1 : length < 8'd13;

@@ -1,6 +1,6 @@
 // Transport-layer packet switch of a USB4 dock router.
 module huasco_sw #(
-  parameter int PATHS = 16
+  parameter int PATHS = 8
 ) (
   // CLOCKS, RESETS AND PHASE
   input  logic         core_clk,
@@ -298,6 +298,7 @@ module huasco_sw #(
   logic [10:0]                lookup_rsp_hopid;
   logic [QUEUE_W-1:0]         lookup_rsp_queue;
   logic [ADAPTERS-1:0]        cell_valid;
+  logic [ADAPTERS-1:0]        cell_early;
   logic [ADAPTERS-1:0][255:0] cell_data;
   logic [ADAPTERS-1:0][6:0]   cell_queue;
   logic [ADAPTERS-1:0]        cell_sop;
@@ -345,6 +346,7 @@ module huasco_sw #(
       .lookup_rsp_hopid  (lookup_rsp_hopid),
       .lookup_rsp_queue  (lookup_rsp_queue),
       .cell_valid        (cell_valid[a]),
+      .cell_early        (cell_early[a]),
       .cell_data         (cell_data[a]),
       .cell_queue        (cell_queue[a]),
       .cell_sop          (cell_sop[a]),
@@ -417,6 +419,7 @@ module huasco_sw #(
     .clock           (core_clock),
     .rst_n           (rst_n),
     .cell_valid      (cell_valid),
+    .cell_early      (cell_early),
     .cell_data       (cell_data),
     .cell_queue      (cell_queue),
     .cell_sop        (cell_sop),

@@ -1,0 +1,7 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+P0,2026-12-23,uncommitted,place,-15.95,-52.56,-8.08,,,20443.6,52004,"stand-in netlist (real ports and macros); flow scripts not yet committed; not routed; IR 0.95% VDD 1.02% VSS"
+P1,2026-12-23,uncommitted,place,-28.88,-205.23,-6.01,,,31395.9,131584,"design netlist of the working-tree RTL (115016 cells, 25172 flops) synthesized into the placement folder; core_clk worst; hold before the clock tree; not routed; IR 0.24% VDD 0.35% VSS"
+S1,2026-12-23,680ae5c+,synth,-82.32,-8496.76,,,,25717.8,93453,"PATHS=8 (trial); working-tree RTL 0274c6dd62a0; core_clk worst by ideal clocks and fan-out wires; area with macros; 22342 flops; SLVT 2.6%; equivalence passed"
+S2,2026-12-23,680ae5c+,synth,-63.53,-6010.89,,,,27012.7,103841,"PATHS=12 (trial); working-tree RTL 0274c6dd62a0; 23762 flops; SLVT 2.4%"
+S3,2026-12-23,680ae5c+,synth,-81.17,-27266.44,,,,28249.2,113626,"PATHS=16 (RTL default); working-tree RTL 0274c6dd62a0; 25182 flops; SLVT 3.0%; equivalence passed"
+S4,2026-12-23,680ae5c+,synth,-109.15,-33018.52,,,,29488.9,123039,"PATHS=20 (trial); working-tree RTL 0274c6dd62a0; 26602 flops; SLVT 3.4%"
