@@ -7,6 +7,7 @@ module admission_control
   input  logic                          clock,
   input  logic                          rst_n,
   input  logic [ADAPTERS-1:0]           cell_valid,
+  input  logic [ADAPTERS-1:0]           cell_early,      // a first cell is still being assembled
   input  logic [ADAPTERS-1:0]           cell_sop,
   input  logic [ADAPTERS*QUEUE_W-1:0]   cell_queue,
   input  logic [ADAPTERS*NCELLS_W-1:0]  cell_ncells,
@@ -45,7 +46,7 @@ module admission_control
   // A unit whose cell is still held in the write bus register is not
   // checked. Its next packet's tail would otherwise replace the previous
   // cell's address before the held write links to it.
-  assign candidate = cell_valid & cell_sop & ~admitted & ~held & ~(check_valid ? check_ingress : '0);
+  assign candidate = (cell_valid | cell_early) & cell_sop & ~admitted & ~held & ~(check_valid ? check_ingress : '0);
 
   round_robin_arbiter #(.N(ADAPTERS)) u_choice (
     .clock   (clock),

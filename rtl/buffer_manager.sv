@@ -10,6 +10,7 @@ module buffer_manager
 
   // INGRESS CELLS
   input  logic [ADAPTERS-1:0]               cell_valid,
+  input  logic [ADAPTERS-1:0]               cell_early,
   input  logic [ADAPTERS*CELL_W-1:0]        cell_data,
   input  logic [ADAPTERS*QUEUE_W-1:0]       cell_queue,
   input  logic [ADAPTERS-1:0]               cell_sop,
@@ -194,6 +195,7 @@ module buffer_manager
     .clock             (clock),
     .rst_n             (rst_n),
     .cell_valid        (cell_valid),
+    .cell_early        (cell_early),
     .cell_sop          (cell_sop),
     .cell_queue        (cell_queue),
     .cell_ncells       (cell_ncells),

@@ -28,6 +28,7 @@ module ingress_unit
 
   // CELLS
   output logic                     cell_valid,
+  output logic                     cell_early,     // a routed first cell is being assembled
   output logic [CELL_W-1:0]        cell_data,
   output logic [QUEUE_W-1:0]       cell_queue,
   output logic                     cell_sop,
@@ -597,6 +598,7 @@ module ingress_unit
       cell_full <= 1'b0;
       cell_half <= 1'b0;
       cell_valid <= 1'b0;
+      cell_early <= 1'b0;
       cell_sop <= 1'b0;
       cell_eop <= 1'b0;
       cell_queue <= '0;
@@ -617,6 +619,7 @@ module ingress_unit
       cell_full <= step.full;
       cell_half <= step.half;
       cell_valid <= step.full && resolved_next && !drop_next;
+      cell_early <= (step.full || step.half) && step.sop && resolved_next && !drop_next;
       cell_sop <= step.sop;
       cell_eop <= step.eop;
       pad_left <= step.pad_left;

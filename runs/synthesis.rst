@@ -143,7 +143,7 @@ to ``signoff/huasco_sw.toml`` of that copy, all three passed:
 Equivalence
 -----------
 
-``make eqcheck`` passed on the netlists of PATHS = 8 and 16 in 33 and 36 s. It
+``make equivalence`` passed on the netlists of PATHS = 8 and 16 in 33 and 36 s. It
 runs three proofs: the clock unit's own netlist against the clock unit with the
 behavioural wrappers and with the kit cells, and the whole netlist against the
 RTL with the kit cells. The whole-netlist proof holds from any power-up of the
@@ -158,7 +158,7 @@ reported differences in the free-row map. Synthesis now keeps a copy of its
 sources and writes the reference from them, and the wrappers are proved on
 their own.
 
-``make eqcheck-broken`` turns the inverter in front of ``ahb_hrdata[2]`` into a
+``make equivalence-broken`` turns the inverter in front of ``ahb_hrdata[2]`` into a
 buffer. The check reported the output as different (not equivalent) in 108 s.
 A first version of the test inverted a gate inside the egress unit's
 ``remain`` counter instead. That check named the changed gate as the suspect,
