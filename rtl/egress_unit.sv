@@ -193,7 +193,10 @@ module egress_unit
   logic                 next_eop;
 
   assign taken = port_first && port_loaded;
-  assign available = stored != '0;
+  // A cell that arrives at an empty FIFO is also offered at once, which saves
+  // a cycle of the first-beat latency. It is written into its slot as well,
+  // in case only its even beat leaves now.
+  assign available = stored != '0 || data_rsp_valid;
   // A beat that starts while the port is empty is loaded only at an edge that
   // is not a port edge, so the port register always samples a stable value.
   assign load = ((!obeat_valid && !port_end) || taken) && available;
@@ -202,6 +205,8 @@ module egress_unit
     for (int i = 1; i < CELLS; i++)
       if (read_slot == SLOT_W'(i))
         head_cell = slot[i];
+    if (stored == '0)
+      head_cell = data_rsp;
   end
   assign length = head_cell[HDR_LENGTH_MSB:HDR_LENGTH_LSB];
   // A Length below 13 fits the header beat, and (Length + 3) / 16 beats follow it.

@@ -159,13 +159,21 @@ module ingress_unit
   assign request_pop = lookup_grant && lookup_req;
   assign request_count_next = request_count + 3'(request_push) - 3'(request_pop);
 
+  // An empty ring passes the captured header straight to the lookup, which
+  // saves a cycle of the first-beat latency.
+  assign lookup_req = request_count != '0 || request_push;
+
   always_comb begin
-    lookup_hopid = '0;
-    head_request_tag = '0;
-    for (int i = 0; i < REQUESTS; i++) begin
-      if (request_head == 3'(i)) begin
-        lookup_hopid = request_hopid[i];
-        head_request_tag = request_tag[i];
+    lookup_hopid = beat_data[HDR_HOPID_LSB+4:HDR_HOPID_LSB];
+    head_request_tag = next_tag;
+    if (request_count != '0) begin
+      lookup_hopid = '0;
+      head_request_tag = '0;
+      for (int i = 0; i < REQUESTS; i++) begin
+        if (request_head == 3'(i)) begin
+          lookup_hopid = request_hopid[i];
+          head_request_tag = request_tag[i];
+        end
       end
     end
   end
@@ -175,14 +183,12 @@ module ingress_unit
       request_head <= '0;
       request_tail <= '0;
       request_count <= '0;
-      lookup_req <= 1'b0;
     end else begin
       if (request_push)
         request_tail <= request_after(request_tail);
       if (request_pop)
         request_head <= request_after(request_head);
       request_count <= request_count_next;
-      lookup_req <= request_count_next != '0;
     end
   end
 
