@@ -78,3 +78,30 @@ equivalence-broken:
 # LAYOUT
 # The floorplan, place and early targets come with the layout flow.
 -include flow/place.mk
+
+# MODELS
+# The Murphi models run outside continuous integration.
+.PHONY: model
+model:
+	sh model/run.sh
+
+# CONTINUOUS INTEGRATION
+# The sign-off's function checks, then the flow through placement with its own checks and
+# their failure cases, equivalence of the placed netlist with the RTL, and the early sign-off
+# on the placed DEF. Each step stops the run when it fails.
+SIGNOFF = signoff run signoff/$(TOP).toml
+
+.PHONY: ci ci-function ci-layout
+ci: ci-function ci-layout
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench
+
+ci-layout:
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) check-floorplan-broken
+	$(MAKE) check-flow-broken
+	$(MAKE) equivalence NETLIST=$(BUILD)/place/$(TOP)_placed.v
+	$(MAKE) equivalence-broken
+	$(SIGNOFF) --early $(BUILD)/place/$(TOP)_placed.def

@@ -17,14 +17,18 @@ include tools/pnr.mk
 
 .PHONY: floorplan place picture early check-floorplan check-floorplan-broken check-flow-broken
 
-# The netlist and SDC are copied by content, so that a change of either, or a switch to
-# another file, reruns the flow from the start.
+# The netlist, the SDC and the flow's own scripts are compared by content, so that a change
+# of any of them, or a switch to another file, reruns the flow from the start.
+FLOW_SCRIPTS = $(sort $(wildcard flow/*.tcl)) flow/config.mk
 floorplan: $(PLACE_NETLIST_IN) $(PLACE_SDC_IN)
 	mkdir -p $(PLACE_RESULTS)
 	cmp -s $(PLACE_NETLIST_IN) $(PLACE_RESULTS)/1_2_yosys.v || \
 	    { cp $(PLACE_NETLIST_IN) $(PLACE_RESULTS)/1_2_yosys.v; rm -f $(PLACE_RESULTS)/1_synth.odb; }
 	cmp -s $(PLACE_SDC_IN) $(PLACE_RESULTS)/1_2_yosys.sdc || \
 	    { cp $(PLACE_SDC_IN) $(PLACE_RESULTS)/1_2_yosys.sdc; rm -f $(PLACE_RESULTS)/1_synth.odb; }
+	cat $(FLOW_SCRIPTS) | md5sum > $(PLACE_DIR)/flow_scripts.md5.new
+	cmp -s $(PLACE_DIR)/flow_scripts.md5.new $(PLACE_DIR)/flow_scripts.md5 || \
+	    { rm -f $(PLACE_RESULTS)/1_synth.odb; mv $(PLACE_DIR)/flow_scripts.md5.new $(PLACE_DIR)/flow_scripts.md5; }
 	$(ORFS_RUN) floorplan
 	$(ORFS_RUN) run RUN_SCRIPT=$(abspath flow/checks.tcl) RUN_LOG_NAME_STEM=2_checks CHECK_STAGE=floorplan
 

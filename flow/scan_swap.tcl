@@ -14,7 +14,8 @@ if {$scan_en eq "NULL"} {
 
 # FLOP SWAP
 # SDFH is DFFHQN with a scan mux in front, so D, CLK and QN keep their nets and SE
-# goes to scan_en. SI stays open until the chains are stitched by location.
+# goes to scan_en. Until the chains are stitched by location, SI takes the flop's own
+# QN, so that no input floats and the netlist can be proved against the RTL.
 set swapped [dict create]
 set refused {}
 foreach inst [$block getInsts] {
@@ -37,6 +38,9 @@ foreach inst [$block getInsts] {
       }
     }
     [$scan_inst findITerm SE] connect $scan_en
+    if {[dict get $nets QN] ne "NULL"} {
+      [$scan_inst findITerm SI] connect [dict get $nets QN]
+    }
     dict incr swapped "$master_name -> SDFH$drive"
   } elseif {[regexp {^(DFF|ASYNC_DFF)} $master_name]} {
     lappend refused "[$inst getName] ($master_name)"
