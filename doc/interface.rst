@@ -107,9 +107,12 @@ A transfer starts in an address phase with ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` high. ``hresetn`` is taken through a two-flop synchronizer,
 so the slave leaves reset at the second ``hclk`` edge after ``hresetn`` rises.
 A master starts its first transfer no earlier than the cycle after that edge.
-A write whose data phase sees ``hresetn`` fall is dropped and never reaches a
-register. Register accesses take wait states (``ahb_hreadyout``
-low) while the request crosses to the core and back, about eight ``hclk``
+A write is dropped, and never reaches a register, when ``hresetn`` falls before
+the ``hclk`` edge that samples its ``ahb_hwdata``. A write whose data were
+sampled completes in the core, as does any access that reached the core before
+``hresetn`` fell. Writes to core registers take two ``hclk`` cycles more than
+reads for this. Register accesses take wait states (``ahb_hreadyout``
+low) while the request crosses to the core and back, four to eight ``hclk``
 cycles. An error is the usual two-cycle response (``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then both high). The slave answers with an error for an
 ``ahb_hsize`` other than 2, an address that is not in the map, a write to a

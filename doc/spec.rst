@@ -259,11 +259,31 @@ returned.
 Pipeline and latencies
 ----------------------
 
-The first beat of a one-cell packet, from an idle lane port to an idle lane
-egress, is planned as below, in core cycles from the lane edge that accepts
-beat 0. Measured figures are in the README.
+The first beat of a packet, from an idle lane port to an idle lane egress,
+takes the steps below, counted in core edges from the lane edge that accepts
+beat 0 (a two-beat, one-cell packet). The table was read from a simulation of
+the RTL at the commit that cut the latency to 20.
 
-The table is kept with the RTL.
+==== =======================================================================
+edge step
+==== =======================================================================
+0    lane port register takes beat 0
+1    core crossing register takes beat 0, lookup granted at once
+3    lookup response, header rewritten; beat 1 in the core
+4    routed first cell flagged to the buffer manager, admission starts
+6    write grant (cell taken into the write bus register)
+8    queue ready, scheduler pick and credit decrement
+9    head descriptor read granted
+11   head descriptor returned
+12   read grant
+17   read data at the egress unit, offered to the port at once
+18   lane port register takes beat 0 (``out_valid`` high)
+20   the adapter samples ``out_valid`` with ``sop``
+==== =======================================================================
+
+That is 20 core cycles against the limit of 20, with no margin. The
+testbench measures it for a one-cell and a nine-cell packet (``+test=latency``).
+The pick and its credit decrement complete in one core cycle (edge 8).
 
 Clocks
 ------

@@ -35,6 +35,8 @@ module ahb_slave (
     ERROR_FIRST,
     ERROR_SECOND,
     WRITE_DATA,
+    WRITE_HOLD,
+    WRITE_RELEASE,
     WAIT_ACK_LOW,
     WAIT_ACK
   } state_t;
@@ -65,6 +67,7 @@ module ahb_slave (
   logic bad_access;
   logic load_request;
   logic load_wdata;
+  logic unused_htrans;  // SEQ and NONSEQ are served alike
 
   assign start = ahb_hsel && ahb_hready && ahb_htrans[1] && ahb_hreadyout;
   assign is_id = ahb_haddr == ID_ADDR;
@@ -75,6 +78,7 @@ module ahb_slave (
                    || (!is_id && !is_status && core_resetting);
   assign load_request = start && !bad_access && !local_read;
   assign load_wdata = state == WRITE_DATA;
+  assign unused_htrans = ahb_htrans[0];
 
   // HELD REQUEST
   // No reset here: a request can still be crossing into the core when this
@@ -116,7 +120,15 @@ module ahb_slave (
           end
         end
 
-        WRITE_DATA, WAIT_ACK_LOW: begin
+        // A master with an asynchronous reset can replace hwdata within the
+        // data phase, two edges before this domain sees hresetn. A write is
+        // held for those two cycles after its data is taken. If hresetn fell
+        // before that edge, the reset then clears the write before req rises.
+        WRITE_DATA: state <= WRITE_HOLD;
+
+        WRITE_HOLD: state <= WRITE_RELEASE;
+
+        WRITE_RELEASE, WAIT_ACK_LOW: begin
           if (core_resetting) begin
             state <= ERROR_FIRST;
           end else if (!ack_seen) begin
