@@ -5,3 +5,5 @@ S1,2026-12-23,680ae5c+,synth,-82.32,-8496.76,,,,25717.8,93453,"PATHS=8 (trial); 
 S2,2026-12-23,680ae5c+,synth,-63.53,-6010.89,,,,27012.7,103841,"PATHS=12 (trial); working-tree RTL 0274c6dd62a0; 23762 flops; SLVT 2.4%"
 S3,2026-12-23,680ae5c+,synth,-81.17,-27266.44,,,,28249.2,113626,"PATHS=16 (RTL default); working-tree RTL 0274c6dd62a0; 25182 flops; SLVT 3.0%; equivalence passed"
 S4,2026-12-23,680ae5c+,synth,-109.15,-33018.52,,,,29488.9,123039,"PATHS=20 (trial); working-tree RTL 0274c6dd62a0; 26602 flops; SLVT 3.4%"
+S5,2026-12-23,b463d2d,synth,-72.55,-4838.82,,,,25904.2,95089,"PATHS=8 (RTL default); core_clk worst by ideal clocks and fan-out wires; 22336 flops; SLVT 2.3%"
+P2,2026-12-23,b463d2d,place,0.09,0.00,-4.89,,,28656,95089,"PATHS=8; scan flops with SI on their own QN; die 257.256 x 198.990 um, core 252.936 x 194.670 um; utilization 53% at the floorplan, 58% placed; hold before the clock tree; placed netlist proved equal to the RTL; early sign-off PARTIAL with lock, placement, exceptions, constrained and sdc passed"
