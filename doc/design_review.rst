@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed before the RTL by working failing cases through it. Each
+row gives the case, its severity, the fix now in the specification, and the
+testbench run (``+test=NAME`` of the top-level testbench) or flow run that
+covers it. Rows P1 to P4 come from a second review of the plan, rows C1 to C3
+from the review of the changes that the second review caused, and rows M1 to
+M4 from the Murphi models (doc/models.rst).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A core reset that also resets the dividers stops ``lane_clk`` and
+       ``prot_clk``. Port flops with synchronous reset then never clear, so
+       ``in_ready`` stays high and ``out_valid`` repeats a beat while the
+       adapter keeps clocking.
+     - serious
+     - The dividers are never reset. Port ``ready`` and ``valid`` drop through
+       the port domain's own reset register before the core logic resets.
+     - ``reset_core``, ``phase``
+   * - R2
+     - A divider restarted by a reset release lands on an arbitrary core edge,
+       so lane edges move against the adapters' dividers and port paths lose
+       up to a core cycle.
+     - serious
+     - Only ``sync_strobe`` sets the phase. ``lane_phase`` and ``prot_phase``
+       show it at the boundary.
+     - ``phase``
+   * - R3
+     - Under cut-through, an egress context that picked a nine-cell packet
+       waits for cells that can no longer be written once other ingress units
+       fill the pool, and the switch stops. Early ``eop`` leaves a picked
+       packet short forever.
+     - serious
+     - Admission reserves all of a packet's cells at its first cell. Early
+       ``eop`` pads to Length, late ``eop`` truncates. A per-queue cell limit
+       bounds a queue without credits.
+     - ``incast``
+   * - R4
+     - The index ``{adapter, HopID[4:0]}`` sends HopID 40 to the entry of
+       HopID 8.
+     - serious
+     - A HopID of 32 or more is dropped and counted.
+     - ``route``
+   * - R5
+     - The table has no reset, so a packet before software writes its entry
+       reads random contents that may name a queue beyond the last.
+     - serious
+     - 192 valid flops cleared by ``core_rst_n``. Entries naming adapter 6 or
+       7 or a path of ``PATHS`` or more are dropped.
+     - ``route``, ``reset_both``
+   * - R6
+     - One egress context serializes pick, head read and header read, and
+       one-cell packets then reach about 0.8 cells a cycle.
+     - serious
+     - Two contexts per egress unit.
+     - ``short``
+   * - R7
+     - A never-used queue's head descriptor is read before it was ever written.
+     - serious
+     - Every queue starts drained. The first cell into a drained queue writes
+       the head, and a queue is picked only after its head write is done, so
+       no walk is needed.
+     - ``reset_both``, ``random``
+   * - R8
+     - Two egress adapters picking in one cycle both need the single head read
+       port.
+     - minor
+     - Round-robin head read arbiter. A losing pick holds with its credit
+       taken. Head writes are queued.
+     - ``credits``
+   * - R9
+     - With only ``core_clk`` at the boundary the hand-off views tie the
+       protocol ports to a 1 ns check against a 2 ns budget, and the top
+       cannot tell prot edges.
+     - serious
+     - ``lane_phase`` and ``prot_phase`` outputs, and integration notes on
+       timing the divided ports.
+     - ``phase``; hand-off views read at a scratch top (not run yet)
+   * - R10
+     - With the divider balanced inside the core tree, lane port registers lag
+       the core crossing registers by at least 135 ps against 80 ps.
+     - serious
+     - Dividers on an early branch of ``core_clk``. Core-side phase enables
+       from a copy of the counter on the balanced tree.
+     - clock tree skew script (not run yet)
+   * - R11
+     - The router top's IR drop adds to the block's.
+     - minor
+     - Grid designed for 1.5% from the block's pins, limit 3%.
+     - signoff ``ir`` (not run yet)
+   * - P1
+     - Both egress contexts pick one path with two packets and two credits and
+       read the same head, so one packet is sent twice and its rows are freed
+       twice.
+     - serious
+     - A queue is not eligible from its pick until the last cell is granted
+       and any head write for it has been done.
+     - ``latency``, ``random``
+   * - P2
+     - An asynchronous reset gate drops ``ready`` and ``valid`` up to a port
+       period before the adapter samples them, so adapter registers can
+       disagree or go metastable.
+     - serious
+     - Reset assertion is synchronized into each port domain. ``ready`` and
+       ``valid`` fall at a port edge, and the core logic resets only twelve
+       core cycles later.
+     - ``reset_core``
+   * - P3
+     - After ``core_rst_n`` alone the switch restarts with full credits while
+       the adapter still holds packets, and overruns it.
+     - serious
+     - Software writes a path's limit only after the adapter has emptied that
+       path's buffers and returned its credits. The write loads the count and
+       returns beyond the limit are capped.
+     - ``credits``, ``reset_core``
+   * - P4
+     - With each queue's next bank fixed by striping, a write idles in about 1
+       of 4,096 cycles when every candidate lies in the bank being read, and
+       the write rate falls below one cell a cycle.
+     - serious
+     - The write takes a free row in any bank other than the read's. Links hold
+       bank and row, in two register files, and free rows are a flop bitmap.
+     - ``workload``
+   * - C1
+     - With no pre-allocated slot, a queue's tail cell could be freed while a
+       later first cell still has to write its link.
+     - serious
+     - A cell that is not the last of its packet is read only once its link is
+       written, and a queue's last cell is freed only by setting ``drained``,
+       after which the next first cell writes no link.
+     - ``random``, ``incast``
+   * - C2
+     - The rule above delays the first cell of a multi-cell packet until its
+       second cell is written, which adds a lane cell time to the first-beat
+       latency.
+     - minor
+     - Measured against the 20-cycle limit.
+     - ``latency``
+   * - C3
+     - Synchronized reset assertion means ``core_rst_n`` must be long enough
+       for every port domain to see it.
+     - minor
+     - Minimum length of 8 core cycles in the specification.
+     - ``reset_core``, ``reset_both``
+   * - M1
+     - A PATH write that loads the full limit while a picked packet has not yet
+       reached the adapter lets one packet too many through.
+     - serious
+     - A PATH write moves the count by the change of the limit, so credits
+       already taken stay taken.
+     - ``credit_loop`` model; ``credits`` and ``latency`` (limit rewrites)
+   * - M2
+     - A first cell written in the cycle that reads its queue's last unread
+       cell links from a freed cell and queues no head write, so the packet
+       is lost.
+     - serious
+     - The write treats the queue as drained and queues its own head.
+     - ``buffer_pipeline`` model; reached at random in ``random`` and
+       ``incast``, no directed case
+   * - M3
+     - A ``queue_ready`` loaded from the flags before a pick's edge lets the
+       next cycle pick the same queue again.
+     - serious
+     - ``queue_ready`` is loaded from the flags after the edge.
+     - ``buffer_pipeline`` model; ``latency`` (two packets, two credits)
+   * - M4
+     - The head write queue takes up to two entries a cycle and writes one,
+       so bursts of one-cell packets overflow four entries.
+     - serious
+     - A last cell that may queue a head write waits while the queue is
+       nearly full.
+     - ``buffer_pipeline`` model; ``short``

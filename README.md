@@ -1,0 +1,103 @@
+Huasco-SW
+=========
+
+Huasco-SW is the transport-layer packet switch of a USB4 dock router. Three
+USB4 lane adapters and the PCIe, USB3 and DisplayPort protocol adapters send
+128-bit packet streams in on the west edge. The switch cuts them into 32-byte
+cells, looks up each packet's path in a HopID table, keeps the cells in a
+shared pool of 1,024 cells, schedules them per egress adapter against link
+credits, and sends them out on the east edge. The block is one flat level in
+ASAP7, `huasco_sw`, with nine SRAM macros, at a 1.0 GHz core clock.
+
+![Placed huasco_sw: the pool row of four banks across the middle, the HopID table at its west end, the four register files below it, ingress pins west, egress pins east](doc/images/huasco_sw_placed.png)
+
+The picture is the placement density of run P2 (commit 840e6e0).
+
+Status
+------
+
+The design is **not signed off**. It has been synthesized and placed, not
+routed. No clock tree, routing, GDS or whole sign-off run exists yet.
+
+Closed:
+
+* Specification, interface, unit contracts and design review (`doc/`).
+* Murphi models of the credit loop and the buffer-manager pipeline
+  (`make model`, outside CI): all eleven configurations give their expected
+  result.
+* RTL of every unit at full size, `PATHS` = 8, with the nine macros behind
+  wrappers and our own macro models.
+* Synthesis, with the cell count at `PATHS` 8, 12, 16 and 20 (runs S1 to S5).
+* Floorplan, pins, power grid, scan flop swap and placement, with the flow's
+  own checks and the floorplan check, each seen to fail on a bad input.
+* Timing at placement: worst `core_clk` setup slack +0.09 ps at the slow
+  corner with ideal clocks (run P2).
+* Equivalence of the placed netlist with the RTL (scan enable held at 0).
+* Early sign-off on the placed DEF: lock, placement, exceptions, constrained
+  and sdc pass.
+
+Open (each with its figure in `signoff/pending` or `tb/pending`):
+
+* Throughput: the workload gives 255.84 Gb/s written and 253.60 Gb/s read
+  against 256 each (`runs/throughput.rst`).
+* Testbench runs that fail, listed in `tb/pending`.
+* Mutants and coverage are not run in CI yet.
+* Clock tree, routing, GDS, the whole sign-off, scan stitching, the scan
+  shift and four-state simulations, IR drop at sign-off, and the hand-off
+  views.
+
+Targets
+-------
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock | 1.0 GHz | setup +0.09 ps at placement, slow corner, ideal clocks | P2 |
+| write throughput | 256 Gb/s | 255.84 Gb/s | bench `workload`, commit 913b964 |
+| read throughput | 256 Gb/s | 253.60 Gb/s | bench `workload`, commit 913b964 |
+| first-beat latency, lane to lane | 20 core cycles | 20 | bench `latency`, commit fc7ef6d |
+| pick and credit decrement | one core cycle | one core cycle by construction | specification, Pipeline |
+| standard cells | 50,000 planned | 95,089 at `PATHS` 8 | S5 |
+| utilization at the floorplan | 53% | 53.0% | P2 |
+| outline | 1.3 : 1 | die 257.256 x 198.990 um, core 252.936 x 194.670 um | P2 |
+| SLVT share | 28% | 2.3% of cells | S5 |
+| static IR drop | 3% (1.5% from the block's pins) | 0.24% VDD, 0.35% VSS, estimate of the flow at placement | P1 |
+| insertion delay, skew | 350 / 420 ps, 80 ps | not measured (no clock tree) | |
+| setup and hold at sign-off | 0 ps | not run | |
+
+Building and testing
+--------------------
+
+The test command, which continuous integration runs, is
+
+    bash .ci/run
+
+It calls `make ci`: the sign-off's lock, design and testbench checks, then
+synthesis, placement, the floorplan and flow checks with their failure cases,
+equivalence of the placed netlist with the RTL (and of a broken netlist,
+which must fail), and the early sign-off on the placed DEF.
+
+Other targets: `make synth`, `make place`, `make picture`, `make equivalence`,
+`make model`.
+
+The project needs the installed `signoff` command, which judges every result;
+only its SIGNOFF PASS is a sign-off. The synthesis, layout, simulation and
+equivalence tools, their versions and which step each runs are in
+`tools/README.rst`. `build/` holds every result and is not committed.
+
+Layout
+------
+
+| folder | contents |
+|---|---|
+| `rtl/` | RTL, one module per file |
+| `macros/` | simulation models of the three macro types |
+| `tb/` | top-level testbench and reference model |
+| `model/` | Murphi models |
+| `constraints/` | SDC by clock and interface, modes `func` and `shift` |
+| `flow/` | floorplan, pins, power grid, scan swap and placement scripts |
+| `scripts/` | the floorplan check |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `doc/` | specification, interface, units, floorplan, models, design review |
+| `runs/` | table of runs and records of the runs that decided something |
+| `tools/` | tool-specific scripts and notes |
+| `tests/` | test inputs of the project's own checks |
