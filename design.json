@@ -62,6 +62,7 @@
     "files": [
       "tb/bench_pkg.sv",
       "tb/packet.sv",
+      "tb/ahb_request.sv",
       "tb/ref_model.sv",
       "tb/adapter_source.sv",
       "tb/adapter_sink.sv",

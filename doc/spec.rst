@@ -343,8 +343,9 @@ the logic behind it is in reset:
 3. The core logic enters reset at S+12. By then every port has dropped
    ``ready`` and ``valid``.
 4. When ``core_rst_n`` rises and the synchronizer shows it at edge R, the core
-   logic leaves reset at R+12, and the ports leave reset at their first edge
-   after that. STATUS bit 0 reads 0 from S+1 to R+12.
+   logic leaves reset at R+12. Each port's reset register releases at the first
+   edge of its port clock after R+12, and ``in_ready`` and ``out_valid`` may
+   rise from the port edge after that. STATUS bit 0 reads 0 from S+1 to R+12.
 
 ``ready`` and ``valid`` change only at edges of their own port clock, so an
 adapter that keeps running never samples them mid-change.
