@@ -102,11 +102,15 @@ model:
 # on the placed DEF. Each step stops the run when it fails.
 SIGNOFF = signoff run signoff/$(TOP).toml
 
-.PHONY: ci ci-function ci-layout
-ci: ci-function ci-layout
+.PHONY: ci ci-function ci-layout check-tools
+ci: check-tools ci-function ci-layout
+
+check-tools:
+	for tool in $(SYNTHESIS) $(EQUIVALENCE) $(ROUTER) $(VIEWER); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench
+	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/function --only lock,design,bench
 
 ci-layout:
 	$(MAKE) synth
@@ -115,4 +119,4 @@ ci-layout:
 	$(MAKE) check-flow-broken
 	$(MAKE) equivalence NETLIST=$(BUILD)/place/$(TOP)_placed.v
 	$(MAKE) equivalence-broken
-	$(SIGNOFF) --early $(BUILD)/place/$(TOP)_placed.def
+	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/early --early $(BUILD)/place/$(TOP)_placed.def
