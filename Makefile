@@ -1,4 +1,5 @@
 TOP = huasco_sw
+FLOW_HOME ?= /opt/orfs/flow
 BUILD = build
 THREADS ?= 4
 
