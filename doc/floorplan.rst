@@ -12,7 +12,7 @@ size, so the same scripts serve any netlist of the design.
 
 .. image:: images/huasco_sw_placed.png
 
-The picture shows cell density after placement in run P1 (*Placement runs*),
+The picture shows cell density after placement in run P2 (*Placement runs*),
 with the macros in red and the pins on the west, east and north edges.
 
 Outline
@@ -36,13 +36,15 @@ fakeram7_256x32    1     8.36 x 42.0  351.1
 fakeregfile_128x64 4     8.36 x 33.6  1,123.6
 ================== ===== ============ ==========
 
-With the 15,887 um2 of cells of the netlist in run P1 the core is 264.438 by
-203.580 um (53,834 um2, width over height 1.299) and the die 268.758 by
-207.900 um. The plan had 9,000 um2 of cells and a core of about 230 by 177 um.
+With the 13,450 um2 of cells of the ``PATHS`` = 8 netlist in run P2 the core
+is 252.936 by 194.670 um (49,239 um2, width over height 1.299) and the die
+257.256 by 198.990 um (51,192 um2). The plan had 9,000 um2 of cells and a core
+of about 230 by 177 um. Run P1, at ``PATHS`` = 16, had a core of 264.438 by
+203.580 um.
 
 Scan flops, taps, the clock tree and repair come on top of the 53%. The swap
-from DFFHQN to SDFH adds 0.073 um2 (a quarter) to each flop, 1,835 um2 in P1,
-which reached 58.3% after placement.
+from DFFHQN to SDFH adds 0.073 um2 (a quarter) to each flop, 1,630 um2 in P2,
+which reached 58% after placement.
 
 Pool row
 --------
