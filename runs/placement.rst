@@ -168,3 +168,35 @@ Not checked here: routing, the early sign-off run (the sign-off set-up has no
 the 25,172 open SI pins as unconstrained endpoints, which the flow's check
 leaves out). ``scan_mode`` has no input delay, so its paths are not timed, and the
 check reports it without failing.
+
+P2: the design at PATHS = 8
+---------------------------
+
+With ``PATHS`` set to 8 (run S5, 95,089 cells and 22,336 flops) and the scan
+inputs tied to their own flop's QN until stitching, the same scripts gave a
+core of 252.936 by 194.670 um at 53.0%, and 58% after placement. The RTL had
+by then been reworked along the paths above (the head-write queue and the
+schedulers' credit counters), and setup met after detailed placement:
+
+.. code-block:: text
+
+   WORST SLACK AND TNS, ALL CORNERS
+   worst slack max 0.09
+   tns max 0.00
+   worst slack min -4.89
+
+The worst ``core_clk`` path ran from the read stage address of the buffer
+manager to the admission check (+0.09 ps); ``lane_clk`` and ``prot_clk`` had
+about 540 ps to spare and ``hclk`` about 1,770 ps. Hold is read before the
+clock tree and says little yet. The floorplan check passed all 21 items, the
+placed netlist was proved equal to the RTL with ``scan_en`` held at 0, and the
+early sign-off on the placed DEF passed lock, placement, exceptions,
+constrained and sdc. The IR analysis was not repeated for this run.
+
+====================== ============ ============
+figure                 P1 (PATHS 16) P2 (PATHS 8)
+====================== ============ ============
+cells in the netlist   115,016      95,089
+core (um)              264.4 x 203.6 252.9 x 194.7
+worst core_clk setup   -28.9 ps     +0.09 ps
+====================== ============ ============
