@@ -193,10 +193,10 @@ placed netlist was proved equal to the RTL with ``scan_en`` held at 0, and the
 early sign-off on the placed DEF passed lock, placement, exceptions,
 constrained and sdc. The IR analysis was not repeated for this run.
 
-====================== ============ ============
-figure                 P1 (PATHS 16) P2 (PATHS 8)
-====================== ============ ============
-cells in the netlist   115,016      95,089
-core (um)              264.4 x 203.6 252.9 x 194.7
-worst core_clk setup   -28.9 ps     +0.09 ps
-====================== ============ ============
+====================== ============== ==============
+figure                 P1 (PATHS 16)  P2 (PATHS 8)
+====================== ============== ==============
+cells in the netlist   115,016        95,089
+core (um)              264.4 x 203.6  252.9 x 194.7
+worst core_clk setup   -28.9 ps       +0.09 ps
+====================== ============== ==============
