@@ -121,25 +121,25 @@ read-only register, and any core register while the core is in reset.
 Register map
 ------------
 
-========================= ====== ====== =============================================
-address                   name   access function
-========================= ====== ====== =============================================
-0x000                     ID     RO     0x48535701
-0x004                     STATUS RO     bit 0: core out of reset; served on ``hclk``
-0x008                     SNAPSHOT WO   any write latches all statistics together
-0x010                     CELLS_WRITTEN RO  snapshot: cells written into the pool
-0x014                     CELLS_READ RO snapshot: cells read from the pool
-0x018                     CORE_CYCLES RO snapshot: core cycles since reset
-0x01C                     DROP_HEC RO   snapshot: packets dropped, bad HEC
-0x020                     DROP_HOPID_RANGE RO snapshot: packets dropped, HopID 32 or more
-0x024                     DROP_ENTRY_INVALID RO snapshot: packets dropped, entry not valid
-0x028                     DROP_ROUTE RO snapshot: packets dropped, adapter or path missing
-0x02C                     PADDED RO     snapshot: packets padded after an early ``eop``
-0x030                     TRUNCATED RO  snapshot: packets with beats dropped after their Length
-0x100 + 4a                WEIGHTS RW    WRR weights of egress adapter ``a`` (0 to 5)
-0x400 + 4i                ROUTE  RW     HopID table entry ``i = {adapter[2:0], HopID[4:0]}``, adapter 0 to 5
-0x800 + 128a + 4p         PATH   RW     configuration of path ``p`` of egress adapter ``a``
-========================= ====== ====== =============================================
+========================= ================== ====== =============================================
+address                   name               access function
+========================= ================== ====== =============================================
+0x000                     ID                 RO     0x48535701
+0x004                     STATUS             RO     bit 0: core out of reset; served on ``hclk``
+0x008                     SNAPSHOT           WO     any write latches all statistics together
+0x010                     CELLS_WRITTEN      RO     snapshot: cells written into the pool
+0x014                     CELLS_READ         RO     snapshot: cells read from the pool
+0x018                     CORE_CYCLES        RO     snapshot: core cycles since reset
+0x01C                     DROP_HEC           RO     snapshot: packets dropped, bad HEC
+0x020                     DROP_HOPID_RANGE   RO     snapshot: packets dropped, HopID 32 or more
+0x024                     DROP_ENTRY_INVALID RO     snapshot: packets dropped, entry not valid
+0x028                     DROP_ROUTE         RO     snapshot: packets dropped, adapter or path missing
+0x02C                     PADDED             RO     snapshot: packets padded after an early ``eop``
+0x030                     TRUNCATED          RO     snapshot: packets with beats dropped after their Length
+0x100 + 4a                WEIGHTS            RW     WRR weights of egress adapter ``a`` (0 to 5)
+0x400 + 4i                ROUTE              RW     HopID table entry ``i = {adapter[2:0], HopID[4:0]}``, adapter 0 to 5
+0x800 + 128a + 4p         PATH               RW     configuration of path ``p`` of egress adapter ``a``
+========================= ================== ====== =============================================
 
 The counters are 32 bits, start at zero after ``core_rst_n`` and wrap. Reads of
 0x010 to 0x030 return the values latched by the last SNAPSHOT write, or zero.
