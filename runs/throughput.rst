@@ -57,5 +57,23 @@ pool's backlog, and reads never catch up within the window. A run of 100,000
 cycles of warm-up filled the pool and then lost writes too (255.21 and
 254.11).
 
-Not tried yet: a read request issued in the cycle the link returns, an egress
-arbiter that favours the lane egress units, and deeper egress FIFOs.
+At the commit of the testbench (31034ed) the workload gave 255.84 and 249.61,
+and the sign-off's bench check 255.87 and 249.76. Two changes were tried on a
+copy of the RTL and not kept:
+
+================================================ ========== =========
+change (copy of the RTL, same testbench)          write_gbps read_gbps
+================================================ ========== =========
+none                                              255.84     249.61
+egress FIFOs of six cells on every adapter        255.77     253.07
+packets from protocol ports eligible when whole   255.59     251.02
+================================================ ========== =========
+
+Deeper FIFOs let the protocol egress units take cells while the lane units
+stall, but cost 2,300 flops and still fall short. Holding back packets from the
+slower ports until they are whole keeps a lane egress unit from waiting on
+them, but gains little. Neither removes the cause. An egress arbiter that
+favours the lane units would not help, because a read is lost only in a cycle
+with no eligible request at all. Not tried yet: a read request issued in the
+cycle the link returns, which would shorten each context's loop from three
+cycles to two.
