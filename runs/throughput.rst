@@ -61,13 +61,13 @@ At the commit of the testbench (31034ed) the workload gave 255.84 and 249.61,
 and the sign-off's bench check 255.87 and 249.76. Two changes were tried on a
 copy of the RTL and not kept:
 
-================================================ ========== =========
+================================================= ========== =========
 change (copy of the RTL, same testbench)          write_gbps read_gbps
-================================================ ========== =========
+================================================= ========== =========
 none                                              255.84     249.61
 egress FIFOs of six cells on every adapter        255.77     253.07
 packets from protocol ports eligible when whole   255.59     251.02
-================================================ ========== =========
+================================================= ========== =========
 
 Deeper FIFOs let the protocol egress units take cells while the lane units
 stall, but cost 2,300 flops and still fall short. Holding back packets from the
