@@ -111,7 +111,7 @@ check-tools:
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
 
 ci-function:
-	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/function --only lock,design,bench,coverage
+	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/function --only lock,design,bench,coverage,mutants
 
 ci-layout:
 	$(MAKE) synth

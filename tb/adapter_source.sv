@@ -20,6 +20,7 @@ class adapter_source;
   // PLANNED BEATS
   beat_t plan [$];
   bit abort_pending;
+  bit paused;                   // no new beat is offered
 
   // TRAFFIC SETTINGS
   bit running;
@@ -51,6 +52,7 @@ class adapter_source;
     beat = '0;
     valid = 0;
     abort_pending = 0;
+    paused = 0;
     running = 0;
     length_min = 0;
     length_max = 255;
@@ -93,7 +95,7 @@ class adapter_source;
       abort_pending = 0;
     end
 
-    if (!valid) begin
+    if (!valid && !paused) begin
       if (plan.size() == 0 && running)
         plan_random_packet();
       if (plan.size() > 0 && $urandom_range(99) >= gap_percent) begin
@@ -121,6 +123,7 @@ class adapter_source;
       KIND_EARLY_EOP: count_out = $urandom_range(needed - 1, 1);
       KIND_LATE_EOP: count_out = needed + $urandom_range(3, 1);
       KIND_SOP_CUT: count_out = $urandom_range(needed - 1, 1);
+      KIND_LATE_CUT: count_out = needed + $urandom_range(3, 1);
       default: count_out = needed;
     endcase
 
@@ -128,7 +131,7 @@ class adapter_source;
       beat_t next;
       next.data = random_beat();
       next.sop = (k == 0);
-      next.eop = (k == count_out - 1) && (kind != KIND_SOP_CUT);
+      next.eop = (k == count_out - 1) && (kind == KIND_NORMAL || kind == KIND_EARLY_EOP || kind == KIND_LATE_EOP);
       if (k == 0) begin
         next.data[31:0] = header;
         next.data[39:32] = 8'(index);
@@ -139,7 +142,7 @@ class adapter_source;
 
     tag++;
     packets_planned++;
-    last_cut = (kind == KIND_SOP_CUT);
+    last_cut = (kind == KIND_SOP_CUT || kind == KIND_EXACT_CUT || kind == KIND_LATE_CUT);
     foreach (beats[k])
       plan.push_back(beats[k]);
   endfunction
@@ -165,8 +168,7 @@ class adapter_source;
       pick -= hop_weights[i];
     end
 
-    // Drops go out with a normal eop, since the spec does not say whether a
-    // dropped packet counts as padded or truncated.
+    // Random drops keep a normal eop. The route run sends the other endings.
     bad_hec = 0;
     kind = KIND_NORMAL;
     roll = $urandom_range(99);

@@ -36,6 +36,8 @@ package bench_pkg;
   localparam int KIND_EARLY_EOP = 1;
   localparam int KIND_LATE_EOP = 2;
   localparam int KIND_SOP_CUT = 3;
+  localparam int KIND_EXACT_CUT = 4;        // Length reached, next sop without eop
+  localparam int KIND_LATE_CUT = 5;         // beats past the Length, next sop without eop
 
   typedef struct packed {
     logic [127:0] data;

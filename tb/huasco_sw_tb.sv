@@ -887,6 +887,30 @@ module huasco_sw_tb;
     wait_cycles(50);
     read_credits(1, 1, 1, "limit 1, all returned");
 
+    // lane2 path 0, returns held and released one at a time
+    set_route(0, 4, 2, 0, 1, 0);
+    set_path(2, 0, 2, 0, 64);
+    sink[2].credit_hold = 1;
+    for (int i = 0; i < 5; i++)
+      source[0].plan_packet(4, $urandom_range(100), KIND_NORMAL, 0);
+    wait_cycles(300);
+    expect_received(2, 0, 2, "lane2 path 0, limit 2");
+    read_credits(2, 0, 0, "lane2 path 0, limit 2, none returned");
+    for (int i = 3; i <= 5; i++) begin
+      sink[2].release_held(0, 1);
+      wait_received(2, 0, i, 300, "lane2 path 0 after a return");
+      wait_cycles(200);
+      expect_received(2, 0, i, "lane2 path 0 after a return");
+      read_credits(2, 0, 0, "lane2 path 0, each return used at once");
+    end
+    sink[2].release_held(0, 1);
+    wait_cycles(50);
+    read_credits(2, 0, 1, "lane2 path 0, one of two returned with nothing queued");
+    sink[2].release_held(-1, 100);
+    sink[2].credit_hold = 0;
+    wait_cycles(50);
+    read_credits(2, 0, 2, "lane2 path 0, all returned");
+
     // two credits and one or two packets: a head is never sent twice
     set_route(0, 3, 2, 2, 1, 0);
     set_route(1, 3, 2, 2, 1, 0);
@@ -1331,12 +1355,26 @@ module huasco_sw_tb;
     plan_on(2, 4, 0, 1);
     plan_on(2, 4, 7, 0);
 
-    drain(6000);
+    // pcie drops of every kind, each followed at once by a good packet
+    set_route(3, 3, 4, 4, 1, 0);
+    set_route(3, 26, 4, 4, 0, 0);
+    set_path(4, 4, 63, 1, 64);
+    for (int reason = 0; reason < 3; reason++)
+      for (int kind = KIND_NORMAL; kind <= KIND_LATE_CUT; kind++)
+        for (int next = KIND_NORMAL; next <= KIND_LATE_CUT; next++) begin
+          source[3].plan_packet((reason == 1) ? 35 + 32 * $urandom_range(60) : (reason == 2) ? 26 : 3,
+                                $urandom_range(90, 20), kind, reason == 0);
+          source[3].plan_packet(3, $urandom_range(90), next, 0);
+        end
+    plan_on(3, 3, 40, 0);
+
+    drain(12000);
     expect_received(1, 3, 3, "HopID 8");
     expect_received(2, 3, 1, "HopID 0");
     expect_received(3, 3, 1, "HopID 31");
     expect_received(4, PATHS - 1, 6, "route to the last path");
     expect_received(5, 5, 7, "good packets between bad HEC");
+    expect_received(4, 4, 109, "good pcie packets right after drops");
     check_statistics();
 
     // a route written and used at once
@@ -1394,6 +1432,9 @@ module huasco_sw_tb;
   // TEST: INCAST
   task automatic test_incast();
     logic [31:0] written;
+    logic [31:0] written_before;
+    int delivered_lane;
+    int delivered_open;
     logic [31:0] read_cells;
     logic [31:0] core_cycles;
     longint at_cycle;
@@ -1424,6 +1465,40 @@ module huasco_sw_tb;
       fail($sformatf("a queue with cell limit 10 took %0d cells of three five-cell packets", written));
     set_path(5, 4, 2, 2, 10);
     wait_received(5, 4, 3, 1000, "cell limit");
+
+    // the same on lane1 path 0
+    set_route(0, 9, 1, 0, 1, 0);
+    set_path(1, 0, 0, 0, 10);
+    wait_cycles(50);
+    snapshot(written_before, read_cells, core_cycles, at_cycle);
+    for (int i = 0; i < 3; i++)
+      plan_on(0, 9, 156, 0);
+    wait_cycles(400);
+    snapshot(written, read_cells, core_cycles, at_cycle);
+    if (written - written_before != 10)
+      fail($sformatf("lane1 path 0 with cell limit 10 took %0d cells of three five-cell packets",
+                     written - written_before));
+    if (source[0].idle())
+      fail("lane1 path 0 with cell limit 10 let the third five-cell packet through the ingress port");
+    set_path(1, 0, 2, 0, 10);
+    wait_received(1, 0, 3, 1000, "cell limit of lane1 path 0");
+
+    // a packet held open on dp path 1 holds back its own queue only
+    delivered_lane = sink[0].received_on[0];
+    delivered_open = sink[5].received_on[1];
+    accepted[3] = source[3].beats_accepted;
+    plan_on(3, 2, 255, 0);
+    for (int waited = 0; waited < 200 && source[3].beats_accepted < accepted[3] + 4; waited++)
+      wait_cycles(1);
+    source[3].paused = 1;
+    plan_on(4, 2, 40, 0);
+    plan_on(5, 1, 40, 0);
+    wait_received(0, 0, delivered_lane + 1, 400, "lane0 path 0 while a dp path 1 packet is open");
+    if (source[3].beats_accepted >= accepted[3] + 17 || source[3].idle())
+      fail("bench: the dp path 1 packet was not held open");
+    expect_received(5, 1, delivered_open, "dp path 1 while its first packet is open");
+    source[3].paused = 0;
+    wait_received(5, 1, delivered_open + 2, 1000, "dp path 1 after the open packet");
 
     // pool driven full with no credits coming back
     sink[5].credit_hold = 1;
