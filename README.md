@@ -35,16 +35,19 @@ Closed:
 * Equivalence of the placed netlist with the RTL (scan enable held at 0).
 * Early sign-off on the placed DEF: lock, placement, exceptions, constrained
   and sdc pass.
+* The testbench: all twelve runs pass the sign-off's bench check, with 99.8%
+  line and 99.0% branch coverage, and the mutation draw catches 27 of 30
+  mutants over all modules and 20 of 20 in control logic. The three survivors
+  are listed in `tb/README.rst`.
 
 Open (each with its figure in `signoff/pending` or `tb/pending`):
 
-* Throughput: the workload gives 255.84 Gb/s written and 253.60 Gb/s read
+* Throughput: the workload gives 255.87 Gb/s written and 249.76 Gb/s read
   against 256 each (`runs/throughput.rst`).
-* Testbench runs that fail, listed in `tb/pending`.
-* Mutants and coverage are not run in CI yet.
 * Clock tree, routing, GDS, the whole sign-off, scan stitching, the scan
-  shift and four-state simulations, IR drop at sign-off, and the hand-off
-  views.
+  shift and four-state simulations, IR drop at sign-off, crossings, and the
+  hand-off views.
+* The first-beat latency meets its limit of 20 core cycles with no margin.
 
 Targets
 -------
@@ -52,9 +55,10 @@ Targets
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock | 1.0 GHz | setup +0.09 ps at placement, slow corner, ideal clocks | P2 |
-| write throughput | 256 Gb/s | 255.84 Gb/s | bench `workload`, commit 913b964 |
-| read throughput | 256 Gb/s | 253.60 Gb/s | bench `workload`, commit 913b964 |
-| first-beat latency, lane to lane | 20 core cycles | 20 | bench `latency`, commit fc7ef6d |
+| write throughput | 256 Gb/s | 255.87 Gb/s | sign-off bench check, `workload`, commit 31034ed |
+| read throughput | 256 Gb/s | 249.76 Gb/s | sign-off bench check, `workload`, commit 31034ed |
+| first-beat latency, lane to lane | 20 core cycles | 20 | sign-off bench check, `latency`, commit 31034ed |
+| line and branch coverage | 90% | 99.8% and 99.0% | sign-off coverage check, commit 31034ed |
 | pick and credit decrement | one core cycle | one core cycle by construction | specification, Pipeline |
 | standard cells | 50,000 planned | 95,089 at `PATHS` 8 | S5 |
 | utilization at the floorplan | 53% | 53.0% | P2 |
@@ -71,7 +75,8 @@ The test command, which continuous integration runs, is
 
     bash .ci/run
 
-It calls `make ci`: the sign-off's lock, design and testbench checks, then
+It calls `make ci`: the sign-off's lock, design, testbench, coverage and
+mutation checks, then
 synthesis, placement, the floorplan and flow checks with their failure cases,
 equivalence of the placed netlist with the RTL (and of a broken netlist,
 which must fail), and the early sign-off on the placed DEF.
