@@ -196,8 +196,9 @@ Queue rules:
 Admission
 ^^^^^^^^^
 
-A packet is admitted when its first cell reaches the buffer manager, the queue
-is not ``open``, the pool's unreserved free rows cover the packet's cells, and
+Admission of a packet starts as soon as its first cell is being assembled and
+routed, before the cell is complete. The packet is admitted when the queue is
+not ``open``, the pool's unreserved free rows cover the packet's cells, and
 ``unread`` plus the packet's cells stays within the queue's cell limit. The
 packet's cells are then reserved, and each write uses one reservation. A packet
 that is not admitted waits in its ingress unit, which then holds its port. The

@@ -80,7 +80,7 @@ port                        dir   function
 ``port_first``              in    ``lane_first`` or ``prot_first``
 ``beat_*``                  in    from ``ingress_port``
 ``space``                   out   register to ``ingress_port``
-``lookup_req``              out   level, held until granted
+``lookup_req``              out   level, held until granted; raised in the capture cycle when no request waits
 ``lookup_hopid[4:0]``       out
 ``lookup_grant``            in    comb
 ``lookup_rsp_valid``        in    pulse at grant + 2
@@ -89,6 +89,7 @@ port                        dir   function
 ``lookup_rsp_hopid[10:0]``  in    output HopID
 ``lookup_rsp_queue[6:0]``   in    queue number
 ``cell_valid``              out   a complete cell is offered
+``cell_early``              out   a routed first cell is being assembled, so admission may start
 ``cell_data[255:0]``        out
 ``cell_queue[6:0]``         out
 ``cell_sop``                out   first cell of its packet
@@ -130,6 +131,7 @@ buffer_manager (core)
 port                        dir   function
 =========================== ===== ===========================================
 ``cell_valid[5:0]``         in    from the ingress units
+``cell_early[5:0]``         in
 ``cell_data[1535:0]``       in
 ``cell_queue[41:0]``        in
 ``cell_sop[5:0]``           in
@@ -188,6 +190,7 @@ egress_unit (core, one per adapter, parameter ``ADAPTER``)
 port                        dir   function
 =========================== ===== ===========================================
 ``port_first``              in
+``port_end``                in    a beat that starts while the port is empty is loaded only outside this cycle
 ``ctx_free``                out
 ``pick_valid``              in
 ``pick_path[4:0]``          in
@@ -207,15 +210,20 @@ egress_port and credit_port (lane or prot clock)
 ``out_valid`` is low or ``out_ready`` is high, and then sets ``port_loaded`` for
 one port cycle if it loaded a valid beat. ``out_valid`` is low while
 ``port_rst_n`` is low. ``credit_port`` registers ``credit_valid`` and
-``credit_path`` at every port edge, and the core side takes them in the
-``first`` cycle as a one-cycle pulse.
+``credit_path`` at every port edge, and ``credit_capture`` on the core side
+takes them at the end of the ``first`` cycle and gives the scheduler a
+one-cycle pulse in the cycle after.
+
+Every core register that a port register samples changes only at a core edge
+that is not a port edge, so the port register always samples a value that was
+stable for the whole core cycle before its edge.
 
 ahb_slave (ahb clock) and config_regs (core)
 --------------------------------------------
 
 The request crosses as a four-phase handshake. ``ahb_slave`` holds
 ``req_addr[11:0]``, ``req_write``, ``req_wdata[31:0]`` in registers and then
-raises ``req``. ``config_regs`` sees ``req`` through ``sync_2ff``, does the access,
+raises ``req``, two ``hclk`` cycles after it sampled the write data. ``config_regs`` sees ``req`` through ``sync_2ff``, does the access,
 holds ``rsp_rdata[31:0]`` and ``rsp_error`` and raises ``ack``. ``ahb_slave``
 sees ``ack`` through ``sync_2ff``, completes the AHB transfer, and lowers ``req``;
 ``config_regs`` then lowers ``ack``. ``core_in_reset`` reaches ``ahb_slave``
