@@ -160,9 +160,8 @@ Findings
      - serious
      - A PATH write moves the count by the change of the limit, so credits
        already taken stay taken.
-     - ``credit_loop`` model; ``credits`` and ``latency`` rewrite limits in
-       traffic, but the model's exact trace (a write while a picked packet
-       waits at a held port) is not a directed case yet
+     - ``credit_loop`` model; ``latency`` (the model's trace: a limit
+       rewritten while a picked packet waits at a held port), ``credits``
    * - M2
      - A first cell written in the cycle that reads its queue's last unread
        cell links from a freed cell and queues no head write, so the packet

@@ -953,6 +953,25 @@ module huasco_sw_tb;
     read_credits(2, 2, 1, "limit 1 after the return");
     set_path(2, 2, 2, 0, 64);
     read_credits(2, 2, 2, "limit 1 raised to 2");
+
+    // PATH write while a picked packet waits at a held port
+    // The credit loop model's trace: the rewrite must keep the credit that the
+    // waiting packet took, so two credits let exactly two packets through.
+    sink[2].credit_hold = 1;
+    sink[2].ready_percent = 0;
+    source[0].plan_packet(3, 20, KIND_NORMAL, 0);
+    wait_cycles(100);
+    set_path(2, 2, 2, 0, 64);
+    read_credits(2, 2, 1, "limit 2 rewritten while a picked packet waits at the port");
+    source[0].plan_packet(3, 20, KIND_NORMAL, 0);
+    source[0].plan_packet(3, 20, KIND_NORMAL, 0);
+    wait_cycles(100);
+    sink[2].ready_percent = 100;
+    wait_cycles(300);
+    expect_received(2, 2, base + 3, "rewrite while a packet waits, two credits");
+    sink[2].credit_hold = 0;
+    sink[2].release_held(2, 2);
+    wait_received(2, 2, base + 4, 300, "rewrite while a packet waits, after the returns");
     drain(2000);
     check_statistics();
   endtask
