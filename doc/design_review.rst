@@ -161,7 +161,9 @@ Findings
      - A PATH write moves the count by the change of the limit, so credits
        already taken stay taken.
      - ``credit_loop`` model; ``latency`` (the model's trace: a limit
-       rewritten while a picked packet waits at a held port), ``credits``
+       rewritten while a picked packet waits at a held port; it fails with a
+       credit overrun on a copy of the scheduler that loads the limit),
+       ``credits``
    * - M2
      - A first cell written in the cycle that reads its queue's last unread
        cell links from a freed cell and queues no head write, so the packet
