@@ -36,7 +36,7 @@ Closed:
 * Early sign-off on the placed DEF: lock, placement, exceptions, constrained
   and sdc pass.
 * The testbench: all twelve runs pass the sign-off's bench check, with 99.8%
-  line and 99.0% branch coverage, and the mutation draw catches 27 of 30
+  line and 98.6% branch coverage, and the mutation draw catches 27 of 30
   mutants over all modules and 20 of 20 in control logic. The three survivors
   are listed in `tb/README.rst`.
 
@@ -55,10 +55,11 @@ Targets
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock | 1.0 GHz | setup +0.09 ps at placement, slow corner, ideal clocks | P2 |
-| write throughput | 256 Gb/s | 255.87 Gb/s | sign-off bench check, `workload`, commit 31034ed |
-| read throughput | 256 Gb/s | 249.76 Gb/s | sign-off bench check, `workload`, commit 31034ed |
-| first-beat latency, lane to lane | 20 core cycles | 20 | sign-off bench check, `latency`, commit 31034ed |
-| line and branch coverage | 90% | 99.8% and 99.0% | sign-off coverage check, commit 31034ed |
+| write throughput | 256 Gb/s | 255.87 Gb/s | sign-off bench check, `workload`, `.ci/run` in a clean clone at 7d1c69d |
+| read throughput | 256 Gb/s | 249.76 Gb/s | sign-off bench check, `workload`, `.ci/run` in a clean clone at 7d1c69d |
+| first-beat latency, lane to lane | 20 core cycles | 20 | sign-off bench check, `latency`, `.ci/run` in a clean clone at 7d1c69d |
+| line and branch coverage | 90% | 99.8% and 98.6% | sign-off coverage check, `.ci/run` in a clean clone at 7d1c69d |
+| mutants caught | 85% of 30, 70% of 20 | 90% and 100% | sign-off mutation check, `.ci/run` in a clean clone at 7d1c69d |
 | pick and credit decrement | one core cycle | one core cycle by construction | specification, Pipeline |
 | standard cells | 50,000 planned | 95,089 at `PATHS` 8 | S5 |
 | utilization at the floorplan | 53% | 53.0% | P2 |
