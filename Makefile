@@ -24,8 +24,8 @@ MACRO_LIBS = $(foreach macro,$(MACROS),$(ASAP7_LIB)/$(macro).lib)
 # PATHS overrides the RTL default for sizing trials only.
 PATHS ?=
 SYNTH_DIR ?= $(BUILD)/synth
-CELL_FILES = flow/cells/clock_gate.sv flow/cells/clock_mux.sv
-SYNTH_FILES = $(filter-out rtl/clock_gate.sv rtl/clock_mux.sv,$(RTL_FILES)) $(CELL_FILES)
+CELL_FILES = flow/cells/clock_buffer.sv flow/cells/clock_mux.sv
+SYNTH_FILES = $(filter-out rtl/clock_buffer.sv rtl/clock_mux.sv,$(RTL_FILES)) $(CELL_FILES)
 
 # Each run reads a copy of the sources, so that the equivalence check later compares the netlist with
 # exactly the RTL that it was built from.

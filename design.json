@@ -5,7 +5,7 @@
     "rtl/admission_control.sv",
     "rtl/ahb_slave.sv",
     "rtl/buffer_manager.sv",
-    "rtl/clock_gate.sv",
+    "rtl/clock_buffer.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_unit.sv",
     "rtl/config_regs.sv",

@@ -2,12 +2,12 @@
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 
 # DIVIDED CLOCKS
-# Generated on the output pins of the clock gates after the divider, because the tree builder
-# fails on a generated clock at the divider flop itself. Both rise together every fourth core edge.
+# Generated on the output pins of the buffers after the divider, because the tree builder fails
+# on a generated clock at the divider flop itself. Both rise together every fourth core edge.
 create_generated_clock -name lane_clk -source [get_ports core_clk] -divide_by 2 \
-    [get_pins u_clock_unit.u_lane_gate.u_icg/GCLK]
+    [get_pins u_clock_unit.u_lane_buffer.u_buffer/Y]
 create_generated_clock -name prot_clk -source [get_ports core_clk] -divide_by 4 \
-    [get_pins u_clock_unit.u_prot_gate.u_icg/GCLK]
+    [get_pins u_clock_unit.u_prot_buffer.u_buffer/Y]
 
 # AHB CLOCK
 create_clock -name hclk -period 5000 [get_ports hclk]

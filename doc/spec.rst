@@ -301,7 +301,7 @@ clock         source            frequency  use
 
 The dividers are one two-bit counter ``c`` on an early branch of ``core_clk``.
 ``lane_clk`` is ``~c[0]`` and ``prot_clk`` is ``c[1]``, each behind a clock
-gate and a scan clock mux, so their rising edges coincide at the step from
+buffer and a scan clock mux, so their rising edges coincide at the step from
 ``c = 01`` to ``c = 10``. The counter is never reset. ``sync_strobe`` is
 registered at core edge E0, the edge that samples it high. At E0+1 the counter
 moves to ``11`` if it was ``10`` and to ``00`` otherwise, and at E0+2 it is

@@ -27,8 +27,8 @@ port               dir   function
 ``hresetn``        in    raw reset pin
 ``sync_strobe``    in    divider restart
 ``core_clock``     out   clock of all core registers (scan mux of ``core_clk``)
-``lane_clock``     out   ``lane_clk`` after gate and scan mux
-``prot_clock``     out   ``prot_clk`` after gate and scan mux
+``lane_clock``     out   ``lane_clk`` after buffer and scan mux
+``prot_clock``     out   ``prot_clk`` after buffer and scan mux
 ``ahb_clock``      out   scan mux of ``hclk``
 ``lane_end``       out   comb from core-tree phase flops: cycle ends at a lane edge
 ``prot_end``       out   cycle ends at a prot edge
@@ -43,10 +43,12 @@ port               dir   function
 ``ahb_rst_n``      out   AHB domain reset (ahb clock)
 ================== ===== ===========================================================
 
-The divider counter sits in ``clock_unit`` and its outputs feed ``clock_gate``
-wrapper instances ``u_lane_gate`` and ``u_prot_gate`` (enable tied high), then
-``clock_mux`` wrappers ``u_lane_mux``, ``u_prot_mux``, ``u_core_mux``,
-``u_ahb_mux``. The generated clocks are defined on the gates' outputs.
+The divider counter sits in ``clock_unit`` and its outputs feed ``clock_buffer``
+wrapper instances ``u_lane_buffer`` and ``u_prot_buffer``, then ``clock_mux``
+wrappers ``u_lane_mux``, ``u_prot_mux``, ``u_core_mux``, ``u_ahb_mux``. The
+generated clocks are defined on the buffers' outputs. A kit clock gate with its
+enable tied high would serve as well in layout, but the timer then passes no
+rising edge through it, so the divided clocks would lose their source latency.
 
 ingress_port (lane or prot clock)
 ---------------------------------

@@ -59,14 +59,14 @@ if {[llength $refused] > 0} {
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
 
 # CLOCK GATES AND MUXES
-# Repair may resize or rebuild cells that synthesis kept by hand, so the kit clock gates
-# and the gates of the clock muxes are held as they are.
+# Repair may resize or rebuild cells that synthesis kept by hand, so the kit clock gates,
+# the buffers that carry the generated clocks and the gates of the clock muxes are held.
 set held 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] \
-      || [regexp {_mux\.u_(mux|select_inverter)$} [$inst getName]]} {
+      || [regexp {_(mux\.u_mux|mux\.u_select_inverter|buffer\.u_buffer)$} [$inst getName]]} {
     $inst setDoNotTouch 1
     incr held
   }
 }
-puts "Scan swap: $held clock gates and clock mux gates held"
+puts "Scan swap: $held clock gates, clock buffers and clock mux gates held"

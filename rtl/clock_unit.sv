@@ -80,35 +80,33 @@ module clock_unit (
   // DIVIDED CLOCKS
   logic lane_divided;
   logic prot_divided;
-  logic lane_gated;
-  logic prot_gated;
+  logic lane_buffered;
+  logic prot_buffered;
 
   assign lane_divided = !divider[0];
   assign prot_divided = divider[1];
 
-  clock_gate u_lane_gate (
-    .clock       (lane_divided),
-    .enable      (1'b1),
-    .test_enable (1'b0),
-    .gated_clock (lane_gated)
+  // The generated clocks are defined on these buffers' outputs, because the
+  // tree builder fails on a generated clock at the divider flop itself.
+  clock_buffer u_lane_buffer (
+    .clock          (lane_divided),
+    .buffered_clock (lane_buffered)
   );
 
-  clock_gate u_prot_gate (
-    .clock       (prot_divided),
-    .enable      (1'b1),
-    .test_enable (1'b0),
-    .gated_clock (prot_gated)
+  clock_buffer u_prot_buffer (
+    .clock          (prot_divided),
+    .buffered_clock (prot_buffered)
   );
 
   clock_mux u_lane_mux (
-    .clock0    (lane_gated),
+    .clock0    (lane_buffered),
     .clock1    (scan_clk),
     .select    (scan_mode),
     .clock_out (lane_clock)
   );
 
   clock_mux u_prot_mux (
-    .clock0    (prot_gated),
+    .clock0    (prot_buffered),
     .clock1    (scan_clk),
     .select    (scan_mode),
     .clock_out (prot_clock)
