@@ -61,14 +61,14 @@ run_job() {
 }
 
 # CLOCK WRAPPERS
-# Synthesis reads kit cells in place of the behavioural clock gate and clock mux, which only the clock
+# Synthesis reads kit cells in place of the behavioural clock buffer and clock mux, which only the clock
 # unit instantiates. Its netlist is proved equal to the clock unit with either form of the wrappers, so
 # that the proof of the whole design against the RTL with kit cells also covers the behavioural RTL.
 unit=$folder/clock_unit
 mkdir -p "$unit"
 unit_common=(rtl/huasco_pkg.sv rtl/clock_unit.sv rtl/sync_2ff.sv)
-unit_rtl=("${unit_common[@]/#/$sources/}" "$sources/rtl/clock_gate.sv" "$sources/rtl/clock_mux.sv")
-unit_cells=("${unit_common[@]/#/$sources/}" "$sources/flow/cells/clock_gate.sv" "$sources/flow/cells/clock_mux.sv")
+unit_rtl=("${unit_common[@]/#/$sources/}" "$sources/rtl/clock_buffer.sv" "$sources/rtl/clock_mux.sv")
+unit_cells=("${unit_common[@]/#/$sources/}" "$sources/flow/cells/clock_buffer.sv" "$sources/flow/cells/clock_mux.sv")
 dont_use=()
 for pattern in $DONT_USE; do
     dont_use+=(--dont-use "$pattern")
