@@ -90,6 +90,7 @@ equivalence-broken:
 # LAYOUT
 # The floorplan, place and early targets come with the layout flow.
 -include flow/place.mk
+-include flow/route.mk
 
 # MODELS
 # The Murphi models run outside continuous integration.

@@ -37,7 +37,7 @@ export MACRO_HALO            = 1.08
 
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -52,6 +52,27 @@ export PDN_TCL           = $(FLOW_DIR)/pdn.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
+
+# SCAN
+# Chains are stitched by location once the cells have their global places.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# CLOCK TREE
+# The hooks take the macro clock pins off the tree and put them back on the register
+# tree, move the divider to the root, and repair timing against the built tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC               = $(SDC_FILE)
+export CTS_ARGS               = -clk_nets {core_tree_clock lane_clock prot_clock ahb_clock} \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -sink_clustering_enable
+export CORE_TREE_DELAY_CELLS  = 0
+export HOLD_SLACK_MARGIN      = 10
+
+# FINISH
+# The register-file macros have no layout in the kit.
+export GDS_ALLOW_EMPTY      = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
 # IR ANALYSIS
 export MACRO_POWER_MW    = fakeram7_256x256 3.0 fakeregfile_128x64 1.0 fakeram7_256x32 0.6

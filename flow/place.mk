@@ -17,9 +17,12 @@ include tools/pnr.mk
 
 .PHONY: floorplan place picture early check-floorplan check-floorplan-broken check-flow-broken
 
-# The netlist, the SDC and the flow's own scripts are compared by content, so that a change
-# of any of them, or a switch to another file, reruns the flow from the start.
-FLOW_SCRIPTS = $(sort $(wildcard flow/*.tcl)) flow/config.mk
+# The netlist, the SDC and the scripts of the floorplan and placement are compared by
+# content, so that a change of any of them, or a switch to another file, reruns the flow
+# from the start.
+FLOW_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/post_floorplan.tcl \
+    flow/macro_access.tcl flow/scan_swap.tcl \
+    flow/scan_stitch.tcl flow/clock_source.tcl
 floorplan: $(PLACE_NETLIST_IN) $(PLACE_SDC_IN)
 	mkdir -p $(PLACE_RESULTS)
 	cmp -s $(PLACE_NETLIST_IN) $(PLACE_RESULTS)/1_2_yosys.v || \
@@ -38,6 +41,7 @@ place: floorplan
 	$(ORFS_RUN) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=3_export \
 	    PLACE_DEF=$(abspath $(PLACE_DEF)) PLACE_NETLIST=$(abspath $(PLACE_NETLIST)) \
 	    PLACE_REPORT=$(abspath $(PLACE_REPORT))
+	cp $(PLACE_RESULTS)/scan_chains.txt $(PLACE_DIR)/scan_chains.txt
 	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --config flow/config.mk \
 	    --netlist $(PLACE_NETLIST_IN)
 
@@ -63,7 +67,7 @@ check-floorplan-broken:
 	    --config tests/cases/floorplan_broken.mk --netlist tests/cases/floorplan_broken.v \
 	    > $(PLACE_DIR)/floorplan_broken.txt || status=$$?; \
 	    cat $(PLACE_DIR)/floorplan_broken.txt; echo "check_floorplan exit status $$status"; \
-	    test $$status -eq 1 && test $$(grep -c '^FAIL' $(PLACE_DIR)/floorplan_broken.txt) -eq 19
+	    test $$status -eq 1 && test $$(grep -c '^FAIL' $(PLACE_DIR)/floorplan_broken.txt) -eq 23
 
 # The flow's own checks must stop on a constraint that matches nothing, an unclocked register,
 # an output without a delay, a macro that is loose and overlaps another, and an open supply

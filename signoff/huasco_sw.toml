@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/huasco_sw.v"
-def = "build/route/huasco_sw_final.def"
-gds = "build/route/huasco_sw_final.gds"
+def = "build/final/huasco_sw.def"
+gds = "build/final/huasco_sw.gds"
 
 # MODES
 [[mode]]
@@ -35,6 +35,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement and drive the scan outputs"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the last bit of a scan chain for half a shift period where the chain passes to another clock tree"
 
 # PORTS OUTSIDE THE ADAPTER AND AHB BUDGETS
 [[timing.port]]

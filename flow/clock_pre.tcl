@@ -1,0 +1,70 @@
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+# The platform's clock wire estimate is for a lower layer than the tree uses.
+set_wire_rc -clock -layer M5
+
+# MACRO CLOCK PINS
+# The tree builder would put the macros on a tree of their own, clocked well before the
+# registers around them. Their clock pins come off the tree here and join the register
+# tree once it is built.
+set ::macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+if {[llength $::macro_clock_pins] != 13} {
+  error "Clock tree: [llength $::macro_clock_pins] macro clock pins found, 13 expected"
+}
+puts "Clock tree: [llength $::macro_clock_pins] macro clock pins taken off the tree"
+
+# TREE ROOTS
+# The trees are built on the named outputs of the clock muxes. The divider and its strobe
+# registers stay on the core mux output, ahead of a root buffer that starts the core tree,
+# so the divided trees start early. They take the fastest flop, held against repair.
+foreach {mux name} {core core_clock lane lane_clock prot prot_clock ahb ahb_clock} {
+  set net [[[$block findInst u_clock_unit.u_${mux}_mux.u_mux] findITerm Y] getNet]
+  if {[$block findNet $name] ne "NULL"} {
+    error "Clock tree: a net named $name exists already"
+  }
+  $net rename $name
+}
+
+set root [$block findNet core_clock]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] clock_core_root]
+lassign [[$block findInst u_clock_unit.u_core_mux.u_mux] getLocation] root_x root_y
+$root_buffer setLocation $root_x $root_y
+$root_buffer setPlacementStatus PLACED
+set tree [odb::dbNet_create $block core_tree_clock]
+$tree setSigType CLOCK
+set fast_flop [[ord::get_db] findMaster SDFHx4_ASAP7_75t_SL]
+set dividers 0
+foreach iterm [$root getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[regexp {^u_clock_unit\.divider} [$inst getName]]} {
+    $inst swapMaster $fast_flop
+    $inst setDoNotTouch 1
+    incr dividers
+  } else {
+    $iterm disconnect
+    $iterm connect $tree
+  }
+}
+[$root_buffer findITerm A] connect $root
+[$root_buffer findITerm Y] connect $tree
+$root_buffer setDoNotTouch 1
+global_connect
+if {$dividers != 4} {
+  error "Clock tree: $dividers divider registers found, 4 expected"
+}
+puts "Clock tree: $dividers divider registers on core_clock, the core tree on core_tree_clock"
