@@ -61,7 +61,7 @@ def default_lefs(settings):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "rows": [], "nets": {}}
+    design = {"components": {}, "pins": {}, "rows": [], "nets": {}, "net_pins": {}, "pin_nets": {}}
     section = None
     statement = ""
     with open(path) as file:
@@ -113,6 +113,8 @@ def parse_statement(design, section, text):
     elif section == "NETS":
         for instance, pin in re.findall(r"\( (\S+) (\S+) \)", text):
             design["nets"].setdefault(instance, set()).add(pin)
+            design["net_pins"].setdefault(words[1], []).append((instance, pin))
+            design["pin_nets"][(instance, pin)] = words[1]
 
 
 def read_netlist_masters(path, sizes):
@@ -124,6 +126,17 @@ def read_netlist_masters(path, sizes):
             if match and match.group(1) in sizes:
                 counts[match.group(1)] = counts.get(match.group(1), 0) + 1
     return counts
+
+
+def read_netlist_cells(path, sizes):
+    cells = []
+    pattern = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[\w$.\[\]]+)\s*\(")
+    with open(path) as file:
+        for line in file:
+            match = pattern.match(line)
+            if match and match.group(1) in sizes:
+                cells.append((match.group(2).lstrip("\\"), match.group(1)))
+    return cells
 
 
 def placed_box(component, sizes, dbu):
@@ -341,11 +354,143 @@ def check_scan(checks, design, netlist, sizes):
     open_enable = [name for name in scan if "SE" not in design["nets"].get(name, set())]
     checks.report("scan enable", not open_enable,
                   f"SE connected on {len(scan) - len(open_enable)} of {len(scan)} scan flops")
-    gates = sum(1 for component in components.values() if component["master"].startswith("ICG"))
-    netlist_gates = sum(count for master, count in read_netlist_masters(netlist, sizes).items()
-                        if master.startswith("ICG"))
-    checks.report("clock gates kept", gates == netlist_gates,
-                  f"{gates} clock gates placed, {netlist_gates} in the netlist")
+    held = re.compile(r"^u_clock_unit\.u_\w+_(buffer|mux)\.u_(buffer|mux|select_inverter)$")
+    placed = sorted(component["master"] for name, component in components.items()
+                    if component["master"].startswith("ICG") or held.match(unescape(name)))
+    kept = sorted(master for name, master in read_netlist_cells(netlist, sizes)
+                  if master.startswith("ICG") or held.match(name))
+    checks.report("clock cells kept", placed == kept and bool(kept),
+                  f"{len(placed)} clock gates, buffers and mux cells placed, {len(kept)} in the netlist")
+
+
+CLOCK_MUXES = {"u_clock_unit.u_core_mux.u_mux": "core", "u_clock_unit.u_lane_mux.u_mux": "lane",
+               "u_clock_unit.u_prot_mux.u_mux": "prot", "u_clock_unit.u_ahb_mux.u_mux": "ahb"}
+PASS_CELLS = re.compile(r"^(BUF|INV|HB)")
+CHAIN_COUNT = 16
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def driver_of(design, net):
+    for instance, pin in design["net_pins"].get(net, []):
+        master = design["components"].get(instance, {}).get("master", "")
+        if pin in ("Y", "QN", "Q", "GCLK"):
+            return instance, master
+    return None, None
+
+
+def clock_domain(design, instance):
+    # The divider registers go on an early branch of the core tree when it is built.
+    if unescape(instance).startswith("u_clock_unit.divider"):
+        return "divider"
+    net = design["pin_nets"].get((instance, "CLK"))
+    for _ in range(16):
+        driver, master = driver_of(design, net)
+        if driver is None:
+            return None
+        if not PASS_CELLS.match(master):
+            return CLOCK_MUXES.get(unescape(driver))
+        net = design["pin_nets"].get((driver, "A"))
+    return None
+
+
+def chain_successors(design, net):
+    """Scan inputs, lockup latch inputs and scan outputs reached from a net through buffers."""
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in design["net_pins"].get(net, []):
+            master = design["components"].get(instance, {}).get("master", "")
+            if instance == "PIN" and pin.startswith("scan_out"):
+                found.append(("PIN", pin))
+            elif master.startswith("SDF") and pin == "SI":
+                found.append((instance, pin))
+            elif master.startswith("DLL") and pin == "D":
+                found.append((instance, pin))
+            elif PASS_CELLS.match(master) and pin == "A":
+                output = design["pin_nets"].get((instance, "Y"))
+                if output:
+                    pending.append(output)
+    return found
+
+
+def check_chains(checks, design):
+    components = design["components"]
+    scan = {name for name, component in components.items() if component["master"].startswith("SDF")}
+    chains = []
+    problems = []
+    on_chain = set()
+    for index in range(CHAIN_COUNT):
+        port = f"scan_in[{index}]"
+        net = design["pin_nets"].get(("PIN", port))
+        chain = []
+        while net is not None and len(chain) <= len(scan):
+            successors = chain_successors(design, net)
+            if len(successors) != 1:
+                problems.append(f"chain {index} branches or stops after {len(chain)} elements")
+                break
+            instance, pin = successors[0]
+            if instance == "PIN":
+                if pin != f"scan_out[{index}]":
+                    problems.append(f"chain {index} ends on {pin}")
+                break
+            chain.append(instance)
+            net = design["pin_nets"].get((instance, "Q" if pin == "D" else "QN"))
+        if net is None:
+            problems.append(f"chain {index} stops at {chain[-1] if chain else port}")
+        chains.append(chain)
+        on_chain.update(chain)
+    missing = scan - on_chain
+    flops = [len([name for name in chain if name in scan]) for chain in chains]
+    checks.report("scan chains", not problems and not missing and len(chains) == CHAIN_COUNT,
+                  f"{CHAIN_COUNT} chains hold {len(scan) - len(missing)} of {len(scan)} scan flops"
+                  + (f"; {problems[0]}" if problems else "")
+                  + (f"; {len(missing)} flops on no chain" if missing else ""))
+    checks.report("chain lengths", bool(flops) and min(flops) > 0 and max(flops) - min(flops) <= max(flops) // 50,
+                  f"{min(flops) if flops else 0} to {max(flops) if flops else 0} flops a chain, within 2% of each other")
+
+    latch_faults = []
+    sync_faults = []
+    latches = 0
+    for chain in chains:
+        flops_only = [name for name in chain if name in scan]
+        for previous, current in zip(chain, chain[1:]):
+            if current in scan and previous in scan and clock_domain(design, previous) != clock_domain(design, current):
+                latch_faults.append(f"{unescape(previous)} to {unescape(current)} without a lockup latch")
+        for position, name in enumerate(flops_only):
+            match = re.match(r"^(.*)\.first_stage(\$.*)?$", unescape(name))
+            if match:
+                following = unescape(flops_only[position + 1]) if position + 1 < len(flops_only) else "the chain end"
+                if not following.startswith(match.group(1) + ".q$"):
+                    sync_faults.append(f"{unescape(name)} is followed by {following}")
+    for name, component in components.items():
+        if not component["master"].startswith("DLL"):
+            continue
+        latches += 1
+        net = design["pin_nets"].get((name, "D"))
+        for _ in range(16):
+            driver, master = driver_of(design, net)
+            if driver is None or not PASS_CELLS.match(master):
+                break
+            net = design["pin_nets"].get((driver, "A"))
+        after = [instance for instance, _ in chain_successors(design, design["pin_nets"].get((name, "Q")))]
+        if driver not in scan or len(after) != 1 or after[0] not in scan \
+                or clock_domain(design, driver) == clock_domain(design, after[0]):
+            latch_faults.append(f"lockup latch {unescape(name)} is not between scan flops of two clock trees")
+    checks.report("lockup latches", not latch_faults,
+                  f"{latches} lockup latches, one at each change of clock tree"
+                  if not latch_faults else latch_faults[0])
+    synchronizers = sum(1 for name in scan if re.search(r"\.first_stage(\$|$)", unescape(name)))
+    checks.report("synchronizers on chains", synchronizers > 0 and not sync_faults,
+                  f"each of {synchronizers} first stages is followed by its own second stage"
+                  if not sync_faults else sync_faults[0])
 
 
 def check_layers(checks, design, settings):
@@ -378,6 +523,7 @@ def main():
         check_taps(checks, design, settings, sizes)
         check_pins(checks, design)
         check_scan(checks, design, arguments.netlist, sizes)
+        check_chains(checks, design)
         check_layers(checks, design, settings)
     except (OSError, KeyError, ValueError, IndexError) as error:
         checks.report("inputs", False, f"could not be read: {error!r}")

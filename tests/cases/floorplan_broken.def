@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 300000 300000 ) ;
 ROW ROW_1 asap7sc7p5t 2160 2160 N DO 5000 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 2160 2430 FS DO 5000 BY 1 STEP 54 0 ;
-COMPONENTS 13 ;
+COMPONENTS 14 ;
     - u_buffer_manager.u_bank0.u_macro fakeram7_256x256 + FIXED ( 10000 100000 ) N + HALO 1080 1080 1080 1080 ;
     - u_buffer_manager.u_bank1.u_macro fakeram7_256x256 + FIXED ( 60000 100000 ) N + HALO 1080 1080 1080 1080 ;
     - u_buffer_manager.u_bank2.u_macro fakeram7_256x256 + FIXED ( 110000 120000 ) FN + HALO 1080 1080 1080 1080 ;
@@ -19,6 +19,7 @@ COMPONENTS 13 ;
     - u_flop DFFHQNx1_ASAP7_75t_R + PLACED ( 5000 2160 ) N ;
     - u_scan SDFHx1_ASAP7_75t_R + PLACED ( 8000 2160 ) N ;
     - u_intruder BUFx2_ASAP7_75t_R + PLACED ( 9500 100000 ) N ;
+    - u_lockup DLLx1_ASAP7_75t_R + PLACED ( 11000 2160 ) N ;
     - TAP_1 TAPCELL_ASAP7_75t_R + FIXED ( 2160 2160 ) N ;
 END COMPONENTS
 PINS 7 ;
@@ -51,8 +52,9 @@ PINS 7 ;
         + LAYER M9 ( -20 -42 ) ( 20 42 )
         + FIXED ( 170000 299958 ) N ;
 END PINS
-NETS 2 ;
+NETS 3 ;
     - lane0_in_sop ( PIN lane0_in_sop ) ( u_scan D ) + USE SIGNAL ;
-    - core_clk ( PIN core_clk ) ( u_scan CLK ) ( u_flop CLK ) + USE SIGNAL ;
+    - core_clk ( PIN core_clk ) ( u_scan CLK ) ( u_flop CLK ) ( u_lockup CLK ) + USE SIGNAL ;
+    - scan_link ( u_scan QN ) ( u_lockup D ) + USE SIGNAL ;
 END NETS
 END DESIGN
