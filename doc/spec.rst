@@ -212,9 +212,11 @@ Each egress unit has two contexts. A free context takes a pick from the
 scheduler, asks for the queue's head descriptor, and then waits for its turn.
 Contexts send their packets in pick order. The active context requests its
 cells one at a time, and each grant returns the cell's link two cycles later
-and its data some cycles after that. A request is made only when the cell FIFO
-has room for the cell. The second context does its pick and head read while
-the first sends, so a new packet starts without a gap.
+and its data some cycles after that. The request for the next cell goes out in
+the cycle in which its link returns, so a context can read a cell every second
+cycle. A request is made only when the cell FIFO has room for the cell. The
+second context does its pick and head read while the first sends, so a new
+packet starts without a gap.
 
 Head reads are arbitrated over the six egress units (round robin), since the
 head descriptor has one read port. A context that loses holds its request, its

@@ -154,7 +154,7 @@ port                        dir   function
 ``rd_last[5:0]``            in    the cell is the last of its packet
 ``rd_grant[5:0]``           out   comb, one a cycle
 ``link_rsp_valid[5:0]``     out   one-hot, at grant + 2 (not for a last cell)
-``link_rsp_addr[9:0]``      out   shared
+``link_rsp_addr[9:0]``      out   shared, comb from the link register file, used by the next request in the same cycle
 ``data_rsp_valid[5:0]``     out   one-hot, at grant + ``READ_LATENCY``
 ``data_rsp[255:0]``         out   shared
 ``cell_written``            out   pulse, statistics

@@ -86,9 +86,13 @@ module egress_unit
   assign head_queue = QUEUE_BASE + QUEUE_W'(path[head_ptr]);
   assign head_take = head_req && head_grant;
 
+  // The next cell is requested in the cycle its link returns, with the address
+  // taken straight from the link, so a context can read a cell every second
+  // cycle. Only the sending context waits for a link, so link_rsp_valid needs
+  // no state decode here.
   assign room = reserved < FILL_W'(CELLS);
-  assign rd_req = state[send_ptr] == READ && room;
-  assign rd_addr = addr[send_ptr];
+  assign rd_req = (state[send_ptr] == READ || link_rsp_valid) && room;
+  assign rd_addr = link_rsp_valid ? link_rsp_addr : addr[send_ptr];
   assign rd_queue = QUEUE_BASE + QUEUE_W'(path[send_ptr]);
   assign rd_last = left[send_ptr] <= NCELLS_W'(1);
   assign rd_take = rd_req && rd_grant;
@@ -108,12 +112,13 @@ module egress_unit
           state[c] <= READ;
           left[c] <= head_rsp_ncells;
         end
+        // A grant in the cycle in which the link returns overrides the step to READ.
+        if (link_rsp_valid && send_ptr == 1'(c))
+          state[c] <= READ;
         if (rd_take && send_ptr == 1'(c)) begin
           state[c] <= rd_last ? IDLE : LINK;
           left[c] <= left[c] - 1'b1;
         end
-        if (link_rsp_valid && send_ptr == 1'(c))
-          state[c] <= READ;
       end
     end
 
@@ -126,6 +131,9 @@ module egress_unit
         addr[c] <= link_rsp_addr;
     end
   end
+
+  link_of_sender: assert property (@(posedge clock) disable iff (!rst_n)
+    link_rsp_valid |-> state[send_ptr] == LINK);
 
   always_ff @(posedge clock) begin
     if (!rst_n) begin
