@@ -77,3 +77,89 @@ favours the lane units would not help, because a read is lost only in a cycle
 with no eligible request at all. Not tried yet: a read request issued in the
 cycle the link returns, which would shorten each context's loop from three
 cycles to two.
+
+Read request at the link
+------------------------
+
+The active context of an egress unit used to wait for its link in state
+``LINK``, step to ``READ`` at the edge after the link came back, and request
+the next cell one cycle later. A grant at cycle t gave the next request at
+t+3. The link response is now used in the cycle it arrives, two cycles after
+the grant. ``rd_req`` is raised on ``link_rsp_valid`` as well as in ``READ``,
+and ``rd_addr`` is then taken from ``link_rsp_addr``, so the loop is two
+cycles. Only the sending context ever waits for a link, and an assertion in
+the egress unit checks that. The buffer pipeline model already lets a context
+use the link in the cycle it arrives. Commit ddaf09d.
+
+The egress units were counted over the workload's window of 8,135 cycles by a
+probe module, bound into the egress units and the buffer manager in a separate
+simulation build::
+
+    before: all 8135 read 7937 only_ineligible 125 no_request 73
+    after:  all 8135 read 8077 only_ineligible 33 no_request 25
+
+Each lane egress unit waited on a link in about 3,000 of those cycles before
+and about 1,500 after.
+
+================================================ ========== ==========
+figure                                           before     after
+================================================ ========== ==========
+``bench_write_gbps``                             255.87     255.71
+``bench_read_gbps``                              249.76     253.89
+``bench_short_write_gbps``                       255.33     255.45
+``bench_short_read_gbps``                        254.99     255.41
+``bench_first_beat_cycles``                      20         20
+cycles without a read in the window              198        58
+worst ``core_clk`` slack in synthesis            -72.6 ps   -86.5 ps
+cells in synthesis                               95,080     95,635
+flops in synthesis                               22,336     22,336
+================================================ ========== ==========
+
+The bench figures are from the sign-off's bench check on the branch, and the
+synthesis figures from ``make synth`` on the same RTL. All twelve runs pass.
+The sign-off's coverage check gives 99.78% of lines and 98.56% of branches,
+and its mutation draw catches 27 of 30 mutants and 20 of 20 in control logic,
+with the same three survivors as before. Lint gives only the existing warning
+on the divider, and the equivalence check passes on the synthesized netlist.
+Placement and the rest of the flow were not run on this change.
+
+The worst slack moved in logic that the change does not touch. Both netlists
+fail first at a scheduler's ``nonzero`` flag (-72.6 ps at f66e3cf, -86.5 ps
+now). The paths through the changed logic improved: the worst into
+``read_stage_addr`` went from -2.1 ps to +44.0 ps, and the worst from
+``send_ptr`` from -20.8 ps to -8.0 ps. The worst path from the link register
+file has +438.8 ps. Synthesis gives the same netlist on the same input, but a
+small change moves the worst path a long way. An earlier form of the change
+with the same function, which decoded ``LINK`` before using
+``link_rsp_valid``, gave -203.7 ps on an unchanged ingress path.
+
+What is still missed
+^^^^^^^^^^^^^^^^^^^^
+
+Reads are still short of the goal, and writes lose about five more cells per
+window (9 against 4). With longer runs, on a copy of the testbench that changes
+only the warm-up, the window and the watchdog, the gain shrinks:
+
+===================================== ================= =================
+warm-up and window (core cycles)      write / read      write / read
+                                      before            after
+===================================== ================= =================
+3,000 and 8,000 (the workload)        255.87 / 249.76   255.71 / 253.89
+20,000 and 20,000                     255.80 / 253.39   255.66 / 254.57
+100,000 and 20,000                    254.67 / 255.23   255.82 / 255.23
+===================================== ================= =================
+
+After 100,000 cycles writes no longer fall off as they did before, but reads
+stay at 255.23 Gb/s, so the backlog still grows. The lane egress units
+deliver 8,368 to 8,755 beats in that window against about 8,940 offered and
+10,067 possible. Counted from cycle 100,000 to the end of the run, a lane port
+stays idle at about one edge in ten while its sending context is in ``READ`` or
+``LINK`` and the other context already holds the next head. Our reading is
+that the sender follows a packet that is still being written at its source's
+rate, below the lane port's. This was not traced cycle by cycle.
+
+One more change was tried on a copy of the RTL, on top of this one, and not
+kept. Each egress adapter's ``queue_ready`` was narrowed to the queues whose
+oldest unpicked packet is whole, whenever there was one. It gave 255.81 /
+251.43 on the workload and 255.84 / 255.37 after 100,000 cycles, so picking
+whole packets first does not remove the loss either.
