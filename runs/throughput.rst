@@ -150,16 +150,23 @@ warm-up and window (core cycles)      write / read      write / read
 ===================================== ================= =================
 
 After 100,000 cycles writes no longer fall off as they did before, but reads
-stay at 255.23 Gb/s, so the backlog still grows. The lane egress units
-deliver 8,368 to 8,755 beats in that window against about 8,940 offered and
-10,067 possible. Counted from cycle 100,000 to the end of the run, a lane port
-stays idle at about one edge in ten while its sending context is in ``READ`` or
-``LINK`` and the other context already holds the next head. Our reading is
-that the sender follows a packet that is still being written at its source's
-rate, below the lane port's. This was not traced cycle by cycle.
+stay at 255.23 Gb/s, so the backlog still grows. The lane egress units deliver
+8,368 to 8,755 beats in that window against about 8,940 offered and 10,067
+possible. In the same window a lane port is idle at 1,144 to 1,199 of its
+edges while its sending context is in ``READ`` or ``LINK`` and the other
+context already holds the next head. At nearly all of these edges a cell is
+reserved (stored or in flight), so the cell came too late for the edge. The
+sending context's queue was still open at only 224 to 354 of them, so a packet
+still being written at its source's rate explains only a minority. In the
+workload's window the lane egress units lose the read arbitration in about
+half of all cycles. The cause of the late cells was not traced cycle by cycle.
 
-One more change was tried on a copy of the RTL, on top of this one, and not
-kept. Each egress adapter's ``queue_ready`` was narrowed to the queues whose
-oldest unpicked packet is whole, whenever there was one. It gave 255.81 /
+Two more changes were tried on a copy of the RTL, on top of this one, and not
+kept. First, each egress adapter's ``queue_ready`` was narrowed to the queues
+whose oldest unpicked packet is whole, whenever there was one. It gave 255.81 /
 251.43 on the workload and 255.84 / 255.37 after 100,000 cycles, so picking
 whole packets first does not remove the loss either.
+
+Second, a read arbiter that served lane units first made matters worse (255.81
+/ 246.40 on the workload). After 100,000 cycles that copy did not drain within
+the bench's 6,000 cycles. It was not kept.
