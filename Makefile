@@ -91,6 +91,7 @@ equivalence-broken:
 # The floorplan, place and early targets come with the layout flow.
 -include flow/place.mk
 -include flow/route.mk
+include flow/gatesim.mk
 
 # MODELS
 # The Murphi models run outside continuous integration.
