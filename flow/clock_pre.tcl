@@ -26,9 +26,11 @@ if {[llength $::macro_clock_pins] != 13} {
 puts "Clock tree: [llength $::macro_clock_pins] macro clock pins taken off the tree"
 
 # TREE ROOTS
-# The trees are built on the named outputs of the clock muxes. The divider and its strobe
-# registers stay on the core mux output, ahead of a root buffer that starts the core tree,
-# so the divided trees start early. They take the fastest flop, held against repair.
+# The trees are built on the named outputs of the clock muxes. The divider and its reload
+# register stay on the core mux output, ahead of a root buffer that starts the core tree,
+# so the divided trees start early. They take the fastest flop, held against repair. The
+# strobe register, which samples the sync_strobe pin, stays on the core tree with the
+# other port registers.
 foreach {mux name} {core core_clock lane lane_clock prot prot_clock ahb ahb_clock} {
   set net [[[$block findInst u_clock_unit.u_${mux}_mux.u_mux] findITerm Y] getNet]
   if {[$block findNet $name] ne "NULL"} {
@@ -51,7 +53,7 @@ foreach iterm [$root getITerms] {
     continue
   }
   set inst [$iterm getInst]
-  if {[regexp {^u_clock_unit\.divider} [$inst getName]]} {
+  if {[regexp {^u_clock_unit\.divider(\\?\[|_reload)} [$inst getName]]} {
     $inst swapMaster $fast_flop
     $inst setDoNotTouch 1
     incr dividers
@@ -64,7 +66,7 @@ foreach iterm [$root getITerms] {
 [$root_buffer findITerm Y] connect $tree
 $root_buffer setDoNotTouch 1
 global_connect
-if {$dividers != 4} {
-  error "Clock tree: $dividers divider registers found, 4 expected"
+if {$dividers != 3} {
+  error "Clock tree: $dividers divider registers found, 3 expected"
 }
 puts "Clock tree: $dividers divider registers on core_clock, the core tree on core_tree_clock"

@@ -24,7 +24,7 @@ if {[llength $flops] == 0} {
   error "Scan stitch: no scan flops"
 }
 
-# The divider and its strobe registers move to an early branch of the core tree when the
+# The divider and its reload register move to an early branch of the core tree when the
 # tree is built, so they form a domain of their own here.
 set domain_of [dict create]
 foreach inst $flops {
@@ -33,7 +33,7 @@ foreach inst $flops {
     error "Scan stitch: [$inst getName] is clocked from '$source', not from a clock mux"
   }
   set domain [dict get $mux_domains $source]
-  if {[regexp {^u_clock_unit\.divider} [$inst getName]]} {
+  if {[regexp {^u_clock_unit\.divider(\\?\[|_reload)} [$inst getName]]} {
     set domain divider
   }
   dict set domain_of [$inst getName] $domain
@@ -57,11 +57,13 @@ foreach inst $flops {
 }
 
 # ORDER BY LOCATION
-# Each domain is walked in bands of 10 um, alternating direction from band to band. The
-# core walks in rows and the port domains, which sit along the west and east edges, in
-# columns. A synchronizer pair moves as one unit.
+# The AHB and port domains come first, so that no chain ends on an hclk register, since
+# functional mode times the scan outputs on core_clk. Each domain is walked in bands of
+# 10 um, alternating direction from band to band. The core walks in rows and the port
+# domains, which sit along the west and east edges, in columns. A synchronizer pair
+# moves as one unit.
 set band [expr {10 * [$block getDbUnitsPerMicron]}]
-set units {core {} divider {} lane {} prot {} ahb {}}
+set units {ahb {} prot {} lane {} divider {} core {}}
 foreach inst $flops {
   set name [$inst getName]
   if {[dict exists $seconds $name]} {
@@ -85,7 +87,7 @@ foreach inst $flops {
 
 # Tcl sorts are stable, so sorting by minor and then by major keeps the minor order in each band.
 set ordered {}
-foreach domain {core divider lane prot ahb} {
+foreach domain {ahb prot lane divider core} {
   set sorted [lsort -integer -index 0 [lsort -integer -index 1 [dict get $units $domain]]]
   foreach unit $sorted {
     lappend ordered [lindex $unit 2]

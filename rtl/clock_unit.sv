@@ -65,8 +65,9 @@ module clock_unit (
   );
 
   // DIVIDER
-  // These flops go on the early branch of the core clock in layout. They are
-  // never reset, so core_rst_n leaves the divided clocks running.
+  // The counter and its reload flop go on the early branch of the core clock
+  // in layout, and the strobe flop stays on the core tree with the other port
+  // registers. None is reset, so core_rst_n leaves the divided clocks running.
   logic [1:0] divider;
   logic       divider_strobe;  // sync_strobe, registered
   logic       divider_reload;  // load 00 at the edge after the restart

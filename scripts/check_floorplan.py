@@ -383,7 +383,7 @@ def driver_of(design, net):
 
 def clock_domain(design, instance):
     # The divider registers go on an early branch of the core tree when it is built.
-    if unescape(instance).startswith("u_clock_unit.divider"):
+    if re.match(r"^u_clock_unit\.divider(\[|_reload)", unescape(instance)):
         return "divider"
     net = design["pin_nets"].get((instance, "CLK"))
     for _ in range(16):
