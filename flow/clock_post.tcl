@@ -99,6 +99,7 @@ puts "Clock tree: $delay_cells delay buffers ahead of [llength $tree_loads] core
 # the tree exists.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source [file join [file dirname [info script]] port_buffers.tcl]
 estimate_parasitics -placement
 
 foreach clock {core_clk lane_clk prot_clk hclk} {

@@ -69,6 +69,10 @@ export CTS_ARGS               = -clk_nets {core_tree_clock lane_clock prot_clock
 export CORE_TREE_DELAY_CELLS  = 0
 export HOLD_SLACK_MARGIN      = 10
 
+# ROUTING
+# Nets in the router's last markers are routed again on the routed database.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+
 # FINISH
 # The register-file macros have no layout in the kit.
 export GDS_ALLOW_EMPTY      = fake.*
