@@ -20,13 +20,14 @@ source /opt/signoff/sdc.tcl
 
 # PORTS
 # The tester drives every input half a scan period after the edge and strobes every output half a period
-# before the next one.
+# before the next one. An output may change at any time between the edge that launches it and half a
+# period before the next edge, which a minimum output delay of half a period states.
 set outside [at_mean_arrival scan_clk]
 set inputs [get_ports -filter "direction == input" {scan_in* lane* pcie_* usb3_* dp_* ahb_* sync_strobe}]
 
 set_input_delay {*}$outside 5000 $inputs
 set_output_delay {*}$outside -max 5000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -min 5000 [all_outputs]
 
 # RESETS
 # A zero input delay only ties each raw reset to the scan clock.

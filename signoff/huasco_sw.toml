@@ -29,6 +29,13 @@ model = ["macros/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+# SYNTHESIS
+[[retimed]]
+registers = ["u_buffer_manager.channel_write*", "u_buffer_manager.prefer*", "u_buffer_manager.gen_free_rows*",
+    "u_buffer_manager.link_write_head*", "u_buffer_manager.previous_addr*", "u_buffer_manager.tail_write_addr*",
+    "u_buffer_manager.u_head_writes.entry_head*"]
+reason = "synthesis joins the channel copies of the write registers and the complementary bank preferences, and recodes the free-row counters and the write-address registers that feed them, which the register matching cannot follow; the project's equivalence check proves the netlist equal to the RTL with registers free"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -40,6 +47,34 @@ reason = "scan chains are stitched after global placement and drive the scan out
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold the last bit of a scan chain for half a shift period where the chain passes to another clock tree"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[0] tells a sequential transfer from a non-sequential one, and the slave treats both alike"
+
+# CROSSINGS
+# hclk is asynchronous to the core. core_clk, lane_clk and prot_clk are timed together.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn"]
+modes = ["func"]
+reason = "each raw reset asserts asynchronously and is released through the two-flop synchronizer of its domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req", "u_config_regs.ack", "u_clock_unit.core_in_reset"]
+reason = "the four-phase request and acknowledge between the AHB slave and the core registers, and the core reset flag that the slave answers from"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.req_addr", "u_ahb_slave.req_wdata", "u_ahb_slave.req_write"]
+reason = "address, data and write flag are held from before the request rises until the acknowledge returns, and the core takes them only after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_regs.rsp_rdata", "u_config_regs.rsp_error"]
+reason = "read data and error flag are held from before the acknowledge rises until the request falls, and the slave takes them only after the acknowledge has passed its synchronizer"
 
 # PORTS OUTSIDE THE ADAPTER AND AHB BUDGETS
 [[timing.port]]
@@ -58,11 +93,12 @@ modes = ["func"]
 input_ns = [0.5, 0.5]
 output_ns = [0.0, 0.5]
 
+# The tester strobes outputs half a scan period before the next edge.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [5.0, 5.0]
-output_ns = [0.0, 5.0]
+output_ns = [5.0, 5.0]
 
 [[timing.port]]
 name = "*"
