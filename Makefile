@@ -93,6 +93,25 @@ equivalence-broken:
 -include flow/route.mk
 include flow/gatesim.mk
 
+# SIGN-OFF
+# From a clean checkout: synthesis, the layout to GDS, the whole sign-off and the project's own
+# checks on the routed design. Every step runs even when an earlier one fails, and the target
+# fails if any did.
+OWN_CHECKS = measure-start measure scan-shift reset-x latency-netlist
+
+.PHONY: signoff own-checks
+signoff:
+	$(MAKE) final
+	status=0; \
+	$(SIGNOFF) -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; done; \
+	exit $$status
+
 # MODELS
 # The Murphi models run outside continuous integration.
 .PHONY: model
