@@ -91,13 +91,14 @@ equivalence-broken:
 # The floorplan, place and early targets come with the layout flow.
 -include flow/place.mk
 -include flow/route.mk
+-include flow/measure.mk
 include flow/gatesim.mk
 
 # SIGN-OFF
 # From a clean checkout: synthesis, the layout to GDS, the whole sign-off and the project's own
 # checks on the routed design. Every step runs even when an earlier one fails, and the target
 # fails if any did.
-OWN_CHECKS = measure-start measure scan-shift reset-x latency-netlist
+OWN_CHECKS = check-floorplan measure scan-shift reset-x latency-netlist
 
 .PHONY: signoff own-checks
 signoff:
