@@ -94,12 +94,16 @@ Findings
      - serious
      - Dividers on an early branch of ``core_clk``. Core-side phase enables
        from a copy of the counter on the balanced tree.
-     - clock tree skew script (not run yet)
+     - ``make measure`` on run R4: at SS the lane and prot registers lag
+       the core crossing registers by 52.2 and 89.7 ps (prot misses the
+       limit, listed in ``signoff/pending``), at FF by 25.8 and 53.2 ps; the
+       divider registers sit at 81 ps against 323 to 340 ps at the core
+       registers
    * - R11
      - The router top's IR drop adds to the block's.
      - minor
      - Grid designed for 1.5% from the block's pins, limit 3%.
-     - signoff ``ir`` (not run yet)
+     - sign-off ``ir`` on runs R2 to R4, fed at the block's M9 pins
    * - P1
      - Both egress contexts pick one path with two packets and two credits and
        read the same head, so one packet is sent twice and its rows are freed

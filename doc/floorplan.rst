@@ -10,10 +10,11 @@ a row under the banks, next to the buffer manager. The scripts in ``flow/``
 find every macro and port by its master or name and place it from the core
 size, so the same scripts serve any netlist of the design.
 
-.. image:: images/huasco_sw_placed.png
+.. image:: images/huasco_sw_routed.png
 
-The picture shows cell density after placement in run P2 (*Placement runs*),
-with the macros in red and the pins on the west, east and north edges.
+The picture shows cell density of the routed layout of run R4 (*Routing runs*
+and *Sign-off runs*), with the macros in red and the pins on the west, east
+and north edges.
 
 Outline
 -------
@@ -36,15 +37,17 @@ fakeram7_256x32    1     8.36 x 42.0  351.1
 fakeregfile_128x64 4     8.36 x 33.6  1,123.6
 ================== ===== ============ ==========
 
-With the 13,450 um2 of cells of the ``PATHS`` = 8 netlist in run P2 the core
-is 252.936 by 194.670 um (49,239 um2, width over height 1.299) and the die
-257.256 by 198.990 um (51,192 um2). The plan had 9,000 um2 of cells and a core
-of about 230 by 177 um. Run P1, at ``PATHS`` = 16, had a core of 264.438 by
-203.580 um.
+The outline is frozen with the RTL. With the 13,425.2 um2 of cells of the
+frozen ``PATHS`` = 8 netlist the core is 253.044 by 194.400 um (49,191.8 um2,
+720 rows of 4,686 sites, width over height 1.302) and the die 257.364 by
+198.720 um (51,143.4 um2). The plan had 9,000 um2 of cells and a core of about
+230 by 177 um. Run P2, before the last RTL change, had a core of 252.936 by
+194.670 um, and run P1, at ``PATHS`` = 16, one of 264.438 by 203.580 um.
 
 Scan flops, taps, the clock tree and repair come on top of the 53%. The swap
 from DFFHQN to SDFH adds 0.073 um2 (a quarter) to each flop, 1,630 um2 in P2,
-which reached 58% after placement.
+which reached 58% after placement. The routed layout of run R4 holds 59.3%
+(cells 33.6%, macros 25.7%, ``make measure``).
 
 Pool row
 --------

@@ -11,7 +11,7 @@ PLACE_DEF         = $(PLACE_DIR)/$(TOP)_placed.def
 PLACE_NETLIST     = $(PLACE_DIR)/$(TOP)_placed.v
 PLACE_REPORT      = $(PLACE_DIR)/$(TOP)_placed.rpt
 PLACE_PICTURE     = $(PLACE_DIR)/$(TOP)_placed.png
-README_PICTURE    = doc/images/$(TOP)_placed.png
+README_PICTURE    = $(PLACE_DIR)/$(TOP)_placed_small.png
 
 include tools/pnr.mk
 

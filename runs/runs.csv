@@ -7,3 +7,9 @@ S3,2026-12-23,680ae5c+,synth,-81.17,-27266.44,,,,28249.2,113626,"PATHS=16 (RTL d
 S4,2026-12-23,680ae5c+,synth,-109.15,-33018.52,,,,29488.9,123039,"PATHS=20 (trial); working-tree RTL 0274c6dd62a0; 26602 flops; SLVT 3.4%"
 S5,2026-12-23,b463d2d,synth,-72.55,-4838.82,,,,25904.2,95089,"PATHS=8 (RTL default); core_clk worst by ideal clocks and fan-out wires; 22336 flops; SLVT 2.3%"
 P2,2026-12-23,b463d2d,place,0.09,0.00,-4.89,,,28656,95089,"PATHS=8; scan flops with SI on their own QN; die 257.256 x 198.990 um, core 252.936 x 194.670 um; utilization 53% at the floorplan, 58% placed; hold before the clock tree; placed netlist proved equal to the RTL; early sign-off PARTIAL with lock, placement, exceptions, constrained and sdc passed"
+C1,2026-12-23,f66e3cf+,cts,,,,,,,,"clock trees per clock with the macro pins on leaf nets; the kit clock gate with its enable tied high hid the divider's 216 ps from the timer; lane registers near 530 ps at SS (runs/clock_tree.rst)"
+C2,2026-12-23,f66e3cf+,cts,,,,,,,,"held buffers carry the divided clocks; the builder balanced lane and prot into one core tree of 22,258 sinks at 392 to 439 ps, over 350 (runs/clock_tree.rst)"
+C3,2026-12-23,f66e3cf+,cts,,,,,,,,"four trees on the named mux outputs, divider on the root net: core tree 252 to 262 ps of its own, lane 193 to 204, prot 219 to 234 (runs/clock_tree.rst)"
+R1,2026-12-23,f66e3cf+,route,38,0,,1,316,,,"setup after repair at global route; 316 router markers along the pins of one mirrored register file (runs/routing.rst)"
+R2,2026-12-23,e2a4925,signoff,59.0,,-45.7,4,6,16472,,"macros moved off M5 tracks; 6 router markers on one net, which the later repair stage clears; first whole sign-off: layout, decks and setup pass, hold misses 34 to 46 ps at shift-mode outputs, gatesim fails at power-up, crossings unlisted, one port skew and four port buffers (runs/signoff.rst)"
+R3,2026-12-23,fdcd98b,signoff,42.2,,7.5,,0,16507,,"RTL with the read request at the link; input port buffers; strobe register on the core tree; sign-off of logic, timing, layout and decks: all pass but one port buffer at scan_out[11] (runs/signoff.rst)"

@@ -1,0 +1,81 @@
+Sign-off runs
+=============
+
+Each whole run is ``signoff run signoff/huasco_sw.toml`` on the routed layout
+of ``make final``, with every check of both modes at the SS, TT and FF
+corners. Timing paths that touch a macro rest on its typical-only Liberty and
+are estimates, and so are power and IR drop, which take the macros' power
+from the specification.
+
+R2: first whole run
+-------------------
+
+The run took 77 minutes with ``-j 3`` and ended in SIGNOFF FAIL. Most of the
+failures were rows of ``signoff/pending`` that no longer failed. The real
+misses were these:
+
+.. code-block:: text
+
+   fail output_hold/shift/FF: -0.04565 ns (at least 0), u_ahb_slave.ahb_hrdata[29]$_DFFE_PP_/QN
+        to ahb_hrdata[29]; 34 of 844 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.23834 ns (at most 0.05),
+        u_clock_unit.divider_strobe$_DFF_P_/CLK at 0.04695, mean 0.2853
+   fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_clk,
+        scan_in[10], scan_in[11], scan_in[13]
+   fail unlisted/func: 84 crossings with no [[crossing]] entry
+   fail rules/Metal_Spacing/M4: 4 in routing/violations.txt: VDD and _039525_ at 124.698 17.124 um
+   fail registers: 254 of 22332 registers' next states differ from the RTL
+   fail synth/test=workload: fails from seed1, seed3, ones: BENCH FAIL, after: 2.400 ns
+        ERROR: usb3 egress header 0x3bf7a39d has a wrong HEC
+
+Causes and fixes:
+
+* Shift-mode output hold. Outputs were held to a minimum output delay of 0 on
+  ``scan_clk``, but the tester strobes them half a scan period before the next
+  edge. The minimum output delay in ``constraints/shift.sdc`` is now half a
+  period, and the project's shift-mode port entry says so.
+* Port skew. ``divider_strobe`` samples the ``sync_strobe`` pin, so it is a
+  port register, but it sat on the early branch with the divider. It went back
+  to the core tree. Only the counter and its reload register stay early.
+* Port buffers. Repair had removed some port buffers after the chains were
+  stitched, and clock ports get none from the flow. A hook after the clock
+  tree now gives every port its own held buffer.
+* Crossings. The entries for the two raw resets, the request, acknowledge and
+  core reset synchronizers, and the held request and response data went into
+  the configuration. One more crossing, the AHB reset synchronizer ending a
+  scan chain on ``scan_out``, was removed by stitching the AHB and port
+  domains first.
+* Router markers. The repair stage after detailed routing (runs/routing.rst).
+* RTL match. Synthesis joins the two channel copies of the write registers and
+  the complementary bank preferences and recodes the free-row counters, which
+  the sign-off's register matching does not follow. The project's equivalence
+  check proves the netlist equal to the RTL with registers free, and the
+  registers are listed under ``[[retimed]]``, so their fan-out rests on the
+  sign-off's random runs.
+* Gate-level simulation. From a random start, the netlist's port registers
+  show random beats until the first ``core_rst_n`` reaches them, and the
+  testbench's adapter models take those beats. The design behaves as
+  specified. The testbench has to leave the ports alone until then.
+
+Passed in that run: lock, design, size, structure (one unread input to list),
+lvs, equiv, placement, grid, macros, power, ir, parasitics, corners,
+coverage, bench, mutants, sdc, constrained and exceptions.
+
+R3: logic, timing, layout and decks again
+-----------------------------------------
+
+On the layout with the fixes above and the RTL with the read request at the
+link (``--only logic,timing,layout,decks``, 39 minutes with ``-j 4``) every
+check passed except the pending rows and one port buffer (``scan_out[11]``,
+which a chain drives directly). Output ports now get a buffer too.
+
+============================ ========== ==========
+figure                       R2         R3
+============================ ========== ==========
+setup slack                  +59.0 ps   +42.2 ps
+hold slack                   -45.7 ps   +7.5 ps
+router markers               6          0
+crossings not listed         84         0
+RTL match                    fails      passes
+power                        98.5 mW    99.0 mW
+============================ ========== ==========
