@@ -13,3 +13,4 @@ C3,2026-12-23,f66e3cf+,cts,,,,,,,,"four trees on the named mux outputs, divider 
 R1,2026-12-23,f66e3cf+,route,38,0,,1,316,,,"setup after repair at global route; 316 router markers along the pins of one mirrored register file (runs/routing.rst)"
 R2,2026-12-23,e2a4925,signoff,59.0,,-45.7,4,6,16472,,"macros moved off M5 tracks; 6 router markers on one net, which the later repair stage clears; first whole sign-off: layout, decks and setup pass, hold misses 34 to 46 ps at shift-mode outputs, gatesim fails at power-up, crossings unlisted, one port skew and four port buffers (runs/signoff.rst)"
 R3,2026-12-23,fdcd98b,signoff,42.2,,7.5,,0,16507,,"RTL with the read request at the link; input port buffers; strobe register on the core tree; sign-off of logic, timing, layout and decks: all pass but one port buffer at scan_out[11] (runs/signoff.rst)"
+R4,2026-12-23,217ae10,signoff,32.4,0,7.1,4,0,16543,111847,"output port buffers; whole sign-off SIGNOFF OPEN: 26 checks pass, gatesim and the throughput goals open; own checks: SS core_clk insertion 359.7 ps at a register-file pin and prot crossing skew 89.7 ps missed (runs/signoff.rst)"

@@ -79,3 +79,61 @@ crossings not listed         84         0
 RTL match                    fails      passes
 power                        98.5 mW    99.0 mW
 ============================ ========== ==========
+
+R4: second whole run
+--------------------
+
+With buffers on the scan outputs as well, the whole run (51 minutes with
+``-j 4``, ``--record``) ended in SIGNOFF OPEN, with only the open rows of
+``signoff/pending`` failing:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 996 s
+   PASS  clocks       19 of 19 items passed, 2800 s
+   PASS  drc          3 of 3 items passed, 2891 s
+   PASS  mutants      2 of 2 items passed, 3068 s
+   OPEN  gatesim      1 of 24 items passed, 2527 s
+   OPEN  goals        0 of 2 items passed, 0 s
+   SIGNOFF OPEN huasco_sw (not signed off): 26 passed; open: gatesim, goals;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup path at SS ends in the scheduler's eligibility flags and the
+worst hold path at FF in an egress unit:
+
+.. code-block:: text
+
+   Startpoint: g_ingress[3].u_ingress_unit.head_select[1]$_DFFE_PP_
+   Endpoint: g_egress[1].u_scheduler.nonzero[6]$_DFF_P_
+                                           0.0324   slack (MET)
+   Startpoint: g_egress[2].u_egress_unit.slot[0][11]$_DFFE_PP_
+   Endpoint: g_egress[2].u_egress_unit.write_slot[1]$_DFFE_PP_
+                                           0.0071   slack (MET)
+
+====================================== ===============
+figure                                 R4
+====================================== ===============
+setup slack (func, SS)                 +32.4 ps
+hold slack (FF, both modes)            +7.1 ps
+setup slack (shift, SS)                +593.7 ps
+clock slew at registers                30.2 ps
+port skew                              87.2 ps
+IR drop                                0.88% (6.1 mV)
+power on the workload                  99.2 mW
+placed cells, cell area                111,847, 16,543 um2
+utilization (cells, taps, macros)      59.7%
+wire length, vias                      844,830 um, 1,121,384
+router markers, DRC markers judged     0, 0
+lines and branches covered             99.8%, 98.6%
+mutants caught                         27 of 30, 20 of 20
+====================================== ===============
+
+The gatesim items fail as in R2 (the testbench fault described there). The
+project's own clock script on the same layout missed two targets at SS:
+``core_clk`` insertion of 359.7 ps at the read clock pin of ``u_link_high``
+(the registers stay at or under 339.7 ps), and 89.7 ps between ``prot_clk``
+port registers and the core registers that capture them. The prot tree is
+about 30 ps slower than the lane tree, whose crossings see 52.2 ps. Raising
+the core tree would mend the crossing and break the core insertion limit
+further, so the next step is a faster prot tree and a shorter path to the
+register-file clock pins. Not tried yet.

@@ -9,65 +9,81 @@ shared pool of 1,024 cells, schedules them per egress adapter against link
 credits, and sends them out on the east edge. The block is one flat level in
 ASAP7, `huasco_sw`, with nine SRAM macros, at a 1.0 GHz core clock.
 
-![Placed huasco_sw: the pool row of four banks across the middle, the HopID table at its west end, the four register files below it, ingress pins west, egress pins east](doc/images/huasco_sw_placed.png)
+![Routed huasco_sw, cell density: the pool row of four banks across the middle, the HopID table at its west end, the four register files below it, ingress pins west, egress pins east, AHB, clocks and test north](doc/images/huasco_sw_routed.png)
 
-The picture is the placement density of run P2 (commit 840e6e0).
+The picture is the cell density of the routed layout of run R4 (commit
+217ae10).
 
 Status
 ------
 
-The design is **not signed off**. It has been synthesized and placed, not
-routed. No clock tree, routing, GDS or whole sign-off run exists yet.
+The design is **not signed off**. It is routed and streamed to GDS, and the
+whole sign-off (run R4, commit 217ae10, `signoff run
+signoff/huasco_sw.toml`) passes every check of both modes at the SS, TT and
+FF corners except those listed as open below.
+
+The RTL is frozen at commit c7a1d5a. The outline that the floorplan fixes from
+53% utilization of that netlist is a die of 257.364 x 198.720 um
+(51,143.4 um2) and a core of 253.044 x 194.400 um (49,191.8 um2).
 
 Closed:
 
-* Specification, interface, unit contracts and design review (`doc/`).
-* Murphi models of the credit loop and the buffer-manager pipeline
-  (`make model`, outside CI): all eleven configurations give their expected
-  result.
+* Specification, interface, unit contracts and design review (`doc/`), and
+  Murphi models of the credit loop and the buffer-manager pipeline
+  (`make model`, outside CI).
 * RTL of every unit at full size, `PATHS` = 8, with the nine macros behind
   wrappers and our own macro models.
-* Synthesis, with the cell count at `PATHS` 8, 12, 16 and 20 (runs S1 to S5).
-* Floorplan, pins, power grid, scan flop swap and placement, with the flow's
-  own checks and the floorplan check, each seen to fail on a bad input.
-* Timing at placement: worst `core_clk` setup slack +0.09 ps at the slow
-  corner with ideal clocks (run P2).
-* Equivalence of the placed netlist with the RTL (scan enable held at 0).
-* Early sign-off on the placed DEF: lock, placement, exceptions, constrained
-  and sdc pass.
-* The testbench: all twelve runs pass the sign-off's bench check, with 99.8%
-  line and 98.6% branch coverage, and the mutation draw catches 27 of 30
-  mutants over all modules and 20 of 20 in control logic. The three survivors
-  are listed in `tb/README.rst`.
+* Layout to GDS (`make final`): floorplan, pins, power grid, scan swap and 16
+  chains stitched by location with lockup latches, placement, our own clock
+  tree hooks (the divider on an early branch, the macros on the register
+  tree), routing on M2 to M7 with no router marker, and the GDS.
+* Sign-off on run R4: lock, design, bench, coverage, mutants, size,
+  structure, crossings, equiv, rtl, placement, macros, grid, routing, power,
+  IR drop, DRC, LVS, corners, parasitics, setup and hold in both modes,
+  clocks, electrical, sdc, constrained and exceptions.
+* The project's own checks on the routed design (`make own-checks`): scan
+  shift through every chain, the four-state reset run, both fixed latencies
+  on the netlist, utilization and SLVT share.
 
-Open (each with its figure in `signoff/pending` or `tb/pending`):
+Open (each with its figure in `signoff/pending`):
 
-* Throughput: the workload gives 255.87 Gb/s written and 249.76 Gb/s read
-  against 256 each (`runs/throughput.rst`).
-* Clock tree, routing, GDS, the whole sign-off, scan stitching, the scan
-  shift and four-state simulations, IR drop at sign-off, crossings, and the
-  hand-off views.
+* Throughput: the workload gives 255.71 Gb/s written and 253.89 Gb/s read
+  against 256 each. Three changes were tried for the read side, and one was
+  kept (`runs/throughput.rst`).
+* Gate-level simulation: the testbench's adapter models take beats that the
+  netlist shows from a random start before the first reset reaches a port.
+* Clock insertion and skew at the slow corner: `core_clk` reaches 359.7 ps at
+  a register file's clock pin against 350 (the registers stay at or under
+  339.7 ps), and the prot ports lag the core crossing registers by 89.7 ps
+  against 80 (`runs/clock_tree.rst`).
 * The first-beat latency meets its limit of 20 core cycles with no margin.
+* Not done yet: the hand-off views (LEF, Liberty per corner, SDC for the
+  router top) and the read of those views at a scratch top.
 
 Targets
 -------
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz | setup +0.09 ps at placement, slow corner, ideal clocks | P2 |
-| write throughput | 256 Gb/s | 255.87 Gb/s | sign-off bench check, `workload`, `.ci/run` in a clean clone at 7d1c69d |
-| read throughput | 256 Gb/s | 249.76 Gb/s | sign-off bench check, `workload`, `.ci/run` in a clean clone at 7d1c69d |
-| first-beat latency, lane to lane | 20 core cycles | 20 | sign-off bench check, `latency`, `.ci/run` in a clean clone at 7d1c69d |
-| line and branch coverage | 90% | 99.8% and 98.6% | sign-off coverage check, `.ci/run` in a clean clone at 7d1c69d |
-| mutants caught | 85% of 30, 70% of 20 | 90% and 100% | sign-off mutation check, `.ci/run` in a clean clone at 7d1c69d |
-| pick and credit decrement | one core cycle | one core cycle by construction | specification, Pipeline |
-| standard cells | 50,000 planned | 95,089 at `PATHS` 8 | S5 |
-| utilization at the floorplan | 53% | 53.0% | P2 |
-| outline | 1.3 : 1 | die 257.256 x 198.990 um, core 252.936 x 194.670 um | P2 |
-| SLVT share | 28% | 2.3% of cells | S5 |
-| static IR drop | 3% (1.5% from the block's pins) | 0.24% VDD, 0.35% VSS, estimate of the flow at placement | P1 |
-| insertion delay, skew | 350 / 420 ps, 80 ps | not measured (no clock tree) | |
-| setup and hold at sign-off | 0 ps | not run | |
+| core clock, setup | 1.0 GHz | +32.4 ps at SS, worst of both modes | R4 sign-off |
+| hold | 0 ps | +7.1 ps at FF | R4 sign-off |
+| write throughput | 256 Gb/s | 255.71 Gb/s | R4 sign-off bench, `workload` |
+| read throughput | 256 Gb/s | 253.89 Gb/s | R4 sign-off bench, `workload` |
+| first-beat latency, lane to lane | 20 core cycles | 20, on the RTL and on the routed netlist | R4 sign-off bench; `make latency-netlist` |
+| pick and credit decrement | one core cycle | one cycle on the RTL (`latency`, `credits`); on the netlist only through the credit counts | R4 |
+| insertion delay, `core_clk` | 350 ps | 359.7 ps at SS (macro pin), 214.2 ps at FF | `make measure`, R4 |
+| insertion delay, `lane_clk` / `prot_clk` | 420 ps | 381.6 / 413.2 ps at SS, 224.3 / 248.4 ps at FF | `make measure`, R4 |
+| skew within a domain | 80 ps | 36.4 ps at SS (core) | `make measure`, R4 |
+| skew at crossing registers, lane / prot | 80 ps | 52.2 / 89.7 ps at SS, 25.8 / 53.2 ps at FF | `make measure`, R4 |
+| line and branch coverage | 90% | 99.8% and 98.6% | R4 sign-off |
+| mutants caught | 85% of 30, 70% of 20 | 90% and 100% | R4 sign-off |
+| standard cells | 50,000 planned | 95,005 after synthesis, 111,847 routed | R4 |
+| utilization | 53% at the floorplan | 53.00% at the floorplan, 59.3% routed | R4 |
+| SLVT share | 28% | 2.71% of cells | `make measure`, R4 |
+| static IR drop | 3% (1.5% from the block's pins) | 0.88% | R4 sign-off (estimate: macros by the specification's power) |
+| power, workload | | 99.2 mW | R4 sign-off (estimate) |
+
+Figures that touch a macro rest on its typical-only Liberty and are estimates.
 
 Building and testing
 --------------------
@@ -77,13 +93,21 @@ The test command, which continuous integration runs, is
     bash .ci/run
 
 It calls `make ci`: the sign-off's lock, design, testbench, coverage and
-mutation checks, then
-synthesis, placement, the floorplan and flow checks with their failure cases,
-equivalence of the placed netlist with the RTL (and of a broken netlist,
-which must fail), and the early sign-off on the placed DEF.
+mutation checks, then synthesis, placement with the scan chains, the floorplan
+and flow checks with their failure cases, equivalence of the placed netlist
+with the RTL (and of a broken netlist, which must fail), and the early
+sign-off on the placed DEF. It passed in a clean clone at 217ae10 in 16
+minutes.
 
-Other targets: `make synth`, `make place`, `make picture`, `make equivalence`,
-`make model`.
+`make signoff` rebuilds everything from a clean checkout to GDS, runs the
+whole sign-off and then the project's own checks (`make own-checks`), and
+fails if any of them does. It runs outside CI and takes about 80 minutes.
+Other targets: `make synth`, `make place`, `make cts`, `make final`,
+`make final-picture`, `make equivalence`, `make measure`, `make scan-shift`,
+`make reset-x`, `make latency-netlist`, the failure cases of each own check
+(`make measure-broken`, `scan-shift-broken`, `reset-x-broken`,
+`latency-netlist-broken`, `check-floorplan-broken`, `check-flow-broken`,
+`equivalence-broken`), and `make model`.
 
 The project needs the installed `signoff` command, which judges every result;
 only its SIGNOFF PASS is a sign-off. The synthesis, layout, simulation and
@@ -97,13 +121,13 @@ Layout
 |---|---|
 | `rtl/` | RTL, one module per file |
 | `macros/` | simulation models of the three macro types |
-| `tb/` | top-level testbench and reference model |
+| `tb/` | top-level testbench and reference model; `tb/gate/` the gate-level runs |
 | `model/` | Murphi models |
 | `constraints/` | SDC by clock and interface, modes `func` and `shift` |
-| `flow/` | floorplan, pins, power grid, scan swap and placement scripts |
-| `scripts/` | the floorplan check |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, routing and measurement scripts |
+| `scripts/` | the floorplan check and the layout measurements |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, units, floorplan, models, design review |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tools/` | tool-specific scripts and notes |
-| `tests/` | test inputs of the project's own checks |
+| `tests/` | test inputs and generators of broken inputs for the project's own checks |
