@@ -57,6 +57,11 @@ an edge.
   the fourth rising edge of its port clock on (the exact edge is in the
   specification, Resets), before the core logic enters reset, and stays low
   until the core logic has left reset. No transfer moves in between.
+* The port registers start in an unknown state, so ``in_ready`` and
+  ``out_valid`` are undefined from power-up until the first ``core_rst_n``
+  assertion has brought them low as above. Until then an adapter must keep
+  its own ``valid``, ``ready`` and ``credit_valid`` low and ignore the port
+  outputs.
 
 North edge
 ----------

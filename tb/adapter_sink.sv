@@ -18,6 +18,7 @@ class adapter_sink;
   bit ready;
   bit credit_valid;
   logic [4:0] credit_path;
+  bit started;                   // the port has taken its first core reset
 
   // SETTINGS
   int ready_percent;
@@ -66,9 +67,10 @@ class adapter_sink;
     strobe_delayed = 0;
     port_edge = 0;
     edges = 0;
-    ready = 1;
+    ready = 0;
     credit_valid = 0;
     credit_path = '0;
+    started = 0;
     ready_percent = 100;
     credit_delay_min = 1;
     credit_delay_max = 1;
@@ -104,6 +106,9 @@ class adapter_sink;
   // PORT EDGE
   function void clock_edge(logic out_valid, logic out_sop, logic out_eop, logic [127:0] out_data,
                            longint cycle);
+    if (!started)
+      return;
+
     edges++;
     now = cycle;
 
@@ -287,6 +292,19 @@ class adapter_sink;
     due_cycle.delete();
     held_path.delete();
     extra_path.delete();
+  endfunction
+
+  // The egress outputs are undefined until the port's reset register has
+  // taken core_rst_n, so the model takes no beat and returns no credit before.
+  function void stand_by();
+    started = 0;
+    ready = 0;
+    credit_valid = 0;
+    hold_pending = 0;
+  endfunction
+
+  function void start();
+    started = 1;
   endfunction
 
   // No hold check across a core reset, whose ports drop out_valid.

@@ -16,6 +16,7 @@ class adapter_source;
   // DRIVEN VALUES
   beat_t beat;
   bit valid;
+  bit started;                  // the port has taken its first core reset
 
   // PLANNED BEATS
   beat_t plan [$];
@@ -51,6 +52,7 @@ class adapter_source;
     port_edge = 0;
     beat = '0;
     valid = 0;
+    started = 0;
     abort_pending = 0;
     paused = 0;
     running = 0;
@@ -82,6 +84,9 @@ class adapter_source;
 
   // PORT EDGE
   function void clock_edge(logic ready, longint cycle);
+    if (!started)
+      return;
+
     if (valid && ready) begin
       model.ingress_beat(index, beat, cycle);
       beats_accepted++;
@@ -204,6 +209,17 @@ class adapter_source;
   function void abort();
     abort_pending = 1;
     running = 0;
+  endfunction
+
+  // in_ready is undefined until the port's reset register has taken
+  // core_rst_n, so the model offers nothing and reads nothing before that.
+  function void stand_by();
+    started = 0;
+    valid = 0;
+  endfunction
+
+  function void start();
+    started = 1;
   endfunction
 
   function bit idle();

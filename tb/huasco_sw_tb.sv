@@ -337,6 +337,8 @@ module huasco_sw_tb;
   // that edge. On release the synchronizer shows it at R, and the port reset
   // register lets go at Q, its first edge after R+12. The outputs are
   // therefore low up to the edge after Q, and in_ready is high after it.
+  // An adapter that has not started yet starts at P0 + 2, the first edge at
+  // which its port outputs are known.
   function automatic void watch_core_reset(longint upcoming);
     longint sync_edge;
     longint release_edge;
@@ -354,6 +356,10 @@ module huasco_sw_tb;
           reset_port_edges[a]++;
         else if (upcoming >= sync_edge + 2)
           reset_port_edges[a] = 0;
+        if (reset_port_edges[a] >= 2 && !source[a].started) begin
+          source[a].start();
+          sink[a].start();
+        end
         if (release_edge >= 0 && port_release_edge[a] < 0 && reset_port_edges[a] >= 0 && upcoming > release_edge) begin
           port_release_edge[a] = upcoming;
           port_release_count[a] = reset_port_edges[a];
@@ -1160,10 +1166,10 @@ module huasco_sw_tb;
     scan_mode = 0;
     scan_en = 0;
     scan_in = '0;
+    // The unreset switch sends junk, so the adapters wait for the core reset.
     for (int a = 0; a < ADAPTERS; a++) begin
-      source[a].valid = 0;
-      sink[a].ready = 1;
-      sink[a].credit_valid = 0;
+      source[a].stand_by();
+      sink[a].stand_by();
     end
     wait_cycles(2);
     pulse_strobe(1);
@@ -1575,8 +1581,96 @@ module huasco_sw_tb;
     drain(20000);
     if (model.padded_count == 0 || model.truncated_count == 0)
       fail("bench: incast sent no early or late eop");
+    sweep_cell_limits();
+    queued_first_beats();
+    drain(6000);
     check_statistics();
     check_configuration();
+  endtask
+
+  // Each source fills its own queue, path p of the next egress adapter.
+  task automatic sweep_cell_limits();
+    logic [31:0] written_before;
+    logic [31:0] written;
+    logic [31:0] read_cells;
+    logic [31:0] core_cycles;
+    longint at_cycle;
+    int received [ADAPTERS];
+
+    for (int p = 0; p < PATHS; p++) begin
+      wait_sources_idle(2000);
+      wait_cycles(20);
+      for (int s = 0; s < ADAPTERS; s++) begin
+        set_route(s, 20, (s + 1) % ADAPTERS, p, 1, 0);
+        set_path((s + 1) % ADAPTERS, p, 0, p % GROUPS, 10);
+        received[s] = sink[(s + 1) % ADAPTERS].received_on[p];
+      end
+      snapshot(written_before, read_cells, core_cycles, at_cycle);
+      for (int s = 0; s < ADAPTERS; s++)
+        for (int i = 0; i < 3; i++)
+          plan_on(s, 20, 156, 0);
+      wait_cycles(400);
+
+      snapshot(written, read_cells, core_cycles, at_cycle);
+      if (written - written_before != 60)
+        fail($sformatf("six queues of path %0d with cell limit 10 took %0d cells of three five-cell packets each, expected 60",
+                       p, written - written_before));
+      for (int s = 0; s < ADAPTERS; s++)
+        if (source[s].idle())
+          fail($sformatf("%s path %0d with cell limit 10 let the third five-cell packet of %s through its ingress port",
+                         adapter_name((s + 1) % ADAPTERS), p, adapter_name(s)));
+
+      for (int s = 0; s < ADAPTERS; s++)
+        set_path((s + 1) % ADAPTERS, p, 2, p % GROUPS, 10);
+      for (int s = 0; s < ADAPTERS; s++)
+        wait_received((s + 1) % ADAPTERS, p, received[s] + 3, 1000, "cell limit of every queue");
+    end
+  endtask
+
+  // While a port's head packet waits for admission, one-beat packets to
+  // four other queues fill its beat FIFO. The other ports meanwhile send to
+  // HopID 30, whose entry is never written, so the lookup keeps answering
+  // with drops. Each queued packet must keep its own route and outcome when
+  // the FIFO moves again.
+  task automatic queued_first_beats();
+    int hop_list [$];
+    int weight_list [$];
+    hop_list = '{30};
+    weight_list = '{1};
+
+    wait_sources_idle(2000);
+    wait_cycles(20);
+    for (int s = 0; s < ADAPTERS; s++) begin
+      set_route(s, 20, (s + 1) % ADAPTERS, 7, 1, 0);
+      for (int k = 0; k < 4; k++)
+        set_route(s, 21 + k, (s + 2 + k) % ADAPTERS, (s + k) % 7, 1, 0);
+      source[s].set_hops(hop_list, weight_list);
+      source[s].length_min = 0;
+      source[s].length_max = 12;
+      source[s].gap_percent = 0;
+      source[s].early_percent = 0;
+      source[s].late_percent = 0;
+      source[s].cut_percent = 0;
+    end
+
+    for (int held = 0; held < ADAPTERS; held++) begin
+      set_path((held + 1) % ADAPTERS, 7, 0, 3, 1);
+      for (int s = 0; s < ADAPTERS; s++)
+        source[s].running = (s != held);
+      plan_on(held, 20, 0, 0);
+      plan_on(held, 20, 0, 0);
+      for (int i = 0; i < 8; i++)
+        plan_on(held, 21 + i % 4, $urandom_range(12), 0);
+      wait_cycles(300);
+      if (source[held].idle())
+        fail($sformatf("%s path 7 with cell limit 1 and no credits let a second packet of %s through",
+                       adapter_name((held + 1) % ADAPTERS), adapter_name(held)));
+      set_path((held + 1) % ADAPTERS, 7, 2, 3, 1);
+      wait_cycles(200);
+      stop_sources();
+      wait_sources_idle(2000);
+      wait_cycles(20);
+    end
   endtask
 
   // TEST: CREDITS

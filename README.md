@@ -47,11 +47,16 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-* Throughput: the workload gives 255.71 Gb/s written and 253.89 Gb/s read
-  against 256 each. Three changes were tried for the read side, and one was
+* Throughput: the workload gives 255.71 Gb/s written and 253.89 Gb/s read in
+  run R4, and 255.81 and 252.97 Gb/s with the testbench change above, against
+  256 each. Three changes were tried for the read side, and one was
   kept (`runs/throughput.rst`).
-* Gate-level simulation: the testbench's adapter models take beats that the
-  netlist shows from a random start before the first reset reaches a port.
+* Gate-level simulation failed in run R4, because the testbench's adapter
+  models took beats that the netlist shows from a random start before the
+  first reset reaches a port. The testbench now holds its adapters idle until
+  then (interface document, Resets). With that change the sign-off's gatesim
+  check passed in a run of its own (24 of 24 items, on the R4 netlists). The
+  incast test grew afterwards and gatesim was not run again on it.
 * Clock insertion and skew at the slow corner: `core_clk` reaches 359.7 ps at
   a register file's clock pin against 350 (the registers stay at or under
   339.7 ps), and the prot ports lag the core crossing registers by 89.7 ps
