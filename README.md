@@ -106,7 +106,7 @@ minutes.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
 whole sign-off and then the project's own checks (`make own-checks`), and
-fails if any of them does. It runs outside CI and takes about 80 minutes.
+fails if any of them does. It runs outside CI. From a clean clone at 61e37ea it rebuilt the layout to GDS in about 10 minutes and then ran the sign-off, whose checks passed as in R4 as far as it was followed; its end and the own-check step were not seen.
 Other targets: `make synth`, `make place`, `make cts`, `make final`,
 `make final-picture`, `make equivalence`, `make measure`, `make scan-shift`,
 `make reset-x`, `make latency-netlist`, the failure cases of each own check
