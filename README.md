@@ -54,9 +54,11 @@ Open (each with its figure in `signoff/pending`):
 * Gate-level simulation failed in run R4, because the testbench's adapter
   models took beats that the netlist shows from a random start before the
   first reset reaches a port. The testbench now holds its adapters idle until
-  then (interface document, Resets). With that change the sign-off's gatesim
-  check passed in a run of its own (24 of 24 items, on the R4 netlists). The
-  incast test grew afterwards and gatesim was not run again on it.
+  then (interface document, Resets). With the committed testbench the
+  sign-off's gatesim check passed in a run of its own (24 of 24 items, on the
+  R4 netlists), and coverage (99.8% and 98.6%) and mutants (27 of 30, 20 of
+  20) passed again. The bench change had let two mutants survive by a shift of
+  the random sequence, so the incast run gained two cases that catch them.
 * Clock insertion and skew at the slow corner: `core_clk` reaches 359.7 ps at
   a register file's clock pin against 350 (the registers stay at or under
   339.7 ps), and the prot ports lag the core crossing registers by 89.7 ps
