@@ -94,3 +94,14 @@ min = 256
 [[goal]]
 figure = "bench_read_gbps"
 min = 256
+
+# FIRST-BEAT LATENCY: idle lane port to idle lane egress, no contention
+[[goal]]
+figure = "bench_first_beat_cycles"
+max = 20
+
+# OUTLINE: fixed at RTL freeze, 257.364 x 198.720 um at 53% utilization and 1.3:1
+[[goal]]
+figure = "die_area_um2"
+min = 51143.3
+max = 51143.4
