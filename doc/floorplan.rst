@@ -19,13 +19,22 @@ and north edges.
 Outline
 -------
 
-The floorplan script takes the cell area and macro area of the synthesized
-netlist and sizes the core for 53% utilization at a width 1.3 times the height.
-The height is rounded to whole rows (0.27 um) and the width to whole sites
-(0.054 um), so the utilization lands within a few hundredths of a percent of
-the target. The core is inset 2.16 um from the die on every side. There is no
+The outline was derived once, at RTL freeze, from the cell area and macro area
+of the synthesized netlist: a core for 53% utilization at a width 1.3 times the
+height, the height rounded to whole rows (0.27 um) and the width to whole sites
+(0.054 um). The core is inset 2.16 um from the die on every side. There is no
 supply ring, since the M9 straps are the block's supply pins, so the margin
 only keeps the rows clear of the pins.
+
+Since the freeze the die and core are fixed figures of the flow settings
+(``DIE_AREA`` and ``CORE_AREA``). The floorplan script no longer sizes them. It
+checks that the core holds whole rows and sites, and stops with a message when
+the netlist would need more than 58% of the core at the start
+(``FLOORPLAN_MAX_UTILIZATION``), because the routed layout gains about seven
+points over the start (53.0% to 59.7% in run R4) and the utilization check
+allows 75%. A floorplan run of the frozen netlist with the ceiling lowered to
+50% stopped so. The CI floorplan check holds the die and core to the frozen
+figures as well, and its broken case on a moved outline fails.
 
 The macros take 12,646.7 um2:
 

@@ -28,9 +28,13 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/huasco_sw.v
 export SDC_FILE            ?= $(PROJECT_DIR)/build/synth/huasco_sw.sdc
 
 # FLOORPLAN
-export FLOORPLAN_UTILIZATION = 53
-export FLOORPLAN_ASPECT      = 1.3
-export FLOORPLAN_MARGIN      = 2.16
+# The outline was fixed at RTL freeze from 53% of that netlist's area at 1.3:1, and the core
+# sits 2.16 um inside the die on every side. A netlist that would start above
+# FLOORPLAN_MAX_UTILIZATION stops the floorplan instead of resizing it.
+export DIE_AREA                  = 0 0 257.364 198.720
+export CORE_AREA                 = 2.16 2.16 255.204 196.560
+export FLOORPLAN_ASPECT          = 1.3
+export FLOORPLAN_MAX_UTILIZATION = 58
 export POOL_CHANNEL          = 14.0
 export REGFILE_CHANNEL       = 8.64
 export MACRO_HALO            = 1.08

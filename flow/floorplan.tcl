@@ -25,8 +25,8 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core height follows the aspect ratio in whole rows, and the width the
-# utilization in whole sites, so utilization is met to a few hundredths of a percent.
+# The die and core are fixed figures of the settings. The core must hold whole rows
+# and sites, and the netlist must still fit it at a sane starting utilization.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
@@ -35,33 +35,30 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [$site getWidth]
 set row_height [$site getHeight]
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set aspect $::env(FLOORPLAN_ASPECT)
-set margin [expr {round($::env(FLOORPLAN_MARGIN) * $dbu)}]
 
-set core_um2 [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_um2 / $aspect) * $dbu / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_um2 * $dbu * $dbu / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-
-set core_lx $margin
-set core_ly $margin
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
+lassign [lmap value $::env(CORE_AREA) {expr {round($value * $dbu)}}] core_lx core_ly core_ux core_uy
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
 set core_cx [expr {($core_lx + $core_ux) / 2}]
 set core_cy [expr {($core_ly + $core_uy) / 2}]
-
-set ::env(DIE_AREA) "0 0 [um [expr {$core_ux + $margin}]] [um [expr {$core_uy + $margin}]]"
-set ::env(CORE_AREA) "[um $core_lx] [um $core_ly] [um $core_ux] [um $core_uy]"
+if {$core_width % $site_width != 0 || $core_height % $row_height != 0} {
+  error "Floorplan: the core $::env(CORE_AREA) does not hold whole sites and rows"
+}
+set rows [expr {$core_height / $row_height}]
+set sites [expr {$core_width / $site_width}]
 
 set core_area [expr {double($core_width) * $core_height / ($dbu * $dbu)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts "Floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
 puts "Floorplan: core [um $core_width] x [um $core_height] um ($rows rows of $sites sites),\
   [format %.1f $core_area] um2"
-puts "Floorplan: utilization [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]%,\
+puts "Floorplan: utilization [format %.2f $utilization]%,\
   aspect [format %.3f [expr {double($core_width) / $core_height}]]"
 puts "Floorplan: die $::env(DIE_AREA), core $::env(CORE_AREA)"
+if {$utilization > $::env(FLOORPLAN_MAX_UTILIZATION)} {
+  error "Floorplan: the netlist needs [format %.2f $utilization]% of the fixed core, above\
+    $::env(FLOORPLAN_MAX_UTILIZATION)%, so it no longer fits the frozen outline"
+}
 
 # MACROS BY ROLE
 set banks [dict create]
@@ -95,7 +92,7 @@ while {$y_grid % $m4_pitch != 0} {
   incr y_grid $row_height
 }
 if {$core_ly % $y_grid != 0} {
-  error "Floorplan: FLOORPLAN_MARGIN must be a multiple of [um $y_grid] um"
+  error "Floorplan: the core must start on a multiple of [um $y_grid] um"
 }
 
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]

@@ -59,15 +59,15 @@ check-floorplan: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --config flow/config.mk \
 	    --netlist $(PLACE_NETLIST_IN)
 
-# The check must refuse a small layout that breaks every rule but two (the macros and pins
-# are all there), and say so for each.
+# The check must refuse a small layout on a moved outline that breaks every rule but two (the
+# macros and pins are all there), and say so for each.
 check-floorplan-broken:
 	mkdir -p $(PLACE_DIR)
 	status=0; python3 scripts/check_floorplan.py --def tests/cases/floorplan_broken.def \
 	    --config tests/cases/floorplan_broken.mk --netlist tests/cases/floorplan_broken.v \
 	    > $(PLACE_DIR)/floorplan_broken.txt || status=$$?; \
 	    cat $(PLACE_DIR)/floorplan_broken.txt; echo "check_floorplan exit status $$status"; \
-	    test $$status -eq 1 && test $$(grep -c '^FAIL' $(PLACE_DIR)/floorplan_broken.txt) -eq 23
+	    test $$status -eq 1 && test $$(grep -c '^FAIL' $(PLACE_DIR)/floorplan_broken.txt) -eq 26
 
 # The flow's own checks must stop on a constraint that matches nothing, an unclocked register,
 # an output without a delay, a macro that is loose and overlaps another, and an open supply

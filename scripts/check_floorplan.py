@@ -11,6 +11,10 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 TAP_DISTANCE = 30.0
 VT_TAGS = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
 
+# Outline frozen with the RTL, in um (die from the origin, core inset on every side)
+FROZEN_DIE = (257.364, 198.720)
+FROZEN_CORE = (2.160, 2.160, 255.204, 196.560)
+
 
 class Checks:
     def __init__(self):
@@ -154,14 +158,33 @@ def check_outline(checks, design, settings, sizes, netlist):
     row_height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
     core = (min(row[0] for row in rows), heights[0],
             max(row[0] + row[2] * row[3] for row in rows), heights[-1] + row_height)
+    die = design["die"]
+
+    die_um = ((die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu)
+    core_um = tuple(value / dbu for value in core)
+    frozen_die = (0.0, 0.0) + FROZEN_DIE
+    die_ok = all(abs(value / dbu - frozen) < 0.0005 for value, frozen in zip(die, frozen_die))
+    checks.report("die", die_ok, f"{die_um[0]:.3f} x {die_um[1]:.3f} um, frozen "
+                  f"{FROZEN_DIE[0]:.3f} x {FROZEN_DIE[1]:.3f} um")
+    core_ok = all(abs(value - frozen) < 0.0005 for value, frozen in zip(core_um, FROZEN_CORE))
+    checks.report("core", core_ok, "rows span ({:.3f} {:.3f}) to ({:.3f} {:.3f}) um, frozen "
+                  "({:.3f} {:.3f}) to ({:.3f} {:.3f})".format(*core_um, *FROZEN_CORE))
+    settings_die = tuple(float(value) for value in settings["DIE_AREA"].split())
+    settings_core = tuple(float(value) for value in settings["CORE_AREA"].split())
+    settings_ok = (len(settings_die) == 4 and len(settings_core) == 4
+                   and all(abs(value - frozen) < 0.0005 for value, frozen in zip(settings_die, frozen_die))
+                   and all(abs(value - frozen) < 0.0005 for value, frozen in zip(settings_core, FROZEN_CORE)))
+    checks.report("outline settings", settings_ok,
+                  f"DIE_AREA {settings['DIE_AREA']}, CORE_AREA {settings['CORE_AREA']}")
+
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
     counts = read_netlist_masters(netlist, sizes)
     cell_area = sum(count * sizes[master][0] * sizes[master][1] for master, count in counts.items())
-    target = float(settings["FLOORPLAN_UTILIZATION"])
+    ceiling = float(settings["FLOORPLAN_MAX_UTILIZATION"])
     utilization = 100.0 * cell_area / core_area
-    checks.report("utilization", abs(utilization - target) <= 1.0,
+    checks.report("utilization", utilization <= ceiling,
                   f"{utilization:.2f}% of a {core_area:.0f} um2 core from {sum(counts.values())} "
-                  f"netlist cells and macros, target {target:.0f} +/- 1")
+                  f"netlist cells and macros, at most {ceiling:g}")
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     target = float(settings["FLOORPLAN_ASPECT"])
     checks.report("aspect", abs(aspect / target - 1.0) <= 0.01,

@@ -107,11 +107,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="floorplanned, placed or routed DEF")
     parser.add_argument("--config", required=True, help="the flow's design settings, for the LEFs and macros")
     parser.add_argument("--lef", action="append", help="cell and macro LEF; derived from the settings if left out")
-    stage = parser.add_mutually_exclusive_group(required=True)
-    stage.add_argument("--start", action="store_true",
-                       help="hold to FLOORPLAN_UTILIZATION of the settings, +/- the tolerance")
-    stage.add_argument("--ceiling", type=float, help="highest utilization that passes, in percent")
-    parser.add_argument("--tolerance", type=float, default=1.0, help="points either side of the start target")
+    parser.add_argument("--ceiling", type=float, required=True, help="highest utilization that passes, in percent")
     arguments = parser.parse_args()
 
     try:
@@ -123,7 +119,6 @@ def main():
         design = read_layout(arguments.def_file)
         core, row_area = core_box(design)
         counts, areas = classify(design, sizes, macro_names)
-        target = float(settings["FLOORPLAN_UTILIZATION"]) if arguments.start else None
     except (OSError, KeyError, ValueError, IndexError, LayoutError) as error:
         print(f"FAIL utilization: inputs could not be read: {error}")
         return 1
@@ -144,13 +139,8 @@ def main():
                                    for kind in ("fill", "decap", "tap")))
     print(f"utilization {utilization:.2f}% (cells {100.0 * areas['cells'] / core_area:.2f}%, "
           f"macros {100.0 * areas['macros'] / core_area:.2f}%)")
-    if arguments.start:
-        passed = abs(utilization - target) <= arguments.tolerance
-        side = "within" if passed else "below" if utilization < target else "above"
-        limit = f"{side} the target {target:g} +/- {arguments.tolerance:g}"
-    else:
-        passed = utilization <= arguments.ceiling
-        limit = f"{'under' if passed else 'above'} the ceiling {arguments.ceiling:g}"
+    passed = utilization <= arguments.ceiling
+    limit = f"{'under' if passed else 'above'} the ceiling {arguments.ceiling:g}"
     print(f"{'PASS' if passed else 'FAIL'} utilization: {utilization:.2f}%, {limit}")
     return 0 if passed else 1
 

@@ -1,7 +1,9 @@
 export PLATFORM = asap7
 export ASAP7_USE_VT = RVT
 MACRO_NAMES = fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64
-export FLOORPLAN_UTILIZATION = 53
+export DIE_AREA = 0 0 300 300
+export CORE_AREA = 5.4 5.4 294.6 294.6
+export FLOORPLAN_MAX_UTILIZATION = 0.5
 export FLOORPLAN_ASPECT = 1.3
 export POOL_CHANNEL = 14.0
 export MACRO_HALO = 1.08
