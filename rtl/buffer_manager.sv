@@ -95,7 +95,7 @@ module buffer_manager
   logic [ROW_W-1:0]       bank_row [BANKS];
   logic [8:0]             bank_free [BANKS];
   logic [BANKS-1:0]       bank_take;
-  logic                   prefer [BANKS][BANKS];   // prefer[b][a]: bank b has more free rows than bank a
+  logic                   prefer [BANKS][BANKS];   // prefer[b][a], b < a: bank b has at least as many free rows
   logic [BANKS-1:0]       write_candidate;
   logic [BANKS-1:0]       write_bank_hot;
   logic                   write_slot;
@@ -270,15 +270,15 @@ module buffer_manager
   end
 
   // BANK PREFERENCE
+  // One register for each pair of banks, ties going to the lower bank. The
+  // other order is its complement and is not kept as a second register.
   always_ff @(posedge clock) begin
     for (int b = 0; b < BANKS; b++) begin
-      for (int a = 0; a < BANKS; a++) begin
-        if (a != b) begin
-          if (!rst_n)
-            prefer[b][a] <= b < a;
-          else
-            prefer[b][a] <= (bank_free[b] > bank_free[a]) || (bank_free[b] == bank_free[a] && b < a);
-        end
+      for (int a = b + 1; a < BANKS; a++) begin
+        if (!rst_n)
+          prefer[b][a] <= 1'b1;
+        else
+          prefer[b][a] <= bank_free[b] >= bank_free[a];
       end
     end
   end
@@ -293,7 +293,7 @@ module buffer_manager
       write_bank_hot[b] = write_candidate[b];
       for (int a = 0; a < BANKS; a++)
         if (a != b)
-          write_bank_hot[b] = write_bank_hot[b] && (!write_candidate[a] || prefer[b][a]);
+          write_bank_hot[b] = write_bank_hot[b] && (!write_candidate[a] || ((b < a) ? prefer[b][a] : !prefer[a][b]));
     end
   end
 

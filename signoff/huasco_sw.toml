@@ -29,13 +29,6 @@ model = ["macros/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
-# SYNTHESIS
-[[retimed]]
-registers = ["u_buffer_manager.channel_write*", "u_buffer_manager.prefer*", "u_buffer_manager.gen_free_rows*",
-    "u_buffer_manager.link_write_head*", "u_buffer_manager.previous_addr*", "u_buffer_manager.tail_write_addr*",
-    "u_buffer_manager.u_head_writes.entry_head*"]
-reason = "synthesis joins the channel copies of the write registers and the complementary bank preferences, and recodes the free-row counters and the write-address registers that feed them, which the register matching cannot follow; the project's equivalence check proves the netlist equal to the RTL with registers free"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
