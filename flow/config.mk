@@ -74,8 +74,11 @@ export CORE_TREE_DELAY_CELLS  = 0
 export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
-# Nets in the router's last markers are routed again on the routed database.
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+# Nets in the router's last markers are routed again on the routed database, and setup
+# or hold that misses its margin on the extracted wires is repaired there by an ECO.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+export ECO_SETUP_MARGIN      = 5
+export ECO_HOLD_MARGIN       = 5
 
 # FINISH
 # The register-file macros have no layout in the kit.

@@ -21,7 +21,7 @@ cts: place
 	    EXPORT_DB=$(abspath $(PLACE_RESULTS))/4_cts.odb EXPORT_DEF=$(abspath $(FINAL_DIR))/$(TOP)_cts.def
 
 # A change of the routing or report hooks reruns the flow from detailed routing.
-ROUTE_SCRIPTS = flow/route_repair.tcl flow/final_report.tcl
+ROUTE_SCRIPTS = flow/post_route.tcl flow/route_repair.tcl flow/route_eco.tcl flow/final_report.tcl
 
 route: cts
 	cat $(ROUTE_SCRIPTS) | md5sum > $(PLACE_DIR)/route_scripts.md5.new
