@@ -12,7 +12,8 @@ GATESIM_PIN        = taskset -c $(GATESIM_CPUS)
 
 include tools/sim.mk
 
-.PHONY: scan-shift scan-shift-broken reset-x reset-x-broken latency-netlist latency-netlist-broken
+.PHONY: scan-shift scan-shift-broken reset-x reset-x-broken latency-netlist latency-netlist-broken \
+    pick-credit pick-credit-broken
 
 # CELL MODELS
 # The platform ships Verilog for the R cells only, so the generator writes the L and SL cells under their
@@ -139,3 +140,38 @@ latency-netlist-broken: $(CELL_MODELS)
 	$(call latency_run,$(LATENCY_BROKEN_DIR)); test $$status -eq $(GATE_SIM_FAILED) && \
 	    grep -qx 'BENCH FAIL' $(LATENCY_BROKEN_DIR)/sim.log && test -n "$$figure" && test $$figure -gt $(FIRST_BEAT_LIMIT)
 	@echo "latency-netlist-broken: the netlist with the extra egress stage missed the limit"
+
+# PICK AND CREDIT
+# The registers of the scheduler, the queue flags and the egress contexts are found by name in the
+# netlist and probed at every core cycle. The bench fails on a pick whose credit count has not moved by
+# the next sample, and on no pick at all.
+PICK_DIR = $(GATESIM_DIR)/pick_credit
+PICK_BROKEN_DIR = $(GATESIM_DIR)/pick_credit_broken
+PICK_FILES = rtl/huasco_pkg.sv tb/bench_pkg.sv tb/gate/pick_credit_tb.sv
+
+# $(call pick_run,folder,netlist); leaves the exit status in status
+pick_run = status=0; \
+    python3 tb/gate/pick_credit_probes.py $(2) --out $(1)/pick_credit_probes.svh > $(1)/registers.txt || status=$$?; \
+    cat $(1)/registers.txt; \
+    if [ $$status -eq 0 ]; then \
+        echo "+incdir+$(abspath $(1))" >> $(1)/files.f; \
+        $(GATESIM_PIN) $(call GATE_SIM_RUN,$(1)/files.f,pick_credit_tb,,$(1)/sim.log) || status=$$?; \
+        grep -E '^(PICK|FAIL|edge|picks|[a-z0-9]+: [0-9]+ picks)' $(1)/sim.log; echo "simulation exit status $$status"; \
+    fi
+
+pick-credit: $(CELL_MODELS)
+	$(call need_file,$(GATE_NETLIST))
+	$(call gate_files,$(PICK_DIR)/files.f,$(GATE_NETLIST),$(PICK_FILES))
+	$(call pick_run,$(PICK_DIR),$(GATE_NETLIST)); test $$status -eq 0 && grep -q '^PICK-CREDIT PASS' $(PICK_DIR)/sim.log
+
+# A copy with one more register in front of the credit register of lane1 path 2 must fail with a late
+# decrement at that path.
+pick-credit-broken: $(CELL_MODELS)
+	$(call need_file,$(GATE_NETLIST))
+	mkdir -p $(PICK_BROKEN_DIR)
+	python3 -B tests/delay_credit.py --adapter lane1 --path 2 $(GATE_NETLIST) $(PICK_BROKEN_DIR)/$(TOP).v
+	$(call gate_files,$(PICK_BROKEN_DIR)/files.f,$(PICK_BROKEN_DIR)/$(TOP).v,$(PICK_FILES))
+	$(call pick_run,$(PICK_BROKEN_DIR),$(PICK_BROKEN_DIR)/$(TOP).v); test $$status -eq $(GATE_SIM_FAILED) && \
+	    grep -q '^FAIL edge [0-9]*: lane1 path 2 picked, credits .* decrement late or missing' $(PICK_BROKEN_DIR)/sim.log && \
+	    grep -q '^PICK-CREDIT FAIL' $(PICK_BROKEN_DIR)/sim.log
+	@echo "pick-credit-broken: the netlist with the late credit register failed"

@@ -12,7 +12,7 @@ UTILIZATION_CEILING = 75
 SLVT_LIMIT          = 28
 BROKEN_DIR          = $(MEASURE_DIR)/broken
 
-.PHONY: measure measure-broken
+.PHONY: measure measure-broken pick-credit-path
 
 # Each check writes its report into the measure folder and prints it. A check that misses its
 # target or cannot run exits non-zero, and every check runs before the target fails.
@@ -56,3 +56,20 @@ measure-broken: $(MEASURE_DEF)
 	$(call EXPECT_FAILURE,MEASURE_DEF=$(BROKEN_DIR)/clock_moved.def MEASURE_CORNER=SS $(CLOCK_CHECK), \
 	    $(BROKEN_DIR)/clock_moved.log,'^FAIL SS core_clk skew')
 	rm -f $(BROKEN_DIR)/*.def
+
+# PICK AND CREDIT PATH
+# The worst register-to-register paths from the pick's sources to the credit registers at the slow
+# corner, with the routed parasitics. They must be single-cycle, free of exceptions, and met.
+PICK_DEF    ?= $(MEASURE_DEF)
+PICK_SPEF   ?= build/place/results/asap7/$(TOP)/base/6_final.spef
+PICK_CORNER ?= SS
+
+pick-credit-path:
+	test -f $(PICK_DEF) || { echo "missing $(PICK_DEF)"; exit 1; }
+	test -f $(PICK_SPEF) || { echo "missing $(PICK_SPEF)"; exit 1; }
+	mkdir -p $(MEASURE_DIR)
+	status=0; PICK_DEF=$(PICK_DEF) PICK_SPEF=$(PICK_SPEF) MEASURE_CORNER=$(PICK_CORNER) FLOW_HOME=$(FLOW_HOME) \
+	    $(PIN) $(MEASURE_STA) -no_init -no_splash -threads $(MEASURE_THREADS) -exit scripts/pick_credit_path.tcl \
+	    > $(MEASURE_DIR)/pick_credit_path_$(PICK_CORNER).log 2>&1 || status=$$?; \
+	grep -v '^\[' $(MEASURE_DIR)/pick_credit_path_$(PICK_CORNER).log | tee $(MEASURE_DIR)/pick_credit_path_$(PICK_CORNER).txt; \
+	test $$status -eq 0 && test $$(grep -c '^PASS $(PICK_CORNER) single-cycle path' $(MEASURE_DIR)/pick_credit_path_$(PICK_CORNER).txt) -eq 2
