@@ -1,0 +1,347 @@
+Huasco-SW integration
+=====================
+
+``huasco_sw`` goes into the router top as one hard macro. The six adapters
+connect on the west edge (ingress) and the east edge (egress and credit
+returns), and the AHB bus, clocks, resets, ``sync_strobe``, the phase outputs
+and the test ports on the north edge. Only ``core_clk`` (1.0 GHz), ``hclk``
+(200 MHz) and ``scan_clk`` (100 MHz) enter the block. ``lane_clk`` and
+``prot_clk`` are divided inside it, and each adapter divides its own copy from
+``core_clk`` with the same restart on ``sync_strobe``.
+
+The block is not signed off (run R4, SIGNOFF OPEN), and the hand-off views
+have not yet been read at a scratch top. These notes give what the top must do
+and what it may assume. Port and register behaviour is defined in the
+interface document, and function, clocks and resets in the specification.
+
+Clocks
+------
+
+================ ============================ ====== ================= ============
+clock            source                       period setup uncertainty hold
+================ ============================ ====== ================= ============
+``core_clk``     pin                          1.0 ns 30 ps             8 ps
+``lane_clk``     ``core_clk`` / 2, inside     2.0 ns 60 ps             8 ps
+``prot_clk``     ``core_clk`` / 4, inside     4.0 ns 120 ps            8 ps
+``hclk``         pin, asynchronous to core    5.0 ns 150 ps            8 ps
+``scan_clk``     pin, mode ``shift`` only     10 ns  300 ps            8 ps
+================ ============================ ====== ================= ============
+
+The uncertainties are those of ``constraints/clocks.sdc`` and
+``constraints/scan_clock.sdc``, 3% of each period for setup. In mode ``func``
+``scan_clk`` is held low, and in mode ``shift`` ``core_clk`` and ``hclk`` are
+held low.
+
+Clock insertion inside the block, from the ``core_clk`` pin to the registers
+(run R4, ``make measure``):
+
+========================= ================== ===========
+domain                    SS                 FF
+========================= ================== ===========
+core registers            323.3 to 339.7 ps
+core, worst sink          359.7 ps           214.2 ps
+lane registers            381.6 ps           224.3 ps
+prot registers            404.6 to 413.2 ps  248.4 ps
+========================= ================== ===========
+
+The worst core sink at SS is the clock pin of a register file.
+
+The exact arrival per corner is given in the Liberty views. The insertion at
+the register-file pin (359.7 ps against 350) and the skew of 89.7 ps between
+prot and core crossing registers at SS (against 80) are open items of the
+block.
+
+Sync strobe and phase outputs
+-----------------------------
+
+The dividers are never reset, so only ``sync_strobe`` sets their phase. The
+top must:
+
+* drive ``sync_strobe`` high for at least one core cycle after power-up, and
+  before ``core_rst_n`` is first released;
+* deliver the same strobe, in the same core cycle, to the divider of every
+  adapter, which must restart exactly as the block's divider does.
+
+With the strobe sampled high at core edge E0, the first rising edge common to
+``lane_clk`` and ``prot_clk`` is at E0+4. Lane edges then follow every two
+core cycles and prot edges every four. A strobe held for W cycles moves the
+first common edge to E0+W+3. No high or low phase of a divided clock is
+shortened by a strobe.
+
+``lane_phase`` (``prot_phase``) is high in each core cycle that ends with a
+rising edge of ``lane_clk`` (``prot_clk``). Both outputs are valid from the
+core cycle that ends at E0+3. They are the top's only view of the block's port
+edges.
+
+Timing the adapter ports
+------------------------
+
+Because only ``core_clk`` enters the block, the Liberty views relate every
+adapter port to the ``core_clk`` pin. A path between an adapter and the block
+is then checked against one core cycle (1 ns), although the block samples and
+drives its adapter ports only at port edges and its budgets assume a whole
+port period (design review, R9). The top times these paths as follows:
+
+* Every path into or out of a lane port gets a setup multicycle of 2 core
+  cycles, and every path of a prot port one of 4. The multiplier is counted on
+  the ``core_clk`` side of the path (``-end`` into the block, ``-start`` out of
+  it), and the hold check is moved back by 1 (lane) or 3 (prot) cycles, so it
+  stays at the launching port edge.
+* The launching and capturing edges are those that end a high cycle of
+  ``lane_phase`` or ``prot_phase``. The top's testbench must assert that
+  every rising edge of each adapter's port clock falls at the end of a
+  phase-high cycle and at no other core edge. Without that assertion the
+  multicycle is unproven and must not be used.
+* An adapter that runs on ``core_clk`` itself can use ``lane_phase`` or
+  ``prot_phase`` as its register enable. It then sees the same edges and takes
+  the same multicycle.
+
+Inside the block these crossings are single-cycle paths between the port
+registers and the core, with no multicycle or false path. The ``phase`` run of
+the block's testbench checks the phase outputs against strobes at each divider
+phase and of random length. The reading of the views at a scratch top, which
+is R9's own check, has not been run.
+
+Power-up
+--------
+
+The port registers start in an unknown state, so ``in_ready`` and
+``out_valid`` mean nothing until the first core reset has reached each port.
+Until then every adapter keeps its ``valid``, ``out_ready`` and
+``credit_valid`` low and ignores the block's outputs (interface document,
+Adapter ports). The sequence below is the one that the gate-level reset run
+applies:
+
+1. Start ``core_clk`` and ``hclk`` with ``scan_mode``, ``scan_en`` and
+   ``scan_clk`` at 0, and both resets high.
+2. Give one ``sync_strobe`` (edge E0). The phase outputs are valid from the
+   cycle that ends at E0+3.
+3. Hold ``core_rst_n`` low for at least 8 core cycles and ``hresetn`` for at
+   least 3 ``hclk`` cycles. Once ``in_ready`` and ``out_valid`` are low at a
+   port (below), its adapter may leave its idle state.
+4. Release both resets. The core logic leaves reset at R+12 (R is the edge at
+   which the core synchronizer shows the release), each port at its first port
+   edge after R+12, and ``in_ready`` and ``out_valid`` may rise from the port
+   edge after that. The AHB slave leaves reset at the second ``hclk`` edge
+   after ``hresetn`` rises, and a master starts no earlier than the next cycle.
+5. Software polls STATUS bit 0 until it reads 1, then writes the ROUTE
+   entries, WEIGHTS and PATH registers (credit limits below), and traffic can
+   start.
+
+Register accesses take four to eight ``hclk`` wait states, and writes to core
+registers two more than reads. ``ahb_hsize`` must be 2.
+
+Credit limits
+-------------
+
+After ``core_rst_n`` every path's credit limit and count are zero, so credit
+returns are ignored until software writes the limit. A PATH write moves the
+count by the change of the limit (new minus old), never below zero, and a pick
+or return in the same cycle is counted as well. The first write after a reset
+therefore loads the count with the limit.
+
+Software writes a path's first limit after a reset of either side only when
+the egress adapter has emptied that path's buffers and every credit it owes
+has returned. Otherwise the switch starts with full credits while the adapter
+still holds packets, and overruns it (design review, P3). Later writes may
+come in traffic, and credits already taken stay taken (design review, M1). A
+lowered limit takes effect as credits return, because returns are capped at
+the new limit.
+
+``credit_limit`` is 6 bits (0 to 63). Returns for a path of ``PATHS`` (8) or
+more are ignored. The specification gives no separate sequence for a reset of
+the adapter alone, beyond the rule above.
+
+Port budgets
+------------
+
+The budgets of mode ``func`` are those of ``signoff/huasco_sw.limits.toml``
+and ``signoff/huasco_sw.toml`` (``[[timing.port]]``), as set in
+``constraints/ports.sdc``:
+
+================================= ============ ============== ==============
+ports                             clock        input (ns)     output (ns)
+                                               min, max       min, max
+================================= ============ ============== ==============
+``lane*_in_*``, ``lane*_out_*``   ``lane_clk`` 0.05, 0.9      0.0, 0.9
+``lane*_credit_*``                ``lane_clk`` 0.05, 1.0
+``pcie_*``, ``usb3_*``, ``dp_*``  ``prot_clk`` 0.05, 2.0      0.0, 2.0
+``ahb_*``                         ``hclk``     0.05, 2.3      0.0, 2.3
+``sync_strobe``                   ``core_clk`` 0.05, 0.5
+``lane_phase``, ``prot_phase``    ``core_clk``                0.0, 0.5
+``scan_in*``, ``scan_out*``       ``core_clk`` 0.5, 0.5       0.0, 0.5
+================================= ============ ============== ==============
+
+* An input budget is the external delay from the clock edge to the block pin,
+  and an output budget the external delay from the pin to the next edge,
+  including the adapter's setup.
+* Each budget is measured from the mean clock arrival at the block's own
+  registers of that clock, not from the ``core_clk`` pin. The adapter's port
+  registers must be clocked at that arrival (insertion table above) for the
+  budgets to hold.
+* Every input is assumed driven by a ``BUFx4_ASAP7_75t_R`` and every output
+  loaded with 4 fF. Each port meets a buffer of its own just inside the pin
+  (runs R3 and R4), so a longer wire at the top needs its own buffer near the
+  pin.
+* The scan rows only tie those ports to a clock in mode ``func``, since the
+  chains do not shift there.
+* ``core_rst_n`` and ``hresetn`` reach only two-flop synchronizers. Each is
+  bounded to 1 ns without a hold check, and each asserts asynchronously.
+
+The clock-to-output times and pin capacitances are given in the Liberty views.
+
+Supply and IR drop
+------------------
+
+The limit is 3% static drop per rail. The block's grid is designed for 1.5%
+measured from its own supply pins, because the top's drop adds to it, so the
+top may spend 1.5% of the supply between its sources and the block's pins.
+
+===================================== =================================
+figure                                value
+===================================== =================================
+limit per rail                        3%
+block's share, from its own pins      1.5% (design figure)
+block, measured                       0.88% (6.1 mV), run R4, estimate
+power on the workload                 99.2 mW, run R4, estimate
+macro power assumed in the analysis   16.6 mW
+===================================== =================================
+
+The supply pins are the M9 straps, 1.6 um wide at a 10.8 um pitch, and there
+is no ring. The analysis feeds the grid at every M9 strap, so the top must
+connect to all of them. Note that 6.1 mV is 0.88% of a 0.7 V supply. At the
+0.63 V of the slow corner, at which the floorplan notes analyze the grid, it
+is 0.97%, still within the block's share.
+
+Outline and pins
+----------------
+
+The die is 257.364 x 198.720 um (51,143.4 um2) and the core 253.044 x
+194.400 um, inset 2.16 um from the die on every side (720 rows of 4,686
+sites). The margin holds no rows. Signals may use M1 to M7 (the router uses M2
+to M7), and the grid runs up to M9, with M8 and M9 carrying no signals. No
+layer over the die is therefore free for the top's signals, and the top routes
+around the block.
+
+================================= ===== ===== ======== ================================
+group                             edge  count layers   order
+================================= ===== ===== ======== ================================
+``A_in_*``                        west  792   M4, M6   adapter order, north to south
+``A_out_*``, ``A_credit_*``       east  828   M4, M6   adapter order, north to south
+AHB, clocks, resets, strobe,      north 128   M5       west to east: AHB, clocks and
+phases, test                                           resets, strobe, phases, test
+================================= ===== ===== ======== ================================
+
+Adapter order is lane0, lane1, lane2, pcie, usb3, dp. The west and east pins
+alternate M4 and M6 and are spread evenly over the core height, so at
+the frozen core height of 194.400 um they stand about 0.245 um apart on the
+west (792 pins) and 0.235 um on the east (828 pins). The
+north pins take the middle 60% of the edge, with ``core_clk``, ``hclk``,
+``scan_clk``, the resets, ``sync_strobe`` and the phase outputs at the centre.
+Every pin sits on a track of its layer on the die boundary (``flow/pins.tcl``).
+The exact order and positions are in ``views/huasco_sw_pins.csv`` and
+``views/huasco_sw.lef``.
+
+Resets during operation
+-----------------------
+
+Each reset may be asserted alone at any time. Each is taken through a two-flop
+synchronizer into its own domain.
+
+====================== ========================================= ===================================
+                       ``core_rst_n``                            ``hresetn``
+====================== ========================================= ===================================
+minimum low            8 core cycles (8 ns)                      3 ``hclk`` cycles (15 ns)
+adapter ports          ``in_ready`` and ``out_valid`` low from   unaffected
+                       the port edge after P0 until the core
+                       logic has left reset
+dividers, phases       keep running, phase kept                  unaffected
+pool and queues        packets lost, every queue drained         the core keeps switching
+credits                limits and counts zero                    unaffected
+HopID table            entry valid bits cleared                  unaffected
+counters, WEIGHTS,     reset values of the interface document    unaffected
+PATH
+AHB                    core registers answer with an error; ID   a write whose data were sampled,
+                       and STATUS answer; an access in flight    and any access that reached the
+                       completes with an error                   core, completes; its response is
+                                                                 discarded
+STATUS bit 0           0 from S+1 to R+12                        unaffected
+====================== ========================================= ===================================
+
+S is the core edge at which the synchronizer shows the assertion, two core
+edges after ``core_rst_n`` falls, and P0 the first port edge at or after S+2.
+``ready`` and ``valid`` change only at port edges, so an adapter that keeps
+running never samples them mid-change. The core logic enters reset at S+12,
+after every port has dropped them. A shorter pulse than the minimum may be
+missed or reset only part of the core.
+
+After ``core_rst_n`` alone, software reloads the routes and the path limits as
+at power-up, with the credit rule above. The adapters keep their phase, and no
+new strobe is needed.
+
+Scan
+----
+
+=================== ==========================================================
+item                value
+=================== ==========================================================
+chains              16, ``scan_in[15:0]`` to ``scan_out[15:0]``
+flops per chain     1,396 (22,336 in all)
+lockup latches      4, ``DLLx1_ASAP7_75t_R`` named ``scan_lockup_*``
+shift clock         ``scan_clk``, 100 MHz
+mode pins           ``scan_mode`` and ``scan_en`` at 1, ``core_clk`` and ``hclk``
+                    held low
+inputs              driven 5 ns after each rising edge of ``scan_clk``
+outputs             strobed 5 ns before the next rising edge
+shift timing        setup +593.7 ps at SS, hold +7.1 ps at FF, run R4
+=================== ==========================================================
+
+Chains are stitched by location (``flow/scan_stitch.tcl``), and a lockup
+latch sits wherever a chain passes from one clock tree to another. Each scan
+flop inverts, and a latch adds neither a cycle nor an inversion, so a chain
+returns its input after exactly 1,396 shifts, not inverted. The chain lengths,
+latches and polarity are those of the gate-level ``scan-shift`` run on the
+routed netlist of commit e2a4925. The layout flow's chain report gives the
+first and last flop of each chain.
+
+While ``scan_mode`` is 1 the reset synchronizers are held released, so both
+resets are ignored. A shift leaves the divider and the port registers in any
+state, so after a scan test the top treats the block as at power-up, with a
+strobe, a core reset and idle adapters until the reset has reached their
+ports. Only the shift is constrained (``constraints/shift.sdc``). No mode
+covers a capture with ``scan_mode`` at 1 and ``scan_en`` at 0.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the routed layout:
+
+================================ ================================
+view                             file
+================================ ================================
+abstract (outline, pins)         ``views/huasco_sw.lef``
+Liberty, SS                      ``views/huasco_sw_ss.lib``
+Liberty, FF                      ``views/huasco_sw_ff.lib``
+SDC, mode ``func``               ``views/huasco_sw_func.sdc``
+SDC, mode ``shift``              ``views/huasco_sw_shift.sdc``
+pin order                        ``views/huasco_sw_pins.csv``
+GDS, netlist and SPEF per corner written by ``make views``
+================================ ================================
+
+The tolerance between the Liberty views and the flat timing of the routed
+block is derived in the run record *Hand-off views*, section Timing views.
+
+Estimates
+---------
+
+The SRAM and register-file macros have only a typical Liberty. It stands in at
+both corners with a 10% derate (5% for the cells), so these figures are
+estimates:
+
+* setup and hold slack of every path that touches a macro, including the
+  worst figures of run R4 (+32.4 ps at SS, +7.1 ps at FF);
+* the ``core_clk`` insertion at the register-file clock pin (359.7 ps, run R4);
+* the power (99.2 mW) and IR drop (0.88%) of run R4, whose macro powers are
+  assumed figures of the specification (3.0 mW per 256x256 bank, 1.0 mW per
+  128x64 register file, 0.6 mW for the 256x32 table);
+* any arc of the Liberty views that passes a macro.
