@@ -225,6 +225,40 @@ ingress side (first cell into a drained queue) and the egress side (end of a
 packet) write heads. At most one head write is queued per packet, so the rate
 stays within one a cycle.
 
+Sustained rates
+^^^^^^^^^^^^^^^
+
+Under the workload (all six ingress ports saturated, destinations in
+proportion to port rates) the ports offer 1.125 cells a cycle, and the pool
+writes one. Each lane egress adapter then receives 2/9 of a cell a cycle
+against a port that drains 1/4, and each protocol adapter 1/9 against 1/8, so
+every egress port is loaded at 8/9.
+
+* One context reads a cell every second cycle (grant, link two cycles later,
+  next request), twice a lane port's rate. Data reach the egress FIFO five
+  cycles after the grant.
+* A lane FIFO of four cells holds 16 cycles of port time against about 7 for
+  the loop and the read latency, so it covers 9 cycles of arbitration wait. A
+  protocol FIFO of three cells covers 17.
+* When all six units request, the read round robin gives each 1/6 of the reads,
+  less than a lane port drains and more than a protocol port does. A lane unit
+  catches up once the protocol FIFOs are full.
+
+A read is lost in a cycle in which every adapter with cells in the pool has a
+full FIFO, and this can happen whenever those adapters drain less than one cell
+a cycle together (the three lane ports and ``dp`` drain 0.875). Since writes go
+on at one a cycle, each lost read adds a cell to the pool's backlog for good,
+and the reads of a window are its writes less the backlog's growth. A read in
+every cycle of a long window would need the backlog constant to the cell,
+which takes egress storage of the order of each adapter's random walk of
+arrivals (about 100 to 200 cells per adapter for an 8,000-cycle window), far
+beyond the FIFOs. The workload's read figure therefore stays below 256 Gb/s,
+and it varies by several Gb/s from seed to seed.
+
+A write is lost only in a cycle in which no ingress unit has an admitted
+packet with a cell ready, which happens when several units turn to new
+packets within a few cycles and admission checks one packet a cycle.
+
 Scheduler
 ---------
 

@@ -170,3 +170,88 @@ whole packets first does not remove the loss either.
 Second, a read arbiter that served lane units first made matters worse (255.81
 / 246.40 on the workload). After 100,000 cycles that copy did not drain within
 the bench's 6,000 cycles. It was not kept.
+
+Cycle trace of the workload window
+----------------------------------
+
+We traced the workload run cycle by cycle on a Verilator build with the
+sign-off's options (``--x-initial unique``, ``+verilator+seed+1``), which
+reproduces 255.81 and 252.97 Gb/s. A probe module, bound into ``huasco_sw`` in
+a separate build, wrote the read and write arbitration, every egress
+context, FIFO count and beat hand-off, and the queue flags for every core
+cycle. A script took the window as the cycles between the two snapshots,
+shifted by the two cycles of the statistics pipeline so that the grant
+counts equal the bench's (8,129 writes and 8,039 reads in 8,135 cycles). In
+every cycle without a read it gave each egress unit the reason it had no
+eligible request.
+
+============================================ ======= ===== ===== ===== ===== =====
+state of the unit in the 96 cycles without a  lane0  lane1 lane2 pcie  usb3  dp
+read
+============================================ ======= ===== ===== ===== ===== =====
+FIFO full (also at a link that returns)       73      57    96    47    53    71
+no cells in the pool for the adapter          14      28    0     40    39    20
+next cell not yet written (cut-through)       8       9     0     7     1     4
+head read or pick in progress                 1       2     0     2     3     1
+waits for a link with room in its FIFO        0       0     0     0     0     0
+============================================ ======= ===== ===== ===== ===== =====
+
+In 76 of the 96 cycles every unit either had a full FIFO or no cell in the
+pool. In the other 20 one or more units waited for a cell of a packet still
+being written and the rest were full or empty. No cycle was lost to a link
+wait, a bank or port conflict, credits or the head write queue. The
+two-cycle request loop is not what limits reads.
+
+A lost read therefore means that the adapters that hold cells in the pool
+drain, all together, less than one cell a cycle. The most frequent pattern
+was the three lane units and ``dp`` full with ``pcie`` and ``usb3`` empty,
+which drains 0.875 cells a cycle. Each lost read adds a cell to the pool's
+backlog, since writes go on at one a cycle.
+
+Lane egress ports were also idle at 305 to 343 of their 4,067 beat slots
+while the pool held cells for them. In about two thirds of these the unit
+was requesting and lost the round robin, mostly to protocol units that were
+refilling their FIFOs.
+
+The six cycles without a write all had complete first cells that were not
+admitted yet, with the admission check busy in the same cycle. Several
+ingress units had turned to a new packet within a few cycles, and admission
+checks one packet a cycle.
+
+Urgent-first read arbitration
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+On a copy of the RTL, a unit whose FIFO holds about 12 cycles of its port's
+data or less (lane at most 2 cells, protocol at most 1) was given precedence
+in the read arbiter. A single run looked like a gain, so we ran the workload
+over twelve bench seeds (``+seed=1`` to ``12``):
+
+=============================================== ========== ========== ==========
+RTL copy                                        write_gbps read_gbps  read_gbps
+                                                (bench)    (bench)    12 seeds
+=============================================== ========== ========== ==========
+committed                                       255.81     252.97     252.95
+urgent first, lane 2 cells, protocol 1          255.74     253.45     252.82
+urgent first, lane 1 cell, protocol 0           255.81     250.11     250.94
+urgent first and lane FIFOs of five cells       255.84     252.34     253.32
+=============================================== ========== ========== ==========
+
+The read figure spreads over about 3.7 Gb/s between seeds on every copy
+(250.61 to 254.26 on the committed RTL). None of the changes moves the mean
+beyond that noise, and none was kept. A single seed cannot tell a change of
+less than about 1 Gb/s. All twelve runs of the testbench pass on the first
+copy. The other two were run on the workload only.
+
+What the trace shows
+^^^^^^^^^^^^^^^^^^^^
+
+Reads in the window are the writes less the growth of the pool's backlog.
+The read port is shared at a load of one cell a cycle, and whether a
+backlogged adapter can take a cell depends on its FIFO, a few cells deep. A
+random run of packets to one adapter fills its FIFO while the ports of the
+adapters with no backlog run dry, and that read is lost for good. Holding
+the backlog constant to the cell over 8,135 cycles would need egress storage
+beyond the pool of the order of the random walk of each adapter's arrivals,
+which the proposal puts at tens to about a hundred cells per adapter. The
+write loss is the admission pipeline and can be fixed on its own, but that
+was not prototyped.
