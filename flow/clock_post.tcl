@@ -1,6 +1,12 @@
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] clock_source.tcl]
 
+# PROT TREE
+# The prot registers sit in the lower half of the die, about 140 um below the divider, so the
+# prot tree needs a longer trunk than the lane tree. It is built after the other trees, with
+# stronger buffers, and the core tree keeps the settings it was timed with.
+clock_tree_synthesis {*}$::env(PROT_CTS_ARGS)
+
 # CORE LEAF NETS
 # Nets that drive core register clock pins, with the place of their driver.
 set leaves [dict create]
@@ -25,9 +31,14 @@ foreach inst [$block getInsts] {
 puts "Clock tree: [dict size $leaves] leaf nets on the core tree"
 
 # MACRO CLOCK PINS
-# Each macro gets a copy of the nearest leaf buffer of the core tree, placed beside it and
-# fed from the same net, so its clock pins see the latency of the registers around it.
+# A macro clock pin takes 25 fF, so a copy of the nearest leaf buffer, left where that leaf
+# stood, clocked a register file with two such pins 20 ps after the latest register. Each
+# macro gets a stronger buffer just outside its clock pins instead, on the net that feeds
+# that leaf.
+set macro_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set gap [expr {2 * [$block getDbUnitsPerMicron]}]
 set macros [dict create]
+set feeds [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name
   dict lappend macros $inst_name $pin_name
@@ -51,9 +62,17 @@ dict for {inst_name pin_names} $macros {
       set leaf [$iterm getInst]
     }
   }
+
+  set box [$macro getBBox]
+  set edges [list \
+      [expr {$pin_x - [$box xMin]}] [list [expr {[$box xMin] - $gap - [$macro_master getWidth]}] $pin_y] \
+      [expr {[$box xMax] - $pin_x}] [list [expr {[$box xMax] + $gap}] $pin_y] \
+      [expr {$pin_y - [$box yMin]}] [list $pin_x [expr {[$box yMin] - $gap - [$macro_master getHeight]}]] \
+      [expr {[$box yMax] - $pin_y}] [list $pin_x [expr {[$box yMax] + $gap}]]]
+
   set name "clkbuf_macro_[string map {. _} $inst_name]"
-  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-  $buffer setLocation {*}[$leaf getLocation]
+  set buffer [odb::dbInst_create $block $macro_master $name]
+  $buffer setLocation {*}[lindex [lsort -integer -stride 2 -index 0 $edges] 1]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
   set net [odb::dbNet_create $block "${name}_clock"]
@@ -62,7 +81,28 @@ dict for {inst_name pin_names} $macros {
   foreach pin_name $pin_names {
     [$macro findITerm $pin_name] connect $net
   }
-  puts [format "Clock tree: %s clocked by %s, a copy of %s" $inst_name $name [$leaf getName]]
+  $buffer setDoNotTouch 1
+  puts [format "Clock tree: %s clocked by %s, beside its pins on the input net of %s" $inst_name $name [$leaf getName]]
+  dict set feeds [[$leaf findITerm A] getNet] 1
+}
+
+# FEEDING BUFFERS
+# The macro buffers and their wires slowed the leaves beside them on the same net, which are
+# the latest of the core tree, so the drivers of those nets are sized up from the tree's own
+# buffers.
+set feed_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+foreach net [dict keys $feeds] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set master_name [[$driver getMaster] getName]
+  if {$master_name ni {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}} {
+    error "Clock tree: [$driver getName] is a $master_name, not one of the core tree's buffers"
+  }
+  $driver swapMaster $feed_master
+  puts "Clock tree: [$driver getName] sized from $master_name to BUFx16f_ASAP7_75t_SL"
 }
 
 # CORE TREE DELAY

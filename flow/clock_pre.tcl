@@ -70,3 +70,21 @@ if {$dividers != 3} {
   error "Clock tree: $dividers divider registers found, 3 expected"
 }
 puts "Clock tree: $dividers divider registers on core_clock, the core tree on core_tree_clock"
+
+# PROT CLOCK SOURCE
+# The divider flop has only an inverted output, so the prot clock passes a minimum RVT
+# inverter, which also drives the counter logic. It is sized up and held, because its slow
+# edge made the prot registers the latest at the core crossings.
+set prot_buffer [$block findInst u_clock_unit.u_prot_buffer.u_buffer]
+set prot_source NULL
+foreach iterm [[[$prot_buffer findITerm A] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set prot_source [$iterm getInst]
+  }
+}
+if {$prot_source eq "NULL" || ![string match INV* [[$prot_source getMaster] getName]]} {
+  error "Clock tree: the prot clock buffer is not driven by an inverter"
+}
+$prot_source swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_SL]
+$prot_source setDoNotTouch 1
+puts "Clock tree: [$prot_source getName] ahead of the prot clock buffer sized to INVx4_ASAP7_75t_SL"

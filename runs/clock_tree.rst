@@ -80,3 +80,120 @@ The tree builder's own skew figures leave out the source latency of the
 divided clocks, so the project's clock script measures insertion and skew
 per domain and at the crossing registers on the routed design, one corner
 per session.
+
+C4: a faster prot tree and macro buffers at the pins
+----------------------------------------------------
+
+R4 missed two of the clock script's targets at SS on its routed layout: the
+``core_clk`` insertion of 359.7 ps at the read clock pin of ``u_link_high``,
+and 89.7 ps between the prot port registers and the core registers that
+capture them. We read both clock paths on that layout at SS.
+
+The register file's clock came through the same tree levels as its registers,
+but its last stage took 58 ps against 36 to 40 ps at a register leaf. It was a
+BUFx8 copied from the nearest leaf buffer, and it drove both clock pins of the
+register file, 25 fF each:
+
+.. code-block:: text
+
+   297.6   54.6  clkbuf_macro_u_buffer_manager_u_link_high_u_macro/A   BUFx8_ASAP7_75t_SL   fo 27
+   355.5   77.6  clkbuf_macro_u_buffer_manager_u_link_high_u_macro/Y
+   359.7   58.7  u_buffer_manager.u_link_high.u_macro/rclk
+
+The prot and lane clocks left their mux at about the same time (209.8 and
+213.5 ps), so the 30 ps lay in the trees. The prot registers sit in the
+lower half of the die, and the prot tree ran a 140 um trunk down from the mux
+and took five stages to its registers, against four for the lane tree. The
+source path also held a minimum RVT inverter, needed because the divider flop
+has only an inverted output:
+
+.. code-block:: text
+
+   129.8   17.7  u_clock_unit.divider[1]$_DFF_P_/QN     SDFHx4_ASAP7_75t_SL
+   149.6   28.0  _098688_/Y                              INVx1_ASAP7_75t_R    fo 3
+   175.4   11.2  u_clock_unit.u_prot_buffer.u_buffer/Y  BUFx4_ASAP7_75t_SL
+
+Fixes:
+
+- The inverter ahead of the prot clock buffer becomes an INVx4 (SLVT) and is
+  held (``clock_pre.tcl``).
+- The prot tree is built on its own after the other three, from BUFx6f,
+  BUFx12f, BUFx16f and BUFx24 (``PROT_CTS_ARGS``). The core, lane and AHB
+  trees keep their settings and came out as in R4 (core tree 227.4 to
+  237.5 ps of its own).
+- Each macro gets a BUFx16f just outside its clock pins, on the net that feeds
+  its nearest leaf buffer. The macro buffers and their wires slowed the leaves
+  on the same net by up to 6 ps, and those are the latest of the core tree, so
+  the drivers of the five feeding nets are sized from BUFx12 to BUFx16f
+  (``clock_post.tcl``).
+
+In C4 the register file's last stage takes 39 ps and the prot clock leaves the
+inverter 13 ps earlier. The prot tree needs 173 ps from its mux, where R4's
+took 203 ps:
+
+.. code-block:: text
+
+   298.2   52.5  clkbuf_macro_u_buffer_manager_u_link_high_u_macro/A   BUFx16f_ASAP7_75t_SL
+   337.0   45.7  clkbuf_macro_u_buffer_manager_u_link_high_u_macro/Y
+   340.2   34.8  u_buffer_manager.u_link_high.u_macro/rclk
+   139.0   11.6  _098688_/Y                              INVx4_ASAP7_75t_SL
+   160.8   10.5  u_clock_unit.u_prot_buffer.u_buffer/Y
+   200.9   29.0  u_clock_unit.u_prot_mux.u_mux/Y
+   374.2   26.8  g_egress[3].u_egress_port.out_data[124]$_DFFE_PP_/CLK
+
+C4 started from R4's placed database, so the fixed outline committed since R4
+was not placed again, and went through ``make cts route finish final`` in its
+own folder (``build/clocktree``). The routing stage's timing ECO found
+nothing to repair. The figures below come from the clock script on the routed
+layouts of R4 and C4, and the slack from the flow's final report (setup at
+the slow corner, hold at the fast one). C4 has had no sign-off run.
+
+========================================= =========== ===========
+figure (ps)                               R4          C4
+========================================= =========== ===========
+SS ``core_clk`` insertion (limit 350)     359.7       340.2
+SS ``lane_clk`` insertion (limit 420)     381.6       380.0
+SS ``prot_clk`` insertion (limit 420)     413.2       374.2
+SS skew in ``core_clk`` (limit 80)        36.4        24.3
+SS skew in ``lane_clk`` (limit 80)        12.4        12.3
+SS skew in ``prot_clk`` (limit 80)        8.6         6.5
+SS crossing core and lane (limit 80)      52.2        58.7
+SS crossing core and prot (limit 80)      89.7        57.3
+FF ``core_clk`` insertion                 214.2       206.1
+FF ``lane_clk`` insertion                 224.3       222.5
+FF ``prot_clk`` insertion                 248.4       225.7
+FF skew in ``core_clk``                   23.3        16.5
+FF skew in ``lane_clk``                   14.2        13.2
+FF skew in ``prot_clk``                   11.8        4.6
+FF crossing core and lane                 25.8        25.2
+FF crossing core and prot                 53.2        33.7
+setup WNS, flow's final report            +19.5       +26.5
+hold WNS, flow's final report             +8.4        +10.5
+========================================= =========== ===========
+
+The core registers alone now span 318.7 to 339.3 ps at SS, and the macro pins
+315.9 to 340.2 ps. The hopid table's pin is the earliest core sink, so the
+worst lane and prot crossings at SS now end there (lane to core -58.7 ps, prot
+to core -57.3 ps). The router left no markers, and 3,619 hold buffers were
+inserted after the tree (3,918 in R4).
+
+These were tried at the tree stage and dropped:
+
+- Stronger buffers for all four trees in one call. The core tree got faster
+  by about as much as the prot tree, so the crossing did not improve.
+- The prot tree built first. The builder then aimed the core leaves at a
+  sharper slew, and the core tree came out 18 ps faster than in R4.
+- Larger prot leaf clusters (40 and 48 sinks), which changed little, a
+  buffer distance of 60 um, which made the prot tree 30 ps slower, and a
+  slew aim of 25 ps, for which the builder put inverters into the tree.
+- One BUFx12 per macro clock pin on the leaf's feeding net, without sizing
+  that net's driver. It slowed those leaves by up to 6 ps.
+- A branch buffer on the level above the leaf's feeding net, with one buffer
+  for each pin behind it. Grouped by that level's net, one branch spanned the
+  register files and two SRAM banks, over 110 um. Grouped by the leaf's
+  feeding net, the new wires on the level-two nets made the latest register
+  17 ps later.
+- The prot clock mux in SLVT, which the flow refuses because the mux is held.
+
+The faster prot tree was judged on the flow's placement estimate first. That
+estimate read the R4 crossing at 92.2 ps, against 89.7 ps on the routed layout.
