@@ -205,6 +205,37 @@ that is not admitted waits in its ingress unit, which then holds its port. The
 reservation lets every admitted packet complete, so an egress context that has
 picked a packet under cut-through always gets all of its cells.
 
+Admission checks one packet a cycle, so two further rules keep the write port
+busy when several units turn to new packets at once.
+
+* An ingress unit can have its next packet admitted while the last cell of its
+  current packet waits to be written. The unit offers the next packet
+  (``next_early``, ``next_queue``, ``next_ncells``) when its cell register
+  holds a last cell and the head of its beat store is a routed first beat of
+  another queue that is not dropped. Only stored head fields are used, so a
+  first beat routed in this cycle is offered one cycle later. Units with a
+  complete first cell and no admitted packet are checked first. The admitted
+  next packet (``admitted_next``) becomes the current one at the edge that
+  takes the last cell, or at once if the last cell was taken between the
+  choice and the commit. Its queue tail is parked (``next_previous``) until
+  the last cell ahead of it is written, since that write still links from the
+  cell before it.
+* A unit's packet may follow its own packet on the same queue without waiting
+  for ``open`` to clear. In the cycle in which the tail descriptor of the
+  unit's last cell on that queue is written, the check passes the queue. The
+  tail read in that cycle returns the old word, so the tail being written is
+  forwarded (``committed_chained``). ``unread`` already counts the last cell,
+  since it rises at the edge of the cell's write, one edge before the tail
+  write. No other unit can be admitted to the queue in that cycle, because
+  ``open`` is still set for it, and in the next cycle the queue is compared
+  with the packet admitted at the last edge.
+
+A next packet for the queue of the current packet is not offered, because
+that queue stays ``open`` until the last cell is written. A unit whose cell is
+held in the write bus register is not checked at all. A packet admitted early
+holds its reserved rows a few cycles longer, which the unreserved count
+covers.
+
 Egress contexts
 ^^^^^^^^^^^^^^^
 

@@ -98,6 +98,9 @@ port                        dir   function
 ``cell_eop``                out   last cell of its packet
 ``cell_ncells[3:0]``        out   cells of the packet, on every cell
 ``cell_take``               in    comb: the cell is taken at this edge
+``next_early``              out   the next packet's routed first beat waits behind a last cell
+``next_queue[6:0]``         out   its queue
+``next_ncells[3:0]``        out   its cells
 ``drop_event[3:0]``         out   pulse, one bit per drop reason
 ``pad_event``               out   pulse
 ``trunc_event``             out   pulse
@@ -140,6 +143,9 @@ port                        dir   function
 ``cell_eop[5:0]``           in
 ``cell_ncells[23:0]``       in
 ``cell_take[5:0]``          out   comb
+``next_early[5:0]``         in
+``next_queue[41:0]``        in
+``next_ncells[23:0]``       in
 ``cell_limit[NQ*10-1:0]``   in    from ``config_regs``
 ``queue_ready[NQ-1:0]``     out   register loaded from the flags after the edge: ``waiting > 0``, not ``busy``, not ``head_pending``
 ``pick_valid[5:0]``         in    comb from the schedulers, applied at this edge

@@ -11,30 +11,44 @@ module admission_control
   input  logic [ADAPTERS-1:0]           cell_sop,
   input  logic [ADAPTERS*QUEUE_W-1:0]   cell_queue,
   input  logic [ADAPTERS*NCELLS_W-1:0]  cell_ncells,
+  input  logic [ADAPTERS-1:0]           next_early,      // a next packet waits behind the unit's last cell
+  input  logic [ADAPTERS*QUEUE_W-1:0]   next_queue,
+  input  logic [ADAPTERS*NCELLS_W-1:0]  next_ncells,
   input  logic [ADAPTERS-1:0]           last_taken,      // a packet's last cell is taken at this edge
   input  logic [ADAPTERS-1:0]           held,            // the unit's cell waits in the write bus register
+  input  logic                          closing_valid,   // a packet's tail is written at this edge
+  input  logic [ADAPTERS-1:0]           closing_ingress,
+  input  logic [QUEUE_W-1:0]            closing_queue,
   input  logic [NQ-1:0]                 open,
   input  logic [NQ*10-1:0]              unread,
   input  logic [NQ*CELL_LIMIT_W-1:0]    cell_limit,
   input  logic                          freed,           // a row returns to the pool at this edge
   output logic [ADAPTERS-1:0]           admitted,        // the ingress unit has an admitted packet
+  output logic [ADAPTERS-1:0]           admitted_next,   // and its next packet is admitted too
   output logic                          check_valid,     // the checked queue, for the tail read
   output logic [QUEUE_W-1:0]            check_queue,
   output logic                          committed_valid, // admitted at the last edge
   output logic [ADAPTERS-1:0]           committed_ingress,
+  output logic                          committed_chained, // the tail read was stale, keep the unit's last cell
   output logic [QUEUE_W-1:0]            committed_queue
 );
 
   logic [10:0]          unreserved;
   logic [NCELLS_W-1:0]  committed_ncells;
 
+  logic [ADAPTERS-1:0]  idle;
+  logic [ADAPTERS-1:0]  first;
+  logic [ADAPTERS-1:0]  complete;
+  logic [ADAPTERS-1:0]  following;
   logic [ADAPTERS-1:0]  candidate;
+  logic [ADAPTERS-1:0]  request;
   logic [ADAPTERS-1:0]  choice;
   logic [QUEUE_W-1:0]   choice_queue;
   logic [NCELLS_W-1:0]  choice_ncells;
   logic [ADAPTERS-1:0]  check_ingress;
   logic [NQ-1:0]        check_target;
   logic [NCELLS_W-1:0]  check_ncells;
+  logic                 chained;
   logic                 open_hit;
   logic [9:0]           unread_hit;
   logic [CELL_LIMIT_W-1:0] limit_hit;
@@ -46,12 +60,21 @@ module admission_control
   // A unit whose cell is still held in the write bus register is not
   // checked. Its next packet's tail would otherwise replace the previous
   // cell's address before the held write links to it.
-  assign candidate = (cell_valid | cell_early) & cell_sop & ~admitted & ~held & ~(check_valid ? check_ingress : '0);
+  //
+  // A unit whose current packet is admitted may offer its next packet, but
+  // units with a complete first cell and no admitted packet go first, since
+  // their cells hold up the write port now.
+  assign idle = ~held & ~(check_valid ? check_ingress : '0);
+  assign first = (cell_valid | cell_early) & cell_sop & ~admitted & idle;
+  assign complete = cell_valid & cell_sop & ~admitted & idle;
+  assign following = next_early & admitted & ~admitted_next & idle;
+  assign candidate = first | following;
+  assign request = (|complete) ? complete : candidate;
 
   round_robin_arbiter #(.N(ADAPTERS)) u_choice (
     .clock   (clock),
     .rst_n   (rst_n),
-    .request (candidate),
+    .request (request),
     .advance (|candidate),
     .grant   (choice)
   );
@@ -60,7 +83,10 @@ module admission_control
     choice_queue = '0;
     choice_ncells = '0;
     for (int i = 0; i < ADAPTERS; i++) begin
-      if (choice[i]) begin
+      if (choice[i] && admitted[i]) begin
+        choice_queue = choice_queue | next_queue[i*QUEUE_W +: QUEUE_W];
+        choice_ncells = choice_ncells | next_ncells[i*NCELLS_W +: NCELLS_W];
+      end else if (choice[i]) begin
         choice_queue = choice_queue | cell_queue[i*QUEUE_W +: QUEUE_W];
         choice_ncells = choice_ncells | cell_ncells[i*NCELLS_W +: NCELLS_W];
       end
@@ -87,13 +113,19 @@ module admission_control
   // CHECK
   // The queue admitted at the last edge has its open flag set one edge
   // late, so it is compared here by number.
+  //
+  // A queue whose tail is written at this edge by the checked unit's own
+  // packet is still open, but only for that packet, so the check lets it
+  // pass. Its open flag clears at this edge, ahead of the new packet's.
+  assign chained = closing_valid && closing_queue == check_queue && |(closing_ingress & check_ingress);
+
   always_comb begin
     open_hit = committed_valid && committed_queue == check_queue;
     unread_hit = '0;
     limit_hit = '0;
     for (int q = 0; q < NQ; q++) begin
       if (check_target[q]) begin
-        open_hit = open_hit | open[q];
+        open_hit = open_hit | (open[q] & !chained);
         unread_hit = unread_hit | unread[q*10 +: 10];
         limit_hit = limit_hit | cell_limit[q*CELL_LIMIT_W +: CELL_LIMIT_W];
       end
@@ -119,17 +151,23 @@ module admission_control
   end
 
   // ADMITTED PACKETS
+  // A next packet admitted at the edge that takes the last cell ahead of it
+  // becomes the current packet at once.
   always_ff @(posedge clock) begin
     if (!rst_n) begin
       admitted <= '0;
+      admitted_next <= '0;
       committed_valid <= 1'b0;
       committed_ingress <= '0;
+      committed_chained <= 1'b0;
       committed_queue <= '0;
       committed_ncells <= '0;
     end else begin
-      admitted <= (admitted & ~last_taken) | (commit ? check_ingress : '0);
+      admitted <= (admitted & ~last_taken) | (admitted_next & last_taken) | (commit ? check_ingress : '0);
+      admitted_next <= (admitted_next | (commit ? check_ingress & admitted : '0)) & ~last_taken;
       committed_valid <= commit;
       committed_ingress <= check_ingress;
+      committed_chained <= chained;
       committed_queue <= check_queue;
       committed_ncells <= check_ncells;
     end

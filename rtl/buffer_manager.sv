@@ -17,6 +17,9 @@ module buffer_manager
   input  logic [ADAPTERS-1:0]               cell_eop,
   input  logic [ADAPTERS*NCELLS_W-1:0]      cell_ncells,
   output logic [ADAPTERS-1:0]               cell_take,
+  input  logic [ADAPTERS-1:0]               next_early,
+  input  logic [ADAPTERS*QUEUE_W-1:0]       next_queue,
+  input  logic [ADAPTERS*NCELLS_W-1:0]      next_ncells,
   input  logic [NQ*CELL_LIMIT_W-1:0]        cell_limit,
 
   // PICKS
@@ -68,10 +71,12 @@ module buffer_manager
 
   // ADMISSION
   logic [ADAPTERS-1:0]  admitted;
+  logic [ADAPTERS-1:0]  admitted_next;
   logic                 check_valid;
   logic [QUEUE_W-1:0]   check_queue;
   logic                 committed_valid;
   logic [ADAPTERS-1:0]  committed_ingress;
+  logic                 committed_chained;
   logic [QUEUE_W-1:0]   committed_queue;
 
   // WRITE BUS
@@ -106,6 +111,9 @@ module buffer_manager
   logic [CELL_ADDR_W-1:0] write_addr;
   logic [CELL_ADDR_W-1:0] previous_addr [ADAPTERS];   // last cell of the unit, or its queue's tail at admission
   logic [CELL_ADDR_W-1:0] previous_hit;
+  logic [CELL_ADDR_W-1:0] next_previous [ADAPTERS];   // queue tail of a next packet admitted ahead of the last write
+  logic [ADAPTERS-1:0]    next_previous_valid;
+  logic [ADAPTERS-1:0]    last_pending;                // a cell before the packet just admitted is not yet written
   logic                   drained_hit;
 
   // POOL CHANNELS
@@ -175,6 +183,9 @@ module buffer_manager
   // DESCRIPTORS
   logic                   tail_write_valid;
   logic [QUEUE_W-1:0]     tail_write_queue;
+  logic [ADAPTERS-1:0]    tail_write_ingress;
+  logic [CELL_ADDR_W-1:0] tail_forward_addr;
+  logic [CELL_ADDR_W-1:0] tail_value;
   logic [CELL_ADDR_W-1:0] tail_write_addr;
   logic [63:0]            tail_rdata;
   logic                   head_ingress_valid;
@@ -199,17 +210,25 @@ module buffer_manager
     .cell_sop          (cell_sop),
     .cell_queue        (cell_queue),
     .cell_ncells       (cell_ncells),
+    .next_early        (next_early),
+    .next_queue        (next_queue),
+    .next_ncells       (next_ncells),
     .last_taken        (cell_take & cell_eop),
     .held              (write_stall ? write_bus_ingress : '0),
+    .closing_valid     (tail_write_valid),
+    .closing_ingress   (tail_write_ingress),
+    .closing_queue     (tail_write_queue),
     .open              (open),
     .unread            (unread),
     .cell_limit        (cell_limit),
     .freed             (read_stage_valid),
     .admitted          (admitted),
+    .admitted_next     (admitted_next),
     .check_valid       (check_valid),
     .check_queue       (check_queue),
     .committed_valid   (committed_valid),
     .committed_ingress (committed_ingress),
+    .committed_chained (committed_chained),
     .committed_queue   (committed_queue)
   );
 
@@ -352,29 +371,60 @@ module buffer_manager
       link_write_head <= '0;
       tail_write_valid <= 1'b0;
       tail_write_queue <= '0;
+      tail_write_ingress <= '0;
       tail_write_addr <= '0;
+      tail_forward_addr <= '0;
     end else begin
       link_write_valid <= write_commit && !drained_hit;
       link_write_cell <= previous_hit;
       link_write_head <= {write_bus_ncells, write_addr};
       tail_write_valid <= write_commit && write_bus_eop;
       tail_write_queue <= write_bus_queue;
+      tail_write_ingress <= write_bus_ingress;
       tail_write_addr <= write_addr;
+      tail_forward_addr <= tail_write_addr;
     end
   end
 
+  // A next packet can be admitted before the last cell ahead of it is
+  // written, and that write still links from the previous cell. Its queue
+  // tail is then parked in next_previous and moves over when the last cell
+  // is written. A tail that arrives at the edge of that write goes straight
+  // to previous_addr.
+  assign last_pending = admitted_next | (write_stall ? write_bus_ingress : '0);
+
   always_ff @(posedge clock) begin
     if (!rst_n) begin
-      for (int i = 0; i < ADAPTERS; i++)
+      next_previous_valid <= '0;
+      for (int i = 0; i < ADAPTERS; i++) begin
         previous_addr[i] <= '0;
+        next_previous[i] <= '0;
+      end
     end else begin
       for (int i = 0; i < ADAPTERS; i++) begin
-        if (write_commit && write_bus_ingress[i])
+        if (write_commit && write_bus_ingress[i] && write_bus_eop && next_previous_valid[i]) begin
+          previous_addr[i] <= next_previous[i];
+          next_previous_valid[i] <= 1'b0;
+        end else if (committed_valid && committed_ingress[i] && last_pending[i]) begin
+          next_previous[i] <= tail_value;
+          next_previous_valid[i] <= 1'b1;
+        end else if (committed_valid && committed_ingress[i]) begin
+          previous_addr[i] <= tail_value;
+        end else if (write_commit && write_bus_ingress[i]) begin
           previous_addr[i] <= write_addr;
-        else if (committed_valid && committed_ingress[i])
-          previous_addr[i] <= tail_rdata[CELL_ADDR_W-1:0];
+        end
       end
     end
+  end
+
+  for (genvar i = 0; i < ADAPTERS; i++) begin : gen_previous_check
+    tail_parked_once: assert property (@(posedge clock) disable iff (!rst_n)
+      committed_valid && committed_ingress[i] |-> !next_previous_valid[i]);
+    parked_before_last: assert property (@(posedge clock) disable iff (!rst_n)
+      write_commit && write_bus_ingress[i] && next_previous_valid[i] |-> write_bus_eop);
+    tail_apart_from_write: assert property (@(posedge clock) disable iff (!rst_n)
+      committed_valid && committed_ingress[i] && write_commit && write_bus_ingress[i]
+      |-> write_bus_eop && !last_pending[i]);
   end
 
   always_comb begin
@@ -650,8 +700,9 @@ module buffer_manager
   // TAIL DESCRIPTORS
   // Read for every admission check and used only when the packet is
   // admitted. A read at the edge that writes the same word returns the old
-  // tail, but the queue is still open in that cycle, so the check refuses the
-  // packet and no forwarding is needed.
+  // tail. The queue is still open in that cycle, so the check refuses the
+  // packet, unless the tail belongs to the checked unit's own packet. That
+  // tail is forwarded.
   regfile_ram u_tail_desc (
     .clock        (clock),
     .read_enable  (check_valid),
@@ -662,6 +713,8 @@ module buffer_manager
     .write_mask   ('1),
     .write_data   (64'(tail_write_addr))
   );
+
+  assign tail_value = committed_chained ? tail_forward_addr : tail_rdata[CELL_ADDR_W-1:0];
 
   // HEAD WRITES
   head_write_queue #(.QUEUE_W(QUEUE_W), .HEAD_W(HEAD_W)) u_head_writes (

@@ -305,6 +305,9 @@ module huasco_sw #(
   logic [ADAPTERS-1:0]        cell_eop;
   logic [ADAPTERS-1:0][3:0]   cell_ncells;
   logic [ADAPTERS-1:0]        cell_take;
+  logic [ADAPTERS-1:0]        next_early;
+  logic [ADAPTERS-1:0][6:0]   next_queue;
+  logic [ADAPTERS-1:0][3:0]   next_ncells;
   logic [ADAPTERS-1:0][3:0]   drop_event;
   logic [ADAPTERS-1:0]        pad_event;
   logic [ADAPTERS-1:0]        trunc_event;
@@ -353,6 +356,9 @@ module huasco_sw #(
       .cell_eop          (cell_eop[a]),
       .cell_ncells       (cell_ncells[a]),
       .cell_take         (cell_take[a]),
+      .next_early        (next_early[a]),
+      .next_queue        (next_queue[a]),
+      .next_ncells       (next_ncells[a]),
       .drop_event        (drop_event[a]),
       .pad_event         (pad_event[a]),
       .trunc_event       (trunc_event[a])
@@ -426,6 +432,9 @@ module huasco_sw #(
     .cell_eop        (cell_eop),
     .cell_ncells     (cell_ncells),
     .cell_take       (cell_take),
+    .next_early      (next_early),
+    .next_queue      (next_queue),
+    .next_ncells     (next_ncells),
     .cell_limit      (cell_limit),
     .queue_ready     (queue_ready),
     .pick_valid      (pick_valid),

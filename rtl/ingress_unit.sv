@@ -35,6 +35,9 @@ module ingress_unit
   output logic                     cell_eop,
   output logic [NCELLS_W-1:0]      cell_ncells,
   input  logic                     cell_take,
+  output logic                     next_early,     // the next packet's routed first beat waits behind a last cell
+  output logic [QUEUE_W-1:0]       next_queue,
+  output logic [NCELLS_W-1:0]      next_ncells,
 
   // STATISTICS
   output logic [DROP_REASONS-1:0]  drop_event,
@@ -387,6 +390,15 @@ module ingress_unit
   assign response_here = lookup_rsp_valid && !packet_resolved && response_tag == packet_tag;
   assign discard = packet_dropped && (cell_full || cell_half);
   assign leave = cell_valid && cell_take;
+
+  // NEXT PACKET
+  // Only stored head fields are used, to keep this cycle's lookup response off the admission path.
+  // A next packet for the queue of the current one is not offered, since that queue stays open until
+  // the last cell is written and every check would be refused.
+  assign next_early = cell_valid && cell_eop && head_valid && head_stored.sop && head_stored.resolved
+                      && !head_stored.drop && head_stored.path_queue != cell_queue;
+  assign next_queue = head_stored.path_queue;
+  assign next_ncells = NCELLS_W'(head_stored.last_beat[4:1]) + 1'b1;
 
   // ASSEMBLY
   // Both outcomes are worked out ahead, so the late cell_take only picks one of them.
