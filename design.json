@@ -82,6 +82,7 @@
       "+test=reset_handshake",
       "+test=route",
       "+test=incast",
+      "+test=admission",
       "+test=credits",
       "+test=phase",
       "+test=random +seed=1"

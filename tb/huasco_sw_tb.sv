@@ -1673,6 +1673,160 @@ module huasco_sw_tb;
     end
   endtask
 
+  // TEST: ADMISSION
+  function automatic int admission_length(int cells);
+    return $urandom_range(32 * cells - 4, (cells == 1) ? 0 : 32 * cells - 35);
+  endfunction
+
+  // Each packet is planned once the last beat of the one before is on the
+  // port. A gap holds the source back for that many core cycles after that
+  // beat is taken, which the port rounds up to its own next edge.
+  task automatic send_spaced(int source_index, int hopid_list [$], int cells_list [$], int gap);
+    foreach (hopid_list[i]) begin
+      if (i > 0) begin
+        while (source[source_index].plan.size() > 0)
+          wait_cycles(1);
+        if (gap > 0) begin
+          source[source_index].paused = 1;
+          while (source[source_index].valid)
+            wait_cycles(1);
+          wait_cycles(gap);
+          source[source_index].paused = 0;
+        end
+      end
+      plan_on(source_index, hopid_list[i], admission_length(cells_list[i]), 0);
+    end
+  endtask
+
+  // Lane0 sends 120 packets to lane2 paths 6 and 7 by HopIDs 20 and 21.
+  task automatic admission_sweep();
+    int hopid_list [$];
+    int cells_list [$];
+    for (int gap = 0; gap <= 4; gap++) begin
+      hopid_list.delete();
+      cells_list.delete();
+      for (int i = 0; i < 12; i++) begin
+        hopid_list.push_back(20 + i % 2);
+        cells_list.push_back(1 + (i + i / 2) % 3);
+      end
+      for (int i = 0; i < 12; i++) begin
+        hopid_list.push_back(20);
+        cells_list.push_back(1 + $urandom_range(2));
+      end
+      send_spaced(0, hopid_list, cells_list, gap);
+    end
+  endtask
+
+  task automatic admission_routes();
+    configure_mesh(8, 64);
+    set_route(0, 20, 2, 6, 1, 0);
+    set_route(0, 21, 2, 7, 1, 0);
+    set_path(2, 6, 8, 2, 64);
+    set_path(2, 7, 8, 3, 64);
+  endtask
+
+  task automatic expect_sweep(int received_before, string what);
+    int received;
+    received = sink[2].received_on[6] + sink[2].received_on[7] - received_before;
+    if (received != 120)
+      fail($sformatf("%s: lane2 paths 6 and 7 delivered %0d packets, expected 120", what, received));
+  endtask
+
+  task automatic test_admission();
+    logic [31:0] written_before;
+    logic [31:0] written;
+    logic [31:0] read_cells;
+    logic [31:0] core_cycles;
+    longint at_cycle;
+    int received;
+    watchdog_cycles = 150000;
+    power_up();
+    sink_settings(100, 1, 3);
+    admission_routes();
+
+    // write port contended by the other five ports
+    for (int s = 1; s < ADAPTERS; s++)
+      mesh_traffic(s, 0, 92, 0);
+    wait_cycles(500);
+    received = sink[2].received_on[6] + sink[2].received_on[7];
+    admission_sweep();
+    drain(8000);
+    expect_sweep(received, "lane0 with the write port contended");
+
+    // write port idle
+    received = sink[2].received_on[6] + sink[2].received_on[7];
+    admission_sweep();
+    drain(4000);
+    expect_sweep(received, "lane0 alone");
+
+    // lane1 joins lane0's queue around the end of each lane0 packet
+    set_route(1, 20, 2, 6, 1, 0);
+    received = sink[2].received_on[6];
+    for (int offset = 0; offset <= 8; offset++)
+      for (int cells = 1; cells <= 3; cells++) begin
+        plan_on(0, 20, admission_length(cells), 0);
+        while (source[0].plan.size() > 0)
+          wait_cycles(1);
+        plan_on(0, 20, admission_length(1 + (offset + cells) % 3), 0);
+        wait_cycles(offset);
+        plan_on(1, 20, admission_length(1), 0);
+        wait_sources_idle(400);
+        wait_cycles(4);
+      end
+    drain(4000);
+    expect_received(2, 6, received + 81, "lane0 and lane1 on lane2 path 6");
+
+    // cell limit 4 and no picks, so 2 + 3 cells must not fit. Two more three-cell packets
+    // behind them fill the port's beat store, so the port must stop taking beats.
+    set_route(0, 22, 2, 5, 1, 0);
+    set_path(2, 5, 0, 1, 4);
+    wait_cycles(20);
+    snapshot(written_before, read_cells, core_cycles, at_cycle);
+    plan_on(0, 22, admission_length(2), 0);
+    for (int i = 0; i < 3; i++)
+      plan_on(0, 22, admission_length(3), 0);
+    wait_cycles(400);
+    snapshot(written, read_cells, core_cycles, at_cycle);
+    if (written - written_before != 2)
+      fail($sformatf("lane2 path 5 with cell limit 4 and no credits took %0d cells of a two-cell and a three-cell packet, expected 2",
+                     written - written_before));
+    if (source[0].idle())
+      fail("lane2 path 5 with cell limit 4 let the three-cell packet through the lane0 port");
+    received = sink[2].received_on[5];
+    set_path(2, 5, 2, 1, 4);
+    wait_received(2, 5, received + 4, 2000, "cell limit 4 after the credits came back");
+    drain(4000);
+    check_statistics();
+
+    // core reset in contended traffic, then the same traffic again
+    for (int s = 1; s < ADAPTERS; s++)
+      mesh_traffic(s, 0, 92, 0);
+    fork
+      admission_sweep();
+      begin
+        wait_cycles(700);
+        core_reset_pulse(8);
+      end
+    join_any
+    disable fork;
+    source[0].paused = 0;
+    wait_reset_done();
+    wait_core_ready();
+    stop_sources();
+    wait_sources_idle(2000);
+    wait_cycles(20);
+    admission_routes();
+    for (int s = 1; s < ADAPTERS; s++)
+      mesh_traffic(s, 0, 92, 0);
+    wait_cycles(500);
+    received = sink[2].received_on[6] + sink[2].received_on[7];
+    admission_sweep();
+    drain(8000);
+    expect_sweep(received, "lane0 after a core reset");
+    check_statistics();
+    check_configuration();
+  endtask
+
   // TEST: CREDITS
   task automatic test_credits();
     longint target;
@@ -2074,6 +2228,7 @@ module huasco_sw_tb;
       "reset_handshake": test_reset_handshake();
       "route": test_route();
       "incast": test_incast();
+      "admission": test_admission();
       "credits": test_credits();
       "phase": test_phase();
       "random": test_random();
