@@ -5,8 +5,11 @@ The plan was reviewed before the RTL by working failing cases through it. Each
 row gives the case, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME`` of the top-level testbench) or flow run that
 covers it. Rows P1 to P4 come from a second review of the plan, rows C1 to C3
-from the review of the changes that the second review caused, and rows M1 to
-M4 from the Murphi models (doc/models.rst).
+from the review of the changes that the second review caused, rows M1 to
+M4 from the Murphi models (doc/models.rst), and rows A1 to A8 from two reviews
+of the admission change that the workload trace called for (*Workload
+throughput*, Cycle trace of the workload window), the first of the proposal and
+the second of the rules as built.
 
 Findings
 --------
@@ -189,3 +192,66 @@ Findings
      - A last cell that may queue a head write waits while the queue is
        nearly full.
      - ``buffer_pipeline`` model; ``short``
+   * - A1
+     - A next packet admitted early moves its queue's tail into ``previous``
+       while the current packet's last cell still waits in the write bus
+       register, so that cell links from the other queue's tail and two
+       queues are cross-linked.
+     - serious
+     - The next packet's tail is parked in ``next_previous`` and moves over
+       only when the last cell ahead of it is written.
+     - ``admission`` (two queues, write port busy, gaps 0 to 4); RTL
+       assertions ``tail_parked_once``, ``parked_before_last`` and
+       ``tail_apart_from_write``; ``workload``, ``short``
+   * - A2
+     - The next packet's commit lands at or after the edge that takes the last
+       cell, so ``admitted_next`` is set with no current packet left to
+       promote it, and the unit stops.
+     - serious
+     - A commit after the last cell was taken sets ``admitted`` at once.
+     - ``admission`` (gap sweep), ``workload`` and ``short`` on twelve seeds
+       (no directed sweep of the take onto the commit edge)
+   * - A3
+     - A next packet for an open queue is refused at every check and takes
+       check slots from units that wait.
+     - minor
+     - Next packets of the current packet's queue are not offered. Units with
+       a complete first cell and no admitted packet are checked first.
+     - ``workload`` (writes in every cycle of the window)
+   * - A4
+     - The proposal defined ``next_early`` on a beat FIFO and a cell register
+       that the units document did not show, and left its ports out.
+     - minor
+     - The rule is written on the unit's stored head fields, and the ports are
+       in the units document.
+     - documents
+   * - A5
+     - A packet chained onto its own unit's queue could be counted against the
+       cell limit before the last cell ahead of it.
+     - minor
+     - Not a fault of the design as built, because ``unread`` rises at the
+       edge of the write, one edge before the tail write in which the chained
+       check is made. The specification now says so.
+     - ``admission`` (cell limit 4, two packets that do not fit)
+   * - A6
+     - The own-queue rule, read literally against the other rules, never
+       applies, or applies to a write that is not a last cell.
+     - minor
+     - The specification states the one case: the check made in the cycle
+       that writes the tail of the unit's last cell on that queue.
+     - ``admission`` (one queue), ``workload``
+   * - A7
+     - The three RTL assertions look at one unit each, so a change that lets
+       another unit into the queue in the cycle it is cleared would cut two
+       packets into each other unseen by them.
+     - minor
+     - The reference model checks every packet whole and in order per source.
+       Queue-level assertions were not added.
+     - ``admission`` (second unit at offsets 0 to 8). Not seen failing on a
+       copy with that fault: not run.
+   * - A8
+     - The parked tail and the write's own address could load ``previous``
+       at one edge.
+     - minor
+     - The parked tail takes precedence at the last cell's write.
+     - ``admission``, RTL assertion ``tail_apart_from_write``

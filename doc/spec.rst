@@ -287,8 +287,9 @@ beyond the FIFOs. The workload's read figure therefore stays below 256 Gb/s,
 and it varies by several Gb/s from seed to seed.
 
 A write is lost only in a cycle in which no ingress unit has an admitted
-packet with a cell ready, which happens when several units turn to new
-packets within a few cycles and admission checks one packet a cycle.
+packet with a cell ready. Before the admission rules for next packets and own
+queues (Admission), this happened when several units turned to new packets
+within a few cycles, since admission checks one packet a cycle.
 
 Scheduler
 ---------
