@@ -252,6 +252,40 @@ random run of packets to one adapter fills its FIFO while the ports of the
 adapters with no backlog run dry, and that read is lost for good. Holding
 the backlog constant to the cell over 8,135 cycles would need egress storage
 beyond the pool of the order of the random walk of each adapter's arrivals,
-which the proposal puts at tens to about a hundred cells per adapter. The
-write loss is the admission pipeline and can be fixed on its own, but that
-was not prototyped.
+which the derivation in the specification (Sustained rates) puts at about 100
+to 200 cells per adapter. The write loss is the admission pipeline and can be
+fixed on its own.
+
+Admission of next packets
+-------------------------
+
+The six lost writes came one or two cycles after checks that were refused
+because their queue was still ``open``. In the three that were followed back, a
+unit's next packet went to the queue of the packet it had just finished, which
+stays open until the edge after its last cell is written. The change reviewed
+on paper (a next packet admitted behind the last cell, for another queue) did
+not help on its own: 255.81 Gb/s on the bench seed. With a second rule, by
+which a packet may follow its own unit's packet on a queue in the cycle that
+packet's tail is written (specification, Admission), the pool wrote in every
+cycle of the window. The two reviews and their rows A1 to A8 are in the design
+review. Figures from Verilator builds with the sign-off's options, on a copy of
+the RTL, and from the sign-off's bench check on commit 4cfabea:
+
+====================================== ============ ============
+figure                                 before       after
+====================================== ============ ============
+``write_gbps``, bench seed             255.81       256.00
+``read_gbps``, bench seed              252.97       251.18
+``write_gbps``, seeds 1 to 12          255.80 mean  256.00 each
+``read_gbps``, seeds 1 to 12           252.95 mean  252.26 mean
+``short_write_gbps``                   255.37       256.00
+``short_read_gbps``                    254.66       255.24
+``first_beat_cycles``                  20           20
+====================================== ============ ============
+
+The read figure is within its seed-to-seed spread (250.36 to 254.08 after the
+change), and its fall on the bench seed was not traced. The read goal stays
+open for the cause above. With ``next_early`` tied low the workload figures
+were the same on every seed and only ``short_write_gbps`` fell (255.87), so
+most of the gain is the own-queue rule. The change adds 89 flops. Bench,
+coverage and mutants passed on it, and a routed trial gave +30.2 ps of setup.
