@@ -1,10 +1,12 @@
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] clock_source.tcl]
 
-# PROT TREE
+# DIVIDED TREES
 # The prot registers sit in the lower half of the die, about 140 um below the divider, so the
-# prot tree needs a longer trunk than the lane tree. It is built after the other trees, with
-# stronger buffers, and the core tree keeps the settings it was timed with.
+# prot tree needs a longer trunk than the lane tree. Both divided trees are built after the
+# others, with stronger buffers, so that their port registers land near the core crossing
+# registers, and the core tree keeps the settings it was timed with.
+clock_tree_synthesis {*}$::env(LANE_CTS_ARGS)
 clock_tree_synthesis {*}$::env(PROT_CTS_ARGS)
 
 # CORE LEAF NETS

@@ -71,6 +71,44 @@ if {$dividers != 3} {
 }
 puts "Clock tree: $dividers divider registers on core_clock, the core tree on core_tree_clock"
 
+# DIVIDED CLOCK SOURCES
+# Placement repair may put a slew buffer between the divider flop and the divided clock
+# buffers, which the flop shares with the divider's own logic. The lane clock buffer and
+# the inverter ahead of the prot clock buffer go back onto the flop's output, so the
+# repair buffer serves only the logic.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set prot_clock_buffer [$block findInst u_clock_unit.u_prot_buffer.u_buffer]
+set clock_inputs [list [$block findInst u_clock_unit.u_lane_buffer.u_buffer] \
+    [net_driver [[$prot_clock_buffer findITerm A] getNet]]]
+foreach inst $clock_inputs {
+  set iterm [$inst findITerm A]
+  set net [$iterm getNet]
+  set driver [net_driver $net]
+  while {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+    set driver [net_driver $net]
+  }
+  if {$driver eq "NULL" || ![string match {u_clock_unit.divider*} [$driver getName]]} {
+    error "Clock tree: [$inst getName] is not fed from a divider register through buffers"
+  }
+  if {$net ne [$iterm getNet]} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $held
+    puts "Clock tree: [$inst getName] moved onto [$net getName], the output of [$driver getName]"
+  }
+}
+
 # PROT CLOCK SOURCE
 # The divider flop has only an inverted output, so the prot clock passes a minimum RVT
 # inverter, which also drives the counter logic. It is sized up and held, because its slow

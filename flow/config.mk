@@ -63,14 +63,16 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # CLOCK TREE
 # The hooks take the macro clock pins off the tree and put them back on the register
-# tree, move the divider to the root, and repair timing against the built tree. The prot
-# tree is built in the post hook with its own settings, after the other trees.
+# tree, move the divider to the root, and repair timing against the built tree. The lane
+# and prot trees are built in the post hook with their own settings, after the other trees.
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(SDC_FILE)
-export CTS_ARGS               = -clk_nets {core_tree_clock lane_clock ahb_clock} \
+export CTS_ARGS               = -clk_nets {core_tree_clock ahb_clock} \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -sink_clustering_enable
+export LANE_CTS_ARGS          = -clk_nets lane_clock -buf_list {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export PROT_CTS_ARGS          = -clk_nets prot_clock -buf_list {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
     BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export CORE_TREE_DELAY_CELLS  = 0
