@@ -97,3 +97,13 @@ output_ns = [5.0, 5.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# HAND-OFF VIEWS
+# The abstract and the pin order are committed, written by make views from the routed layout.
+[[rebuilt]]
+committed = "views/huasco_sw.lef"
+built = "build/views/huasco_sw.lef"
+
+[[rebuilt]]
+committed = "views/huasco_sw_pins.csv"
+built = "build/views/huasco_sw_pins.csv"
