@@ -92,19 +92,27 @@ equivalence-broken:
 -include flow/place.mk
 -include flow/route.mk
 -include flow/measure.mk
+-include flow/views.mk
+-include flow/timing_views.mk
 include flow/gatesim.mk
 
+# HAND-OFF VIEWS
+.PHONY: views
+views: views-physical views-timing
+
 # SIGN-OFF
-# From a clean checkout: synthesis, the layout to GDS, the whole sign-off and the project's own
-# checks on the routed design. Every step runs even when an earlier one fails, and the target
-# fails if any did.
-OWN_CHECKS = check-floorplan measure scan-shift reset-x latency-netlist
+# From a clean checkout: synthesis, the layout to GDS, the hand-off views, the whole sign-off and
+# the project's own checks on the routed design. Every step after the layout runs even when an
+# earlier one fails, and the target fails if any did.
+OWN_CHECKS = check-floorplan measure scan-shift reset-x latency-netlist pick-credit pick-credit-path \
+    check-views-physical check-views-timing
 
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) final
 	status=0; \
-	$(SIGNOFF) -j $(THREADS) || status=1; \
+	$(MAKE) views || status=1; \
+	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

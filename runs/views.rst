@@ -186,3 +186,212 @@ Not checked
   to a top grid.
 * The 9.3% gap to the router's extraction is open.
 * The kit has no antenna rules, so the abstract carries no antenna figures.
+
+Timing views
+============
+
+The router top times Huasco-SW from a Liberty model of the routed block for
+each corner and mode, and from a hand-off SDC for each mode. ``make
+views-timing`` writes the Liberty from the routed DEF of run R4
+(``build/final/huasco_sw.def``) into ``build/views`` and copies it into
+``views/``. The hand-off SDC is written by hand.
+
+============================= ========================= ======= =======
+view                          corner                    mode    size
+============================= ========================= ======= =======
+``huasco_sw_ss.lib``          SS, 0.63 V, 100 C         func    1.5 MB
+``huasco_sw_ff.lib``          FF, 0.77 V, 0 C           func    1.5 MB
+``huasco_sw_ss_shift.lib``    SS                        shift   1.5 MB
+``huasco_sw_ff_shift.lib``    FF                        shift   1.5 MB
+``huasco_sw_func.sdc``        both                      func    5 kB
+``huasco_sw_shift.sdc``       both                      shift   2 kB
+============================= ========================= ======= =======
+
+The two modes differ in their clocks (``core_clk``, ``hclk`` and the divided
+clocks against ``scan_clk`` alone), so each mode has a Liberty of its own.
+
+Liberty
+-------
+
+``flow/timing_model.tcl`` runs in one openroad session per corner and mode.
+It reads the kit's Liberty of that corner, the DEF and, until the physical
+views' SPEF of each corner is made the default, the router's
+``6_final.spef`` at both corners (``VIEW_SPEF_SLOW`` and ``VIEW_SPEF_FAST``).
+The mode's own constraints are read with ``set_driving_cell`` turned off,
+because ``write_timing_model`` would count the driving cell into every arc,
+and the SPEF is read after them. ``write_timing_model`` then gives setup and
+hold at the inputs, clock-to-output tables over loads of 1.44 to 92.16 fF at
+the outputs, and the insertion delay of each clock pin. It sets derates and
+port delays aside, so the arcs carry no derate and no uncertainty.
+
+``write_timing_model`` makes arcs only for clocks that are defined on a port.
+In mode ``func`` it left the 1,622 lane, protocol and scan ports bare, since
+their registers are on ``lane_clk`` and ``prot_clk``, which are generated
+inside. The script measures these in the same session, against the
+``core_clk`` edge at its port, without derates and uncertainty:
+
+* setup is 1000 ps less the slack against a zero input delay on
+  ``core_clk``, and hold is the negative of the hold slack;
+* clock-to-output is 1000 ps less the worst slack against a zero output delay
+  on ``core_clk``, at each load of the table, with the SPEF read again after
+  each load (a load set later is timed wrongly until then);
+* the output transition is the port's slew at each load.
+
+Every rising edge of the divided clocks is a rising edge of ``core_clk``, so
+these arcs include the divider and the lane or protocol tree. At SS, for
+example, ``lane0_in_data[0]`` has a setup of -302.5 ps and a hold of
+342.9 ps against the ``core_clk`` pin.
+
+Ports without any arc are the supplies, the clock and test-mode ports held by
+case analysis in the mode, and ``ahb_htrans[0]``, which the slave never reads.
+
+A comment line in each Liberty gives the mean clock arrival at the block's
+registers of each clock, measured as the constraints measure it, with their
+derates:
+
+========== ======= ======= ======== ======== ========
+corner     core    lane    prot     hclk     scan
+========== ======= ======= ======== ======== ========
+SS         296.1   340.3   352.3    210.2    293.6
+FF         182.1   205.5   216.4    130.2    180.0
+========== ======= ======= ======== ======== ========
+
+(ps from the clock pin, run R4, router's SPEF). The macros have a typical view
+only, which stands in at both corners, so every figure of the views that runs
+through a macro, and the insertion delays and mean arrivals that include a
+macro pin, are estimates at SS and FF. The views follow the order that the
+sign-off notes give, constraints before SPEF. A session that read the SPEF
+first gave means up to 32 ps apart (prot at SS: 383.9 ps) and input arcs up
+to 55 ps apart (``lane0_in_data[0]``: -248.2 and 286.9 ps), which we have not
+explained.
+
+Hand-off SDC
+------------
+
+The hand-off SDC states the block's clocks at its ports, the budgets of
+``constraints/ports.sdc`` as numbers, the block's uncertainties and 5%
+derates, the mode's case analysis, a load of 4 fF and the constraints of the
+raw resets. It names no file and sources nothing. ``set_driving_cell`` is
+left out, since the arcs assume an ideal input edge and the top times its own
+drivers.
+
+Every budget counts from the mean clock arrival at the block's registers of
+that clock, as in ``constraints/ports.sdc``. A top whose tree clocks the
+adapter registers at the block's clock pin plus that mean arrival sees the
+budgets as the block was closed against them.
+
+Divided ports at the top
+------------------------
+
+Only ``core_clk`` enters the block, so every arc of a lane or protocol port
+refers to the ``core_clk`` pin (design review, R9). The hand-off SDC
+generates ``lane_clk`` (divide by 2) and ``prot_clk`` (divide by 4) on
+``core_clk`` and puts each port's budget on its own clock, so the top checks a
+lane port over 2 ns and a protocol port over 4 ns, with hold at the launching
+edge. All three clocks then reach the block's clock pin, so the pairs between
+a port's own clock and the other two are declared false at that port, with
+the reason beside them. At the router top the generated clocks stand on the
+adapters' own dividers. They rise at the block's port edges only if both
+dividers restart on the same ``sync_strobe``, and ``lane_phase`` and
+``prot_phase`` show at the boundary which core cycles end with such an edge.
+The integration notes describe the same checks as multicycle paths of 2 and 4
+core cycles, which give the same setup and hold edges.
+
+Checks
+------
+
+``make check-views-timing`` runs ``scripts/check_timing_views.py`` twice.
+Each run prints one line per item and exits 1 on a failure and 2 on a file or
+line that it cannot read.
+
+The scratch top is a Verilog module with the block's ports, written into
+``build/timingviews``, that instantiates ``huasco_sw`` as a macro. It reads
+the tech LEF and ``views/huasco_sw.lef``, each Liberty and its mode's
+hand-off SDC. The run holds every budget of the hand-off SDC to the limits of
+the specification (equal, for every port that has one), requires a clean read
+of both files, a clean ``check_setup -unconstrained_endpoints``, a path at
+every port that has an arc, and no budget at a port without one. It then
+times every port with clocks propagated and every budget moved by the mean
+arrival of its clock, which is an ideal top balanced as the budgets assume.
+
+The flat run times the routed block in the session of the view writer's own
+loading script, without derates and uncertainty, at 113 sample ports (every
+port that is not a bus, and the first and last bit of every bus), and
+compares each setup, hold and clock-to-output arc with ``report_checks``
+against a zero port delay on the arc's clock.
+
+The tolerance is 1 ps. Both sides come from one timer on one SPEF, so inputs
+can differ only by rounding (1e-5 ps in the Liberty, 1e-4 ps in the reports),
+and outputs also by the linear interpolation of the load table at 4 fF
+between 2.88 and 5.76 fF. From the tables' second differences that error is
+at most 0.4 ps, and the tolerance is twice that, rounded up.
+
+Results on run R4 (router's SPEF at both corners):
+
+===================== ======== ======== ======== ========
+item                  SS func  SS shift FF func  FF shift
+===================== ======== ======== ======== ========
+scratch, 38 items     1 fails  pass     pass     pass
+worst input setup     188.9    3970.7   262.3    4344.0
+worst input hold      68.6     5012.5   52.4     4998.9
+worst output setup    -32.5    4298.1   163.1    4529.5
+worst output hold     117.4    5050.5   50.1     5009.5
+flat, input arcs      0.001    0.001    0.001    0.001
+flat, output arcs     -43.3    -65.4    -20.9    -33.6
+outputs beyond 1 ps   13 of 88 80 of 88 8 of 88  55 of 88
+===================== ======== ======== ======== ========
+
+(slack in ps at the scratch top, raw resets left out; worst model minus flat
+in ps). Some lines of the run:
+
+.. code-block:: text
+
+   FAIL SS func scan outputs setup: worst slack -32.5 ps at scan_out[0] over 16 ports
+   PASS SS func model against flat inputs: 268 arcs, 0 beyond 1.0 ps; worst -0.001 ps at pcie_credit_valid rise setup_rising (model -250.748, flat -250.747)
+   FAIL SS func model against flat outputs: 88 arcs, 13 beyond 1.0 ps; worst -43.340 ps at scan_out[15] rise rising_edge (model 465.237, flat 508.576)
+   FAIL SS shift model against flat outputs: 88 arcs, 80 beyond 1.0 ps; worst -65.431 ps at scan_out[0] rise rising_edge (model 437.397, flat 502.827)
+
+Every input arc agrees within 0.001 ps, those of ``write_timing_model`` and
+those measured on the divided clocks alike. The output arcs do not: every
+miss is a model shorter than the flat path, which is optimistic for setup at
+the top. In mode ``shift`` all output arcs are ``write_timing_model``'s, and
+in mode ``func`` the misses are at ports measured here (scan outputs and a
+few adapter outputs). Other sessions on the same layout gave other
+clock-to-output figures for one port (``lane1_out_data[127]`` in shift: 395.8,
+579.6 and 592.7 ps), so the timer's output timing depends on something in the
+session that we have not found. SS ``scan_out[0]`` misses its tie-only budget
+of half a core period at the scratch top, and by the flat figure it would
+miss by more.
+
+``make check-views-timing-broken`` makes three broken copies with
+``tests/break_timing_views.py``. Each check failed on its copy with exit
+status 1, as the target requires:
+
+.. code-block:: text
+
+   FAIL SS func model against flat inputs: 268 arcs, 2 beyond 1.0 ps; worst +200.000 ps at lane1_in_valid fall setup_rising (model 90.596, flat -109.404)
+   FAIL SS func constraints: build/timingviews/broken/unknown_port.sdc read with 1 warnings or errors, first: Warning 366: unknown_port.sdc line 86, port 'sync_strobe_late' not found.
+   FAIL SS func budgets: 1741 ports with a budget in the limits, 2 differ in build/timingviews/broken/dropped_port.sdc, such as sync_strobe input -max missing against 500.0; sync_strobe input -min missing against 50.0
+   FAIL SS func unconstrained ports: 1 ports with arcs but no path at the scratch top, such as sync_strobe
+
+A missing Liberty gave exit status 2.
+
+Not checked
+-----------
+
+* The output arcs miss the flat timing by up to 65 ps, and the cause is open.
+* The views carry a single clock-to-output arc, the longest path. The
+  shortest is up to 85.6 ps earlier at SS (``ahb_hresp``), which hold checks
+  at the top do not see.
+* Output transitions of the ports measured here come from the port's slew
+  property and are not compared.
+* Input arcs are scalar, for an ideal input edge. A real driver's slew moves
+  them by a few ps.
+* The raw resets are bounded by ``set_max_delay`` and are not compared with
+  the flat timing.
+* The views were written from the router's SPEF at both corners, not from the
+  physical views' slow and fast SPEF.
+* The generated clocks of the hand-off SDC were read at the scratch top only.
+  That the top's dividers rise at the block's port edges rests on the
+  ``sync_strobe`` rule and on ``lane_phase`` and ``prot_phase``, and no top
+  testbench checks it.
