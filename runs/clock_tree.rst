@@ -197,3 +197,38 @@ These were tried at the tree stage and dropped:
 
 The faster prot tree was judged on the flow's placement estimate first. That
 estimate read the R4 crossing at 92.2 ps, against 89.7 ps on the routed layout.
+
+Runs R6 and R7: the lane source
+-------------------------------
+
+The admission change gave a new netlist and a new placement (run R6), and the
+own clock script then failed at SS::
+
+    FAIL SS lane_clk insertion: 435.2 ps, limit 420
+    FAIL SS core_clk and lane_clk crossing: 114.2 ps worst capture minus launch latency, limit 80
+
+The lane tree itself was no slower than in C4 (227 against 213 ps), but the
+source path through the divider had grown from 166.8 to 208.2 ps. Placement
+repair had put a slew buffer (``BUFx3``) on the divider flop's output, which
+drives both the divided clock buffers and the divider's own logic, so the lane
+clock passed that buffer and its load.
+
+The pre-tree hook now moves the lane clock buffer and the inverter ahead of the
+prot clock buffer back onto the flop's output, whatever buffers repair put
+after it, and leaves those buffers to the logic. The lane tree is also built on
+its own, after the core tree, from the same stronger buffers as the prot tree,
+which the C4 trials had shown to be about 30 ps faster.
+
+===================================== ======================= =======================
+figure (ps), own clock script         R6                      R7
+===================================== ======================= =======================
+SS ``lane_clk`` source (divider)      208.2                   151.6
+SS insertion core / lane / prot       339.3 / 435.2 / 384.0   341.4 / 347.7 / 384.4
+SS crossing core-lane / core-prot     114.2 / 64.0            31.4 / 66.4
+FF insertion core / lane / prot       208.9 / 251.4 / 235.8   207.8 / 207.2 / 234.1
+FF crossing core-lane / core-prot     55.6 / 38.2             14.3 / 40.2
+setup / hold, flow's extracted slack  +30.2 / +9.9            +24.1 / +10.4
+===================================== ======================= =======================
+
+Every clock target passes at both corners on R7. The core insertion margin at
+SS is 8.6 ps.

@@ -14,3 +14,8 @@ R1,2026-12-23,f66e3cf+,route,38,0,,1,316,,,"setup after repair at global route; 
 R2,2026-12-23,e2a4925,signoff,59.0,,-45.7,4,6,16472,,"macros moved off M5 tracks; 6 router markers on one net, which the later repair stage clears; first whole sign-off: layout, decks and setup pass, hold misses 34 to 46 ps at shift-mode outputs, gatesim fails at power-up, crossings unlisted, one port skew and four port buffers (runs/signoff.rst)"
 R3,2026-12-23,fdcd98b,signoff,42.2,,7.5,,0,16507,,"RTL with the read request at the link; input port buffers; strobe register on the core tree; sign-off of logic, timing, layout and decks: all pass but one port buffer at scan_out[11] (runs/signoff.rst)"
 R4,2026-12-23,217ae10,signoff,32.4,0,7.1,4,0,16543,111847,"output port buffers; whole sign-off SIGNOFF OPEN: 26 checks pass, gatesim and the throughput goals open; own checks: SS core_clk insertion 359.7 ps at a register-file pin and prot crossing skew 89.7 ps missed (runs/signoff.rst)"
+C4,2026-12-23,0678c41,route,26.5,0,10.5,,0,,,"flow's final report on R4's placement: held BUFx16f beside each macro's clock pins, prot tree of its own behind a held INVx4; own clock script passes at SS and FF: core insertion 340.2 ps, prot crossing 57.3 ps (runs/clock_tree.rst)"
+R5,2026-12-23,0678c41,route,47.1,0,10.5,,0,,,"one bank preference per pair, fixed outline, routing-stage ECO (nothing to repair); flow's extracted slack; own checks all pass (SS prot crossing 73.7 ps, lane 63.5 ps)"
+A1,2026-12-23,4cfabea,route,30.2,0,9.9,,0,,,"admission change, trial layout at three threads in a folder of its own; flow's extracted slack; no sign-off"
+R6,2026-12-23,4cfabea,route,30.2,0,9.9,,0,,,"admission change at four threads; own clock script fails SS lane insertion 435.2 ps and core-lane crossing 114.2 ps: placement repair put a slew buffer between the divider flop and the lane clock buffer (runs/clock_tree.rst)"
+R7,2026-12-23,9d35f1c,route,24.1,0,10.4,,0,16539,112438,"clock buffers fed straight from the divider flop, lane tree of its own; own clock script passes (SS lane 347.7 ps, crossings 31.4 and 66.4 ps); flow's extracted slack; utilization 59.33%"
