@@ -90,7 +90,10 @@ Findings
      - serious
      - ``lane_phase`` and ``prot_phase`` outputs, and integration notes on
        timing the divided ports.
-     - ``phase``; hand-off views read at a scratch top (not run yet)
+     - ``phase``; ``make check-views-timing`` (the hand-off SDC and Liberty
+       read at a scratch top, every port timed against its budget; one
+       scan output misses its half-period budget, and the Liberty's output
+       arcs are shorter than flat timing, both open)
    * - R10
      - With the divider balanced inside the core tree, lane port registers lag
        the core crossing registers by at least 135 ps against 80 ps.

@@ -76,31 +76,40 @@ edges.
 Timing the adapter ports
 ------------------------
 
-Because only ``core_clk`` enters the block, the Liberty views relate every
-adapter port to the ``core_clk`` pin. A path between an adapter and the block
-is then checked against one core cycle (1 ns), although the block samples and
-drives its adapter ports only at port edges and its budgets assume a whole
-port period (design review, R9). The top times these paths as follows:
+Only ``core_clk`` enters the block, so the Liberty views relate every adapter
+port to the ``core_clk`` pin, and a path between an adapter and the block would
+be checked against one core cycle (1 ns), although the block samples and
+drives its adapter ports only at port edges (design review, R9). The hand-off
+SDC of mode ``func`` therefore generates ``lane_clk`` (divide by 2) and
+``prot_clk`` (divide by 4) from ``core_clk`` at the block's clock pin, puts each
+port's budget on its own clock, and declares the pairs of each port with the
+two other core clocks false, with the reason beside them. A ``pcie`` input is
+then checked over 4 ns at the core edges at which ``prot_clk`` rises.
 
-* Every path into or out of a lane port gets a setup multicycle of 2 core
-  cycles, and every path of a prot port one of 4. The multiplier is counted on
-  the ``core_clk`` side of the path (``-end`` into the block, ``-start`` out of
-  it), and the hold check is moved back by 1 (lane) or 3 (prot) cycles, so it
-  stays at the launching port edge.
 * The launching and capturing edges are those that end a high cycle of
-  ``lane_phase`` or ``prot_phase``. The top's testbench must assert that
-  every rising edge of each adapter's port clock falls at the end of a
-  phase-high cycle and at no other core edge. Without that assertion the
-  multicycle is unproven and must not be used.
+  ``lane_phase`` or ``prot_phase``. The top's testbench must assert that every
+  rising edge of each adapter's port clock falls at the end of a phase-high
+  cycle and at no other core edge.
 * An adapter that runs on ``core_clk`` itself can use ``lane_phase`` or
-  ``prot_phase`` as its register enable. It then sees the same edges and takes
-  the same multicycle.
+  ``prot_phase`` as its register enable, and sees the same edges.
+* The false paths between ``core_clk``, ``lane_clk`` and ``prot_clk`` stand
+  only in this hand-off SDC, at the block's ports. Inside the block these
+  crossings are single-cycle paths with no exception. Written as multicycle
+  paths of 2 and 4 core cycles with the phase outputs as their capture
+  enable, they would avoid false paths among the three clocks, and that form
+  is not built yet.
 
-Inside the block these crossings are single-cycle paths between the port
-registers and the core, with no multicycle or false path. The ``phase`` run of
-the block's testbench checks the phase outputs against strobes at each divider
-phase and of random length. The reading of the views at a scratch top, which
-is R9's own check, has not been run.
+The scratch top of ``make check-views-timing`` reads each Liberty with its
+mode's hand-off SDC and the abstract, finds no unconstrained port, and times
+every port against its budget with the adapter registers clocked at the
+block's mean register arrival. At SS in mode ``func`` one item misses:
+``scan_out[0]`` by 32.5 ps against the half-period budget that only ties the
+scan ports to a clock in that mode. The Liberty's input arcs agree with flat
+timing of the routed block within 0.001 ps. Its clock-to-output arcs are up to
+65 ps shorter than flat timing, which is optimistic for the top's setup, and
+the cause is not found (run record *Hand-off views*, section Timing views).
+Each output has one clock-to-output arc, the longest path, so the top's hold
+checks do not see the shortest.
 
 Power-up
 --------
