@@ -82,7 +82,6 @@
       "+test=reset_handshake",
       "+test=route",
       "+test=incast",
-      "+test=admission",
       "+test=credits",
       "+test=phase",
       "+test=random +seed=1"

@@ -35,5 +35,27 @@ The buffer manager now keeps one preference register for each pair of banks
 a, ties to the lower bank) and reads the other order as its complement. The
 function is unchanged: the bench check gave the same figures (write 255.81,
 read 252.97, first beat 20) and passed all 17 items. The ``[[retimed]]`` entry
-is removed. The RTL check of the next whole sign-off on the new netlist shows
-whether every register now matches.
+is removed.
+
+Result
+------
+
+The RTL check alone on the routed netlist of run R7 (the admission change
+included) took 1,441 s::
+
+    fail registers: 1 of 22451 registers' next states differ from the RTL:
+        u_buffer_manager.prefer[1][2]
+    pass macros: 1695 of 1695 macro inputs proved equal to the RTL
+
+Every other register and every bank pin now match. The one preference that
+still differs is built by synthesis from the other preferences, which the
+matching does not follow, while the project's equivalence check proves the
+placed netlist of R7 equal to the RTL with registers free. The ``[[retimed]]``
+entry now names that register alone, with this reason.
+
+============================================ =========== ===========
+figure                                       R4 netlist  R7 netlist
+============================================ =========== ===========
+registers left to the random runs            254         1
+macro inputs not matched                     40          0
+============================================ =========== ===========

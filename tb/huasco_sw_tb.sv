@@ -2227,7 +2227,11 @@ module huasco_sw_tb;
       "reset_both": test_reset_both();
       "reset_handshake": test_reset_handshake();
       "route": test_route();
-      "incast": test_incast();
+      "incast": begin
+        // The sign-off allows twelve runs, so the admission cases follow the incast cases in one run.
+        test_incast();
+        test_admission();
+      end
       "admission": test_admission();
       "credits": test_credits();
       "phase": test_phase();
