@@ -50,8 +50,14 @@ included) took 1,441 s::
 Every other register and every bank pin now match. The one preference that
 still differs is built by synthesis from the other preferences, which the
 matching does not follow, while the project's equivalence check proves the
-placed netlist of R7 equal to the RTL with registers free. The ``[[retimed]]``
-entry now names that register alone, with this reason.
+placed netlist of R7 equal to the RTL with registers free.
+
+A ``[[retimed]]`` entry naming that register alone made things worse: the
+check then takes the register as free, and 191 registers behind it (the
+channel write registers and the free-row counters) and the 40 bank pins could
+no longer be proved (run of the RTL check on R7 with that entry, 963 s). The
+entry is therefore left out, and the one register stands in the pending list
+with this cause.
 
 ============================================ =========== ===========
 figure                                       R4 netlist  R7 netlist

@@ -29,11 +29,6 @@ model = ["macros/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
-# SYNTHESIS
-[[retimed]]
-registers = ["u_buffer_manager.prefer[1][2]"]
-reason = "the register matching finds the next state of this one bank preference different from the RTL's, which synthesis builds from the other preferences that hold with it from reset on; the project's equivalence check proves the placed netlist equal to the RTL with registers free, and the other 22,450 registers match"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
