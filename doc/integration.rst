@@ -9,8 +9,8 @@ and the test ports on the north edge. Only ``core_clk`` (1.0 GHz), ``hclk``
 ``prot_clk`` are divided inside it, and each adapter divides its own copy from
 ``core_clk`` with the same restart on ``sync_strobe``.
 
-The block is not signed off (run R4, SIGNOFF OPEN), and the hand-off views
-have not yet been read at a scratch top. These notes give what the top must do
+The block is not signed off (see the README for the open items of the clean
+run R10). These notes give what the top must do
 and what it may assume. Port and register behaviour is defined in the
 interface document, and function, clocks and resets in the specification.
 
@@ -33,23 +33,22 @@ The uncertainties are those of ``constraints/clocks.sdc`` and
 held low.
 
 Clock insertion inside the block, from the ``core_clk`` pin to the registers
-(run R4, ``make measure``):
+(run R7, ``make measure``, the same layout as the clean run R10):
 
-========================= ================== ===========
+========================= ================== ==================
 domain                    SS                 FF
-========================= ================== ===========
-core registers            323.3 to 339.7 ps
-core, worst sink          359.7 ps           214.2 ps
-lane registers            381.6 ps           224.3 ps
-prot registers            404.6 to 413.2 ps  248.4 ps
-========================= ================== ===========
+========================= ================== ==================
+core registers            314.8 to 341.4 ps  189.4 to 207.8 ps
+core, macro clock pins    314.8 to 328.4 ps  189.4 to 203.5 ps
+lane registers            340.2 to 347.7 ps  198.0 to 207.2 ps
+prot registers            378.0 to 384.4 ps  226.2 to 234.1 ps
+``hclk`` registers        252.2 to 253.0 ps  153.9 to 155.5 ps
+========================= ================== ==================
 
-The worst core sink at SS is the clock pin of a register file.
-
-The exact arrival per corner is given in the Liberty views. The insertion at
-the register-file pin (359.7 ps against 350) and the skew of 89.7 ps between
-prot and core crossing registers at SS (against 80) are open items of the
-block.
+The exact arrival per corner is given in the Liberty views. Every insertion
+and skew target of the block passes at both corners. The worst crossing skew
+between a divided clock's port registers and the core registers is 66.4 ps at
+SS (prot), against 80.
 
 Sync strobe and phase outputs
 -----------------------------
@@ -295,7 +294,7 @@ Scan
 item                value
 =================== ==========================================================
 chains              16, ``scan_in[15:0]`` to ``scan_out[15:0]``
-flops per chain     1,396 (22,336 in all)
+flops per chain     1,401 or 1,402 (22,419 in all), run R7
 lockup latches      4, ``DLLx1_ASAP7_75t_R`` named ``scan_lockup_*``
 shift clock         ``scan_clk``, 100 MHz
 mode pins           ``scan_mode`` and ``scan_en`` at 1, ``core_clk`` and ``hclk``
@@ -308,9 +307,9 @@ shift timing        setup +593.7 ps at SS, hold +7.1 ps at FF, run R4
 Chains are stitched by location (``flow/scan_stitch.tcl``), and a lockup
 latch sits wherever a chain passes from one clock tree to another. Each scan
 flop inverts, and a latch adds neither a cycle nor an inversion, so a chain
-returns its input after exactly 1,396 shifts, not inverted. The chain lengths,
-latches and polarity are those of the gate-level ``scan-shift`` run on the
-routed netlist of commit e2a4925. The layout flow's chain report gives the
+returns its input after exactly as many shifts as it has flops, not inverted.
+The chain lengths, latches and polarity are those of the gate-level
+``scan-shift`` run on the routed netlist of run R7. The layout flow's chain report gives the
 first and last flop of each chain.
 
 While ``scan_mode`` is 1 the reset synchronizers are held released, so both
@@ -349,7 +348,8 @@ estimates:
 
 * setup and hold slack of every path that touches a macro, including the
   worst figures of run R4 (+32.4 ps at SS, +7.1 ps at FF);
-* the ``core_clk`` insertion at the register-file clock pin (359.7 ps, run R4);
+* the ``core_clk`` insertion at the macro clock pins (up to 328.4 ps at SS,
+  run R7);
 * the power (99.2 mW) and IR drop (0.88%) of run R4, whose macro powers are
   assumed figures of the specification (3.0 mW per 256x256 bank, 1.0 mW per
   128x64 register file, 0.6 mW for the 256x32 table);
