@@ -1,10 +1,28 @@
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 
+# A port buffer counts only if it is a buffer, the port's net holds nothing else, and it
+# stands within this distance of the pin. Placement moves the flow's own port buffers far
+# inland (118 um at a credit input), and the hand-off Liberty cannot model the wire that
+# is then left between the buffer and the pin.
+set ::port_buffer_reach 10.0
+
+proc port_buffer_near {bterm iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  lassign [$inst getLocation] x y
+  set reach [expr {[[ord::get_db_block] getDbUnitsPerMicron] * $::port_buffer_reach}]
+  expr {abs($x - $pin_x) + abs($y - $pin_y) <= $reach}
+}
+
 # INPUT PORT BUFFERS
-# Every input port drives one buffer and nothing else. The port buffers of the flow do
-# not cover clock ports, and repair can take the buffer of a port away again, such as on
-# a scan input after the chains are stitched. New buffers sit at their port and are held.
+# Every input port drives one buffer at its pin and nothing else. The flow's port buffers
+# do not cover clock ports, and repair can take the buffer of a port away again, such as
+# on a scan input after the chains are stitched. New buffers sit at their port and are
+# held.
 set added 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
@@ -15,7 +33,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 1 && [port_buffer_near $bterm [lindex $loads 0]]} {
     continue
   }
   if {[llength $loads] == 0} {
@@ -42,9 +60,10 @@ foreach bterm [$block getBTerms] {
   incr added
   puts "Port buffers: [$bterm getName] gets $name"
 }
+
 # OUTPUT PORT BUFFERS
-# Every output port hangs on a buffer of its own, which drives nothing else. A scan chain
-# can end right at its port.
+# Every output port hangs on a buffer of its own at its pin, which drives nothing else. A
+# scan chain can end right at its port.
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -55,7 +74,7 @@ foreach bterm [$block getBTerms] {
   }
   set iterms [$net getITerms]
   if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1
-      && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      && [port_buffer_near $bterm [lindex $iterms 0]]} {
     continue
   }
   set name "port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"
