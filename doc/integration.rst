@@ -80,10 +80,35 @@ port to the ``core_clk`` pin, and a path between an adapter and the block would
 be checked against one core cycle (1 ns), although the block samples and
 drives its adapter ports only at port edges (design review, R9). The hand-off
 SDC of mode ``func`` therefore generates ``lane_clk`` (divide by 2) and
-``prot_clk`` (divide by 4) from ``core_clk`` at the block's clock pin, puts each
-port's budget on its own clock, and declares the pairs of each port with the
-two other core clocks false, with the reason beside them. A ``pcie`` input is
-then checked over 4 ns at the core edges at which ``prot_clk`` rises.
+``prot_clk`` (divide by 4) from ``core_clk`` at the block's clock pin and puts
+each port's budget on its own clock. A ``pcie`` input is then checked over 4 ns
+at the core edges at which ``prot_clk`` rises.
+
+The same pin carries all three clocks, so every port is also checked against
+the two clocks that are not its own. Multicycle paths give those checks the
+port's own period, and they have no false path and no clock group:
+
+=========================== ============================ ======================
+ports                       checked against              exception
+=========================== ============================ ======================
+lane inputs                 ``core_clk`` capture         setup 2, hold 1 (end)
+lane outputs                ``core_clk`` launch          setup 2, hold 1 (start)
+protocol inputs             ``core_clk`` capture         setup 4, hold 3 (end)
+protocol inputs             ``lane_clk`` capture         setup 2, hold 1 (end)
+protocol outputs            ``core_clk`` launch          setup 4, hold 3 (start)
+protocol outputs            ``lane_clk`` launch          setup 2, hold 1 (start)
+=========================== ============================ ======================
+
+The capture enable of each is the port edge itself. The block samples a lane
+input and changes a lane output only at the core edges where ``lane_clk``
+rises (``lane_phase`` high in the cycle before), and a protocol port only
+where ``prot_clk`` rises. A check against the other clock also takes that
+clock's uncertainty, so two clock pairs carry the launching clock's setup
+uncertainty instead (``lane_clk`` to ``prot_clk`` 60 ps, ``core_clk`` to
+``lane_clk`` and ``prot_clk`` 30 ps). The other pairs are as tight as the
+port's own check. At the scratch top this form gave exactly the slack of every
+port that one clock per port, with the other pairs false, gives (both read on
+the Liberty of run R7, SS and FF).
 
 * The launching and capturing edges are those that end a high cycle of
   ``lane_phase`` or ``prot_phase``. The top's testbench must assert that every
@@ -91,12 +116,8 @@ then checked over 4 ns at the core edges at which ``prot_clk`` rises.
   cycle and at no other core edge.
 * An adapter that runs on ``core_clk`` itself can use ``lane_phase`` or
   ``prot_phase`` as its register enable, and sees the same edges.
-* The false paths between ``core_clk``, ``lane_clk`` and ``prot_clk`` stand
-  only in this hand-off SDC, at the block's ports. Inside the block these
-  crossings are single-cycle paths with no exception. Written as multicycle
-  paths of 2 and 4 core cycles with the phase outputs as their capture
-  enable, they would avoid false paths among the three clocks, and that form
-  is not built yet.
+* Inside the block these crossings are single-cycle paths between the port
+  registers and the core registers, with no exception.
 
 The scratch top of ``make check-views-timing`` reads each Liberty with its
 mode's hand-off SDC and the abstract, finds no unconstrained port, and times

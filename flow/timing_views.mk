@@ -26,10 +26,13 @@ TIMING_MODEL_INPUTS = $(VIEW_DEF) flow/timing_model.tcl flow/timing_load.tcl \
     constraints/clocks.sdc constraints/scan_clock.sdc constraints/derates.sdc constraints/ports.sdc \
     constraints/exceptions.sdc
 
-.PHONY: views-timing check-views-timing check-views-timing-broken
+.PHONY: views-timing update-views-timing check-views-timing check-views-timing-broken
 
-# Each corner and mode is written in a session of its own, and the result is copied into views/.
+# Each corner and mode is written in a session of its own. The sign-off compares the committed copies in
+# views/ with the built ones, and update-views-timing replaces them.
 views-timing: $(VIEW_LIBS)
+
+update-views-timing: $(VIEW_LIBS)
 	cp $(VIEW_LIBS) views/
 
 .SECONDEXPANSION:

@@ -99,7 +99,8 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # HAND-OFF VIEWS
-# The abstract and the pin order are committed, written by make views from the routed layout.
+# The abstract, the pin order and the Liberty of each corner and mode are committed, written by make views
+# from the routed layout.
 [[rebuilt]]
 committed = "views/huasco_sw.lef"
 built = "build/views/huasco_sw.lef"
@@ -107,3 +108,19 @@ built = "build/views/huasco_sw.lef"
 [[rebuilt]]
 committed = "views/huasco_sw_pins.csv"
 built = "build/views/huasco_sw_pins.csv"
+
+[[rebuilt]]
+committed = "views/huasco_sw_ss.lib"
+built = "build/views/huasco_sw_ss.lib"
+
+[[rebuilt]]
+committed = "views/huasco_sw_ff.lib"
+built = "build/views/huasco_sw_ff.lib"
+
+[[rebuilt]]
+committed = "views/huasco_sw_ss_shift.lib"
+built = "build/views/huasco_sw_ss_shift.lib"
+
+[[rebuilt]]
+committed = "views/huasco_sw_ff_shift.lib"
+built = "build/views/huasco_sw_ff_shift.lib"

@@ -65,16 +65,38 @@ set_input_delay -clock core_clk 500 [get_ports scan_in*]
 set_output_delay -clock core_clk -max 500 [get_ports scan_out*]
 set_output_delay -clock core_clk -min 0 [get_ports scan_out*]
 
-# ONE CLOCK AT EACH PORT
-# core_clk carries all three core clocks here, so the arcs at each port would also be checked against the
-# other two. A port is sampled and driven at the edges of its own clock only, so those pairs are false.
-set_false_path -from [get_ports -filter "direction == input" {lane*_in_* lane*_out_* lane*_credit_*}] \
-    -to [get_clocks {core_clk prot_clk}]
-set_false_path -from [get_clocks {core_clk prot_clk}] -to [get_ports -filter "direction == output" {lane*_in_* lane*_out_*}]
-set_false_path -from [get_ports -filter "direction == input" {pcie_* usb3_* dp_*}] -to [get_clocks {core_clk lane_clk}]
-set_false_path -from [get_clocks {core_clk lane_clk}] -to [get_ports -filter "direction == output" {pcie_* usb3_* dp_*}]
-set_false_path -from [get_ports {sync_strobe scan_in* core_rst_n}] -to [get_clocks {lane_clk prot_clk}]
-set_false_path -from [get_clocks {lane_clk prot_clk}] -to [get_ports {lane_phase prot_phase scan_out*}]
+# CLOCKS AT EACH PORT
+# core_clk carries all three core clocks here, so each port is also checked against the two clocks that
+# are not its own. Where such a check is tighter than the port's own clock, a multicycle path restores the
+# port's period. The block samples a lane input only at the core edges where lane_clk rises (lane_phase
+# high in the cycle before) and a protocol input only where prot_clk rises (prot_phase), and it changes a
+# lane or protocol output only at those edges, so every check below is the port's own check. The pairs
+# that are left out are as tight as the port's own clock and need no exception.
+set lane_inputs [get_ports -filter "direction == input" {lane*_in_* lane*_out_* lane*_credit_*}]
+set lane_outputs [get_ports -filter "direction == output" {lane*_in_* lane*_out_*}]
+set prot_inputs [get_ports -filter "direction == input" {pcie_* usb3_* dp_*}]
+set prot_outputs [get_ports -filter "direction == output" {pcie_* usb3_* dp_*}]
+
+# The checks against another clock take that clock's uncertainty. A lane input checked at a prot_clk edge,
+# and a core_clk input checked at a lane_clk or prot_clk edge, would then carry more than 3% of their own
+# period, so these pairs take the launching clock's figure. The outputs that the same pairs launch keep
+# their own clock's check, which is then the tighter one.
+set_clock_uncertainty -setup 60 -from [get_clocks lane_clk] -to [get_clocks prot_clk]
+set_clock_uncertainty -setup 30 -from [get_clocks core_clk] -to [get_clocks {lane_clk prot_clk}]
+
+set_multicycle_path -setup -end 2 -from $lane_inputs -to [get_clocks core_clk]
+set_multicycle_path -hold -end 1 -from $lane_inputs -to [get_clocks core_clk]
+set_multicycle_path -setup -start 2 -from [get_clocks core_clk] -to $lane_outputs
+set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to $lane_outputs
+
+set_multicycle_path -setup -end 4 -from $prot_inputs -to [get_clocks core_clk]
+set_multicycle_path -hold -end 3 -from $prot_inputs -to [get_clocks core_clk]
+set_multicycle_path -setup -end 2 -from $prot_inputs -to [get_clocks lane_clk]
+set_multicycle_path -hold -end 1 -from $prot_inputs -to [get_clocks lane_clk]
+set_multicycle_path -setup -start 4 -from [get_clocks core_clk] -to $prot_outputs
+set_multicycle_path -hold -start 3 -from [get_clocks core_clk] -to $prot_outputs
+set_multicycle_path -setup -start 2 -from [get_clocks lane_clk] -to $prot_outputs
+set_multicycle_path -hold -start 1 -from [get_clocks lane_clk] -to $prot_outputs
 
 # RESETS
 # Each raw reset reaches only the two-flop synchronizer of its domain. A zero input delay ties it to that
