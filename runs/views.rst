@@ -141,7 +141,9 @@ slow and fast SPEF to the nominal one. The test top places the block 25.92 um
 inside a larger die and routes ten nets to the first and last pin of each edge
 and layer.
 
-All 41 items and the test top passed on R4:
+All 41 items and the test top passed on R4, and all 41 items and the test top
+again on run R11b (112,212 logical and 262,906 physical instances, the
+committed abstract and pin order unchanged by the port buffers). Lines of R4:
 
 .. code-block:: text
 
@@ -192,9 +194,11 @@ Timing views
 
 The router top times Huasco-SW from a Liberty model of the routed block for
 each corner and mode, and from a hand-off SDC for each mode. ``make
-views-timing`` writes the Liberty from the routed DEF of run R4
-(``build/final/huasco_sw.def``) into ``build/views`` and copies it into
-``views/``. The hand-off SDC is written by hand.
+views-timing`` writes the Liberty from the routed DEF
+(``build/final/huasco_sw.def``) into ``build/views``. The copies in ``views/``
+are committed, the sign-off's ``[[rebuilt]]`` entries compare them with the
+built ones, and ``make update-views-timing`` replaces them. The hand-off SDC is
+written by hand.
 
 ============================= ========================= ======= =======
 view                          corner                    mode    size
@@ -203,7 +207,7 @@ view                          corner                    mode    size
 ``huasco_sw_ff.lib``          FF, 0.77 V, 0 C           func    1.5 MB
 ``huasco_sw_ss_shift.lib``    SS                        shift   1.5 MB
 ``huasco_sw_ff_shift.lib``    FF                        shift   1.5 MB
-``huasco_sw_func.sdc``        both                      func    5 kB
+``huasco_sw_func.sdc``        both                      func    6 kB
 ``huasco_sw_shift.sdc``       both                      shift   2 kB
 ============================= ========================= ======= =======
 
@@ -213,34 +217,38 @@ clocks against ``scan_clk`` alone), so each mode has a Liberty of its own.
 Liberty
 -------
 
-``flow/timing_model.tcl`` runs in one openroad session per corner and mode.
-It reads the kit's Liberty of that corner, the DEF and, until the physical
-views' SPEF of each corner is made the default, the router's
-``6_final.spef`` at both corners (``VIEW_SPEF_SLOW`` and ``VIEW_SPEF_FAST``).
-The mode's own constraints are read with ``set_driving_cell`` turned off,
-because ``write_timing_model`` would count the driving cell into every arc,
-and the SPEF is read after them. ``write_timing_model`` then gives setup and
-hold at the inputs, clock-to-output tables over loads of 1.44 to 92.16 fF at
-the outputs, and the insertion delay of each clock pin. It sets derates and
-port delays aside, so the arcs carry no derate and no uncertainty.
+``flow/timing_model.tcl`` runs in one openroad session per corner and mode,
+since with several corners loaded the fast view takes the slow
+clock-to-output. It reads the kit's Liberty of that corner, the DEF and the
+router's ``6_final.spef`` at both corners (``VIEW_SPEF_SLOW`` and
+``VIEW_SPEF_FAST``). The mode's own constraints are read with
+``set_driving_cell`` turned off, because ``write_timing_model`` would count
+the driving cell into every arc, and the SPEF is read after them.
+``write_timing_model`` then gives setup and hold at the inputs and the
+insertion delay of each clock pin. It sets derates and port delays aside, so
+the arcs carry no derate and no uncertainty.
 
-``write_timing_model`` makes arcs only for clocks that are defined on a port.
-In mode ``func`` it left the 1,622 lane, protocol and scan ports bare, since
-their registers are on ``lane_clk`` and ``prot_clk``, which are generated
-inside. The script measures these in the same session, against the
-``core_clk`` edge at its port, without derates and uncertainty:
+The script measures the rest in the same session, without derates and
+uncertainty, against the edge of each port's reference clock at its pin
+(``core_clk`` for the lane, protocol, strobe, phase and scan ports in mode
+``func``, ``hclk`` for the AHB ports, ``scan_clk`` for every port in mode
+``shift``):
 
-* setup is 1000 ps less the slack against a zero input delay on
-  ``core_clk``, and hold is the negative of the hold slack;
-* clock-to-output is 1000 ps less the worst slack against a zero output delay
-  on ``core_clk``, at each load of the table, with the SPEF read again after
-  each load (a load set later is timed wrongly until then);
-* the output transition is the port's slew at each load.
+* setup and hold of the 829 lane and protocol inputs in mode ``func``, which
+  ``write_timing_model`` leaves bare because their registers are on the
+  generated ``lane_clk`` and ``prot_clk``. Setup is 1000 ps less the slack
+  against a zero input delay on ``core_clk``, and hold is the negative of the
+  hold slack;
+* clock-to-output of all 844 outputs in both modes, as the clock's period less
+  the worst slack against a zero output delay, at each load of the table
+  (1.44 to 92.16 fF), with the SPEF read again after each load (a load set
+  later is timed wrongly until then);
+* the output transition, as the port's slew at each load.
 
 Every rising edge of the divided clocks is a rising edge of ``core_clk``, so
-these arcs include the divider and the lane or protocol tree. At SS, for
-example, ``lane0_in_data[0]`` has a setup of -302.5 ps and a hold of
-342.9 ps against the ``core_clk`` pin.
+the divided arcs include the divider and the lane or protocol tree. At SS, for
+example, ``lane0_in_data[0]`` has a setup of -214.0 ps and a hold of 273.1 ps
+against the ``core_clk`` pin (run R11b).
 
 Ports without any arc are the supplies, the clock and test-mode ports held by
 case analysis in the mode, and ``ahb_htrans[0]``, which the slave never reads.
@@ -252,18 +260,61 @@ derates:
 ========== ======= ======= ======== ======== ========
 corner     core    lane    prot     hclk     scan
 ========== ======= ======= ======== ======== ========
-SS         296.1   340.3   352.3    210.2    293.6
-FF         182.1   205.5   216.4    130.2    180.0
+SS         301.9   316.0   344.5    221.0    299.6
+FF         186.0   191.0   212.1    136.5    183.8
 ========== ======= ======= ======== ======== ========
 
-(ps from the clock pin, run R4, router's SPEF). The macros have a typical view
-only, which stands in at both corners, so every figure of the views that runs
-through a macro, and the insertion delays and mean arrivals that include a
-macro pin, are estimates at SS and FF. The views follow the order that the
-sign-off notes give, constraints before SPEF. A session that read the SPEF
-first gave means up to 32 ps apart (prot at SS: 383.9 ps) and input arcs up
-to 55 ps apart (``lane0_in_data[0]``: -248.2 and 286.9 ps), which we have not
-explained.
+(ps from the clock pin, run R11b, router's SPEF). The macros have a typical
+view only, which stands in at both corners, so every figure of the views that
+runs through a macro, and the insertion delays and mean arrivals that include
+a macro pin, are estimates at SS and FF.
+
+Output arcs and port buffers (runs R4 to R11b)
+-----------------------------------------------
+
+On run R4 the clock-to-output arcs of ``write_timing_model`` were up to
+65.4 ps shorter than flat timing of the same layout (``scan_out[0]`` in mode
+``shift``), and up to 62 ps on R7, while every input arc agreed within
+0.001 ps. A session on R7's layout that timed ``scan_out[0]`` before and
+after writing the model gave the same flat path both times::
+
+   g_egress[1].u_egress_port.out_data[26]$_DFFE_PP_/QN   323.073
+   load_slew12596/Y (BUFx4_ASAP7_75t_R)    slew 158.8    410.903
+   scan_out[0] (out)                       slew 226.0    466.858
+
+The model's table gave 415.9 ps at 2.88 fF with a transition of 22.5 ps, so
+it had left out the 150 um wire between the last buffer and the pin. That
+buffer stood at (249.2, 41.6) um, near the south-east corner, and the pin is
+on the north edge. Placement had moved the flow's port buffers inland, and the
+post-tree hook accepted any lone buffer as a port's buffer. A query of the
+routed DEF found 172 inputs and 116 outputs whose buffer stood more than
+15 um from the pin (118 um at ``dp_credit_path[0]``).
+
+Fixes, in order:
+
+* R11: the post-tree hook now accepts a port buffer only within 10 um of its
+  pin and adds a held ``BUFx4`` at the pin otherwise (380 buffers, none left
+  beyond 15 um). The output arcs then missed flat timing by at most 3.0 ps
+  (``usb3_in_ready``, SS, shift), the stub between the port buffer and the
+  pin. The longer chain end at ``scan_out[0]`` (now repaired as three
+  ``BUFx2`` stages to the port buffer, 644.6 ps in mode ``shift``) missed its
+  functional half-period budget at the scratch top by 5.9 ps, because the
+  flow timed the scan ports only on ``scan_clk``.
+* R11b: the flow's constraints keep the functional scan budgets beside the
+  shift ones, and the model script measures every output arc itself.
+
+===================== ======== ======== ======== ========
+item                  SS func  SS shift FF func  FF shift
+===================== ======== ======== ======== ========
+R4, output arcs       -43.3    -65.4    -20.9    -33.6
+R11, output arcs      -2.6     -3.0     -1.3     n/a
+R11b, output arcs     -0.077   -0.077   -0.024   -0.024
+R11b, input arcs      -0.001   -0.001   -0.001   -0.001
+===================== ======== ======== ======== ========
+
+(worst model minus flat in ps, over 88 output and 268 input arcs at the
+sample ports. The R11 FF shift figure was not taken, since the run was stopped when the layout
+under it was rebuilt.)
 
 Hand-off SDC
 ------------
@@ -288,14 +339,28 @@ refers to the ``core_clk`` pin (design review, R9). The hand-off SDC
 generates ``lane_clk`` (divide by 2) and ``prot_clk`` (divide by 4) on
 ``core_clk`` and puts each port's budget on its own clock, so the top checks a
 lane port over 2 ns and a protocol port over 4 ns, with hold at the launching
-edge. All three clocks then reach the block's clock pin, so the pairs between
-a port's own clock and the other two are declared false at that port, with
-the reason beside them. At the router top the generated clocks stand on the
-adapters' own dividers. They rise at the block's port edges only if both
-dividers restart on the same ``sync_strobe``, and ``lane_phase`` and
-``prot_phase`` show at the boundary which core cycles end with such an edge.
-The integration notes describe the same checks as multicycle paths of 2 and 4
-core cycles, which give the same setup and hold edges.
+edge. All three clocks then reach the block's clock pin, and each port is also
+checked against the two others.
+
+Until run R11b those pairs were declared false at the ports, which the
+requirements do not allow among ``core_clk``, ``lane_clk`` and ``prot_clk``.
+They are now multicycle paths that give each pair the port's own period (the
+table in the integration notes, section Timing the adapter ports). A pair
+also takes the capturing clock's uncertainty, so a lane input checked at a
+``prot_clk`` edge would carry 120 ps and a ``core_clk`` input at a
+``lane_clk`` or ``prot_clk`` edge 60 or 120 ps. Two clock-pair uncertainties
+give those pairs the launching clock's figure. The outputs that the same pairs
+launch are also checked on their own clock, which then binds.
+
+We ran the scratch top on the Liberty of run R7 with each form. Without the
+two pair uncertainties, lane inputs lost 60 ps and ``sync_strobe`` 90 ps
+against the false-path form (SS, func). With them, all 76 items of SS and FF
+gave exactly the same slack in both forms.
+
+At the router top the generated clocks stand on the adapters' own dividers.
+They rise at the block's port edges only if both dividers restart on the same
+``sync_strobe``, and ``lane_phase`` and ``prot_phase`` show at the boundary
+which core cycles end with such an edge.
 
 Checks
 ------
@@ -326,19 +391,18 @@ and outputs also by the linear interpolation of the load table at 4 fF
 between 2.88 and 5.76 fF. From the tables' second differences that error is
 at most 0.4 ps, and the tolerance is twice that, rounded up.
 
-Results on run R4 (router's SPEF at both corners):
+Results on run R11b (router's SPEF at both corners), every item passing:
 
 ===================== ======== ======== ======== ========
 item                  SS func  SS shift FF func  FF shift
 ===================== ======== ======== ======== ========
-scratch, 38 items     1 fails  pass     pass     pass
-worst input setup     188.9    3970.7   262.3    4344.0
-worst input hold      68.6     5012.5   52.4     4998.9
-worst output setup    -32.5    4298.1   163.1    4529.5
-worst output hold     117.4    5050.5   50.1     5009.5
-flat, input arcs      0.001    0.001    0.001    0.001
-flat, output arcs     -43.3    -65.4    -20.9    -33.6
-outputs beyond 1 ps   13 of 88 80 of 88 8 of 88  55 of 88
+scratch items failed  0 of 38  0 of 38  0 of 38  0 of 38
+worst input setup     180.3    3954.3   256.9    4332.5
+worst input hold      74.3     5017.4   53.0     5002.8
+worst output setup    135.4    4315.3   293.0    4519.0
+worst output hold     121.0    5041.7   51.1     5003.0
+flat, input arcs      -0.001   -0.001   -0.001   -0.001
+flat, output arcs     -0.077   -0.077   -0.024   -0.024
 ===================== ======== ======== ======== ========
 
 (slack in ps at the scratch top, raw resets left out; worst model minus flat
@@ -346,22 +410,11 @@ in ps). Some lines of the run:
 
 .. code-block:: text
 
-   FAIL SS func scan outputs setup: worst slack -32.5 ps at scan_out[0] over 16 ports
-   PASS SS func model against flat inputs: 268 arcs, 0 beyond 1.0 ps; worst -0.001 ps at pcie_credit_valid rise setup_rising (model -250.748, flat -250.747)
-   FAIL SS func model against flat outputs: 88 arcs, 13 beyond 1.0 ps; worst -43.340 ps at scan_out[15] rise rising_edge (model 465.237, flat 508.576)
-   FAIL SS shift model against flat outputs: 88 arcs, 80 beyond 1.0 ps; worst -65.431 ps at scan_out[0] rise rising_edge (model 437.397, flat 502.827)
-
-Every input arc agrees within 0.001 ps, those of ``write_timing_model`` and
-those measured on the divided clocks alike. The output arcs do not: every
-miss is a model shorter than the flat path, which is optimistic for setup at
-the top. In mode ``shift`` all output arcs are ``write_timing_model``'s, and
-in mode ``func`` the misses are at ports measured here (scan outputs and a
-few adapter outputs). Other sessions on the same layout gave other
-clock-to-output figures for one port (``lane1_out_data[127]`` in shift: 395.8,
-579.6 and 592.7 ps), so the timer's output timing depends on something in the
-session that we have not found. SS ``scan_out[0]`` misses its tie-only budget
-of half a core period at the scratch top, and by the flat figure it would
-miss by more.
+   Timing views scratch check: 0 of 152 failed
+   PASS SS func model against flat outputs: 88 arcs, 0 beyond 1.0 ps; worst -0.077 ps at lane2_out_data[127] fall rising_edge (model 567.409, flat 567.486)
+   PASS SS shift model against flat outputs: 88 arcs, 0 beyond 1.0 ps; worst -0.077 ps at lane2_out_data[127] fall rising_edge (model 462.771, flat 462.848)
+   PASS FF func model against flat inputs: 268 arcs, 0 beyond 1.0 ps; worst -0.001 ps at dp_credit_path[0] rise setup_rising (model -113.422, flat -113.421)
+   Timing views flat check: 0 of 8 failed
 
 ``make check-views-timing-broken`` makes three broken copies with
 ``tests/break_timing_views.py``. Each check failed on its copy with exit
@@ -369,28 +422,32 @@ status 1, as the target requires:
 
 .. code-block:: text
 
-   FAIL SS func model against flat inputs: 268 arcs, 2 beyond 1.0 ps; worst +200.000 ps at lane1_in_valid fall setup_rising (model 90.596, flat -109.404)
-   FAIL SS func constraints: build/timingviews/broken/unknown_port.sdc read with 1 warnings or errors, first: Warning 366: unknown_port.sdc line 86, port 'sync_strobe_late' not found.
+   FAIL SS func model against flat inputs: 268 arcs, 2 beyond 1.0 ps; worst +200.000 ps at lane1_in_valid rise setup_rising (model 175.220, flat -24.780)
+   FAIL SS func constraints: build/timingviews/broken/unknown_port.sdc read with 1 warnings or errors, first: Warning 366: unknown_port.sdc line 108, port 'sync_strobe_late' not found.
    FAIL SS func budgets: 1741 ports with a budget in the limits, 2 differ in build/timingviews/broken/dropped_port.sdc, such as sync_strobe input -max missing against 500.0; sync_strobe input -min missing against 50.0
    FAIL SS func unconstrained ports: 1 ports with arcs but no path at the scratch top, such as sync_strobe
+
+(run on R11b's views)
 
 A missing Liberty gave exit status 2.
 
 Not checked
 -----------
 
-* The output arcs miss the flat timing by up to 65 ps, and the cause is open.
 * The views carry a single clock-to-output arc, the longest path. The
-  shortest is up to 85.6 ps earlier at SS (``ahb_hresp``), which hold checks
+  shortest is up to 85.1 ps earlier at SS (``ahb_hresp``), which hold checks
   at the top do not see.
-* Output transitions of the ports measured here come from the port's slew
-  property and are not compared.
+* Output transitions are the port's slew property and are not compared.
 * Input arcs are scalar, for an ideal input edge. A real driver's slew moves
   them by a few ps.
 * The raw resets are bounded by ``set_max_delay`` and are not compared with
   the flat timing.
 * The views were written from the router's SPEF at both corners, not from the
   physical views' slow and fast SPEF.
+* Other sessions of R4's layout had given other clock-to-output figures for
+  one port (``lane1_out_data[127]`` in shift: 395.8, 579.6 and 592.7 ps).
+  With the outputs measured in the model's session this has not been seen
+  again, and its cause was not found.
 * The generated clocks of the hand-off SDC were read at the scratch top only.
   That the top's dividers rise at the block's port edges rests on the
   ``sync_strobe`` rule and on ``lane_phase`` and ``prot_phase``, and no top
