@@ -63,7 +63,8 @@ foreach bterm [$block getBTerms] {
 
 # OUTPUT PORT BUFFERS
 # Every output port hangs on a buffer of its own at its pin, which drives nothing else. A
-# scan chain can end right at its port.
+# scan chain can end right at its port. The port keeps its net, and the logic moves to a
+# new one, since a netlist reader joins a net that bears a port's name to that port.
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -82,11 +83,18 @@ foreach bterm [$block getBTerms] {
   lassign [$bterm getFirstPinLocation] ok x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block "${name}_out"]
-  $bterm disconnect
-  $bterm connect $output
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
+  set input [odb::dbNet_create $block "${name}_in"]
+  $input setSigType [$net getSigType]
+  foreach iterm $iterms {
+    set cell [$iterm getInst]
+    set held [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $cell setDoNotTouch $held
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
   $buffer setDoNotTouch 1
   incr added
   puts "Port buffers: [$bterm getName] gets $name"
