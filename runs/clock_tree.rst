@@ -232,3 +232,27 @@ setup / hold, flow's extracted slack  +30.2 / +9.9            +24.1 / +10.4
 
 Every clock target passes at both corners on R7. The core insertion margin at
 SS is 8.6 ps.
+
+Run R11b: port buffers at the pins
+----------------------------------
+
+The post-tree hook now puts a held buffer at every port whose own buffer
+stood more than 10 um from its pin (380 buffers, runs/views.rst). The trees
+themselves are built as in R7. Placement moved with the new flow constraints
+of the scan ports, and the core tree came out 14 ps faster at SS.
+
+===================================== ======================= =======================
+figure (ps), own clock script         R7                      R11b
+===================================== ======================= =======================
+SS ``lane_clk`` source (divider)      151.6                   150.6
+SS insertion core / lane / prot       341.4 / 347.7 / 384.4   327.0 / 344.0 / 372.7
+SS skew core / lane / prot            26.6 / 7.5 / 6.4        26.7 / 8.9 / 5.1
+SS crossing core-lane / core-prot     31.4 / 66.4             32.0 / 62.8
+FF insertion core / lane / prot       207.8 / 207.2 / 234.1   198.2 / 205.7 / 226.3
+FF skew core / lane / prot            18.4 / 9.2 / 7.9        19.1 / 8.5 / 6.3
+FF crossing core-lane / core-prot     14.3 / 40.2             18.4 / 40.0
+setup / hold, flow's extracted slack  +24.1 / +10.4           +40.9 / +7.3
+===================================== ======================= =======================
+
+Every clock target passes at both corners. The macro clock pins span 300.3 to
+316.1 ps at SS and 179.1 to 192.5 ps at FF, inside the core registers' spread.

@@ -137,3 +137,36 @@ about 30 ps slower than the lane tree, whose crossings see 52.2 ps. Raising
 the core tree would mend the crossing and break the core insertion limit
 further, so the next step is a faster prot tree and a shorter path to the
 register-file clock pins. Not tried yet.
+
+R12: clean checkout at 1075620
+------------------------------
+
+``make signoff THREADS=4 SIGNOFF_ARGS=--record`` from a fresh clone ran the
+layout of R11b again (the same DEF, byte for byte), the hand-off views (each
+Liberty equal to the committed copy) and the whole sign-off, which took 58
+minutes and ended in SIGNOFF FAIL::
+
+   FAIL  structure    5 of 7 items passed, 56 s
+         fail loop: 169 combinational loops not listed under [[allow]] what = "loop": (output1171), (output1172), ...
+         fail drivers: 169 nets with drivers that can fight not listed under [[allow]] what = "drivers": ahb_hrdata[0], ...
+   FAIL  equiv        5 of 7 items passed, 329 s
+         fail outputs: 169 of 828 outputs differ from the synthesised netlist: dp_out_eop, dp_out_sop, ...
+   FAIL  rtl          4 of 7 items passed, 1682 s
+   SIGNOFF FAIL huasco_sw (not signed off): 25 passed; failed: equiv, rtl, structure; open: goals
+
+Cause: the post-tree hook that put a buffer at each far port (R11) moved the
+port to a new net and left the old one, still named after the port, on the
+logic. The layout was right, and the routed Verilog showed each port on its
+buffer, but the sign-off's netlist reader joins a net that bears a port's
+name to that port. It therefore read the old net and the buffer's output both
+on ``ahb_hrdata[0]``, a loop through the buffer and two drivers. 169 outputs
+had such a net; the others' nets had other names.
+
+Fix: the port keeps its net, and the logic moves to a new net ahead of the
+buffer (b0bd9d9). On the rebuilt layout (R13) ``--only structure,equiv``
+passed 7 of 7 and 6 of 6 items.
+
+Every other check passed on R12, among them bench, coverage, mutants (27 of
+30 and 20 of 20), gatesim (24 of 24), drc, lvs, clocks, slack (setup
++48.3 ps at SS, hold +8.1 ps at FF) and rebuilt (6 of 6). The run was stopped
+during the own checks, once the fix above was in.
