@@ -10,7 +10,7 @@ and the test ports on the north edge. Only ``core_clk`` (1.0 GHz), ``hclk``
 ``core_clk`` with the same restart on ``sync_strobe``.
 
 The block is not signed off (see the README for the open items of the clean
-run R10). These notes give what the top must do
+run R13). These notes give what the top must do
 and what it may assume. Port and register behaviour is defined in the
 interface document, and function, clocks and resets in the specification.
 
@@ -33,21 +33,21 @@ The uncertainties are those of ``constraints/clocks.sdc`` and
 held low.
 
 Clock insertion inside the block, from the ``core_clk`` pin to the registers
-(run R7, ``make measure``, the same layout as the clean run R10):
+(run R13, ``make measure``):
 
 ========================= ================== ==================
 domain                    SS                 FF
 ========================= ================== ==================
-core registers            314.8 to 341.4 ps  189.4 to 207.8 ps
-core, macro clock pins    314.8 to 328.4 ps  189.4 to 203.5 ps
-lane registers            340.2 to 347.7 ps  198.0 to 207.2 ps
-prot registers            378.0 to 384.4 ps  226.2 to 234.1 ps
-``hclk`` registers        252.2 to 253.0 ps  153.9 to 155.5 ps
+core registers            300.2 to 326.4 ps  179.1 to 198.5 ps
+core, macro clock pins    300.2 to 316.1 ps  179.1 to 192.5 ps
+lane registers            334.5 to 342.5 ps  197.2 to 204.8 ps
+prot registers            366.7 to 371.8 ps  219.6 to 225.7 ps
+``hclk`` registers        238.9 to 239.6 ps  144.7 to 145.4 ps
 ========================= ================== ==================
 
 The exact arrival per corner is given in the Liberty views. Every insertion
 and skew target of the block passes at both corners. The worst crossing skew
-between a divided clock's port registers and the core registers is 66.4 ps at
+between a divided clock's port registers and the core registers is 62.6 ps at
 SS (prot), against 80.
 
 Sync strobe and phase outputs
@@ -122,14 +122,12 @@ the Liberty of run R7, SS and FF).
 The scratch top of ``make check-views-timing`` reads each Liberty with its
 mode's hand-off SDC and the abstract, finds no unconstrained port, and times
 every port against its budget with the adapter registers clocked at the
-block's mean register arrival. At SS in mode ``func`` one item misses:
-``scan_out[0]`` by 32.5 ps against the half-period budget that only ties the
-scan ports to a clock in that mode. The Liberty's input arcs agree with flat
-timing of the routed block within 0.001 ps. Its clock-to-output arcs are up to
-65 ps shorter than flat timing, which is optimistic for the top's setup, and
-the cause is not found (run record *Hand-off views*, section Timing views).
-Each output has one clock-to-output arc, the longest path, so the top's hold
-checks do not see the shortest.
+block's mean register arrival. Every port meets its budget at SS and FF in
+both modes. The Liberty's arcs agree with flat timing of the routed block
+within 0.001 ps at the inputs and 0.08 ps at the outputs (run R11b, run record
+*Hand-off views*, section Timing views). Each output has one clock-to-output
+arc, the longest path, so the top's hold checks do not see the shortest, which
+is up to 85 ps earlier at SS (``ahb_hresp``).
 
 Power-up
 --------
@@ -209,9 +207,9 @@ ports                             clock        input (ns)     output (ns)
   registers must be clocked at that arrival (insertion table above) for the
   budgets to hold.
 * Every input is assumed driven by a ``BUFx4_ASAP7_75t_R`` and every output
-  loaded with 4 fF. Each port meets a buffer of its own just inside the pin
-  (runs R3 and R4), so a longer wire at the top needs its own buffer near the
-  pin.
+  loaded with 4 fF. Each port meets a held ``BUFx4_ASAP7_75t_R`` of its own
+  within 10 um of the pin (run R11), so a longer wire at the top needs its own
+  buffer near the pin.
 * The scan rows only tie those ports to a clock in mode ``func``, since the
   chains do not shift there.
 * ``core_rst_n`` and ``hresetn`` reach only two-flop synchronizers. Each is
@@ -231,8 +229,8 @@ figure                                value
 ===================================== =================================
 limit per rail                        3%
 block's share, from its own pins      1.5% (design figure)
-block, measured                       0.88% (6.1 mV), run R4, estimate
-power on the workload                 99.2 mW, run R4, estimate
+block, measured                       0.87% (6.1 mV), run R13, estimate
+power on the workload                 99.2 mW, run R13, estimate
 macro power assumed in the analysis   16.6 mW
 ===================================== =================================
 
@@ -315,23 +313,25 @@ Scan
 item                value
 =================== ==========================================================
 chains              16, ``scan_in[15:0]`` to ``scan_out[15:0]``
-flops per chain     1,401 or 1,402 (22,419 in all), run R7
+flops per chain     1,402 in chains 0, 5 and 10, 1,401 in the others
+                    (22,419 in all), run R13
 lockup latches      4, ``DLLx1_ASAP7_75t_R`` named ``scan_lockup_*``
 shift clock         ``scan_clk``, 100 MHz
 mode pins           ``scan_mode`` and ``scan_en`` at 1, ``core_clk`` and ``hclk``
                     held low
 inputs              driven 5 ns after each rising edge of ``scan_clk``
 outputs             strobed 5 ns before the next rising edge
-shift timing        setup +593.7 ps at SS, hold +7.1 ps at FF, run R4
+shift timing        setup +599.6 ps at SS, hold +8.1 ps at FF, run R13
 =================== ==========================================================
 
 Chains are stitched by location (``flow/scan_stitch.tcl``), and a lockup
 latch sits wherever a chain passes from one clock tree to another. Each scan
 flop inverts, and a latch adds neither a cycle nor an inversion, so a chain
-returns its input after exactly as many shifts as it has flops, not inverted.
-The chain lengths, latches and polarity are those of the gate-level
-``scan-shift`` run on the routed netlist of run R7. The layout flow's chain report gives the
-first and last flop of each chain.
+returns its input after exactly as many shifts as it has flops, inverted when
+that number is odd: chains 0, 5 and 10 return it as it went in, and the other
+13 return it inverted. The chain lengths, latches and polarity are those of
+the gate-level ``scan-shift`` run on the routed netlist of run R13. The layout
+flow's chain report gives the first and last flop of each chain.
 
 While ``scan_mode`` is 1 the reset synchronizers are held released, so both
 resets are ignored. A shift leaves the divider and the port registers in any
@@ -368,10 +368,10 @@ both corners with a 10% derate (5% for the cells), so these figures are
 estimates:
 
 * setup and hold slack of every path that touches a macro, including the
-  worst figures of run R4 (+32.4 ps at SS, +7.1 ps at FF);
-* the ``core_clk`` insertion at the macro clock pins (up to 328.4 ps at SS,
-  run R7);
-* the power (99.2 mW) and IR drop (0.88%) of run R4, whose macro powers are
+  worst hold of run R13 (+8.1 ps at FF, into pool bank 3);
+* the ``core_clk`` insertion at the macro clock pins (up to 316.1 ps at SS,
+  run R13);
+* the power (99.2 mW) and IR drop (0.87%) of run R13, whose macro powers are
   assumed figures of the specification (3.0 mW per 256x256 bank, 1.0 mW per
   128x64 register file, 0.6 mW for the 256x32 table);
 * any arc of the Liberty views that passes a macro.

@@ -170,3 +170,71 @@ Every other check passed on R12, among them bench, coverage, mutants (27 of
 30 and 20 of 20), gatesim (24 of 24), drc, lvs, clocks, slack (setup
 +48.3 ps at SS, hold +8.1 ps at FF) and rebuilt (6 of 6). The run was stopped
 during the own checks, once the fix above was in.
+
+R13: clean checkout at 6eb39e9
+------------------------------
+
+``make signoff THREADS=4 SIGNOFF_ARGS=--record`` from a fresh clone (next to
+the lock, so the lock check compared it) rebuilt the layout (the same DEF as
+the in-tree R13, byte for byte), the hand-off views (each Liberty, the
+abstract and the pin order equal to the committed copies) and ran the whole
+sign-off in 62 minutes with ``-j 4``. It ended in SIGNOFF OPEN, with only the
+two rows of ``signoff/pending`` failing::
+
+   PASS  rebuilt      6 of 6 items passed, 3 s
+   PASS  structure    7 of 7 items passed, 60 s
+   PASS  equiv        6 of 6 items passed, 186 s
+   PASS  slack        36 of 36 items passed, 1433 s
+   PASS  gatesim      24 of 24 items passed, 3106 s
+   PASS  clocks       19 of 19 items passed, 3155 s
+   OPEN  rtl          5 of 6 items passed, 3203 s
+   PASS  drc          3 of 3 items passed, 3532 s
+   PASS  mutants      2 of 2 items passed, 3735 s
+   OPEN  goals        4 of 5 items passed, 0 s
+   SIGNOFF OPEN huasco_sw (not signed off): 27 passed; open: rtl, goals;
+   not applicable: frozen, antenna, levels, faults, record
+
+The open ``rtl`` item is the one bank preference register of
+``runs/register_matching.rst``, and the open goal is the read throughput
+(251.18 Gb/s, ``runs/throughput.rst``). The write goal now passes at 256.
+
+Worst paths, from the sign-off's timing reports:
+
+.. code-block:: text
+
+   func SS setup  +0.0484  g_egress[3].u_credit_capture.credit_path[4]$_DFFE_PP_
+                           to g_egress[3].u_scheduler.nonzero[3]$_DFF_P_
+   func SS hold   +0.0280  u_clock_unit.divider_reload$_DFF_P_ to u_clock_unit.divider[1]$_DFF_P_
+   func FF setup  +0.2358
+   func FF hold   +0.0081  u_buffer_manager.channel_wdata[1][94]$_DFF_P_ to u_buffer_manager.u_bank3.u_macro
+   shift SS setup +0.5996  hresetn to u_clock_unit.u_ahb_sync.first_stage$_DFF_P_ (bounded by set_max_delay)
+   shift SS hold  +0.0280  as func
+   shift FF setup +0.7641
+   shift FF hold  +0.0081  as func
+
+Hold margins are therefore +28.0 ps at SS and +8.1 ps at FF in both modes
+(+16.9 ps at TT). The FF hold path ends at a pool bank, whose Liberty is
+typical only, so that figure is an estimate.
+
+====================================== ===============
+figure                                 R13
+====================================== ===============
+setup slack (func, SS)                 +48.4 ps
+hold slack (FF, both modes)            +8.1 ps
+setup slack (shift, SS)                +599.6 ps
+clock slew at registers                28.4 ps
+port skew                              86.6 ps (limit 500)
+IR drop                                0.87% (6.1 mV)
+power on the workload                  99.2 mW
+placed cells, cell area                112,203, 16,559 um2
+utilization (cells, taps, macros)      59.7%
+wire length, vias                      853,967 um, 1,125,621
+router markers, DRC markers judged     0, 0
+lines and branches covered             99.8%, 98.6%
+mutants caught                         27 of 30, 20 of 20
+write and read throughput              256.00 and 251.18 Gb/s
+first-beat latency                     20 core cycles
+====================================== ===============
+
+The own checks that ``make signoff`` runs afterwards are given in
+``runs/release.rst``.

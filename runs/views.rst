@@ -416,6 +416,12 @@ in ps). Some lines of the run:
    PASS FF func model against flat inputs: 268 arcs, 0 beyond 1.0 ps; worst -0.001 ps at dp_credit_path[0] rise setup_rising (model -113.422, flat -113.421)
    Timing views flat check: 0 of 8 failed
 
+On run R13, whose output ports keep their own nets (runs/signoff.rst, R12),
+both checks passed again: 0 of 152 scratch items and 0 of 8 flat items failed,
+with input arcs within 0.001 ps and output arcs within 0.068 ps of flat
+timing (``lane2_out_data[127]``, SS), and ``make check-views-physical``
+passed all 41 items and the test top.
+
 ``make check-views-timing-broken`` makes three broken copies with
 ``tests/break_timing_views.py``. Each check failed on its copy with exit
 status 1, as the target requires:
