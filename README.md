@@ -11,20 +11,24 @@ ASAP7, `huasco_sw`, with nine SRAM macros, at a 1.0 GHz core clock.
 
 ![Routed huasco_sw, cell density: the pool row of four banks across the middle, the HopID table at its west end, the four register files below it, ingress pins west, egress pins east, AHB, clocks and test north](doc/images/huasco_sw_routed.png)
 
-The picture is the cell density of the routed layout of run R4 (commit
-217ae10).
+The picture is the cell density of the routed layout of run R13 (commit
+6eb39e9).
 
 Status
 ------
 
-The design is **not signed off**. It is routed and streamed to GDS, and the
-whole sign-off (run R4, commit 217ae10, `signoff run
-signoff/huasco_sw.toml`) passes every check of both modes at the SS, TT and
-FF corners except those listed as open below.
+Release 1.0 is commit 6eb39e9. The design is **not signed off**: the whole
+sign-off of the clean-checkout run R13 (`make signoff` at 6eb39e9) ended in
+SIGNOFF OPEN, with two items open, and release 1.0 is made from that run's
+routed database. `signoff run --release` on the same build gave
+SIGNOFF FAIL (rtl and goals, the same two items), since the release bars
+allow no open item
+(`runs/release.rst`).
 
-The RTL is frozen at commit c7a1d5a. The outline that the floorplan fixes from
-53% utilization of that netlist is a die of 257.364 x 198.720 um
-(51,143.4 um2) and a core of 253.044 x 194.400 um (49,191.8 um2).
+The RTL is frozen at commit c7a1d5a, with the later changes that
+`runs/register_matching.rst` and `runs/throughput.rst` give with their causes.
+The outline is fixed: a die of 257.364 x 198.720 um (51,143.4 um2) and a core
+of 253.044 x 194.400 um (49,191.8 um2), derived in `doc/floorplan.rst`.
 
 Closed:
 
@@ -35,62 +39,88 @@ Closed:
   wrappers and our own macro models.
 * Layout to GDS (`make final`): floorplan, pins, power grid, scan swap and 16
   chains stitched by location with lockup latches, placement, our own clock
-  tree hooks (the divider on an early branch, the macros on the register
-  tree), routing on M2 to M7 with no router marker, and the GDS.
-* Sign-off on run R4: lock, design, bench, coverage, mutants, size,
-  structure, crossings, equiv, rtl, placement, macros, grid, routing, power,
-  IR drop, DRC, LVS, corners, parasitics, setup and hold in both modes,
-  clocks, electrical, sdc, constrained and exceptions.
-* The project's own checks on the routed design (`make own-checks`): scan
-  shift through every chain, the four-state reset run, both fixed latencies
-  on the netlist, utilization and SLVT share.
+  tree hooks, a held buffer at every port, routing on M2 to M7, a timing ECO
+  stage on the routed database, and the GDS.
+* Every check of the sign-off in run R13 except the two open rows below:
+  lock, rebuilt, design, bench, coverage, mutants, gatesim, size,
+  structure, equiv, crossings, placement, macros, grid, routing, power, ir,
+  drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained
+  and exceptions.
+* The project's own checks on the routed design of R13 (`make own-checks`):
+  floorplan and flow settings, utilization, SLVT share, clock insertion and
+  skew at both corners, scan shift through every chain, the four-state reset
+  run, first-beat latency, pick and credit decrement on the netlist with the
+  timer's report of that path, and both checks of the hand-off views.
+* Hand-off views (`make views`, below), each with its check.
 
-Open (each with its figure in `signoff/pending`):
+Open (each with its figure and cause in `signoff/pending`):
 
-* Throughput: the workload gives 255.71 Gb/s written and 253.89 Gb/s read in
-  run R4, and 255.81 and 252.97 Gb/s with the testbench change above, against
-  256 each. Three changes were tried for the read side, and one was
-  kept (`runs/throughput.rst`).
-* Gate-level simulation failed in run R4, because the testbench's adapter
-  models took beats that the netlist shows from a random start before the
-  first reset reaches a port. The testbench now holds its adapters idle until
-  then (interface document, Resets). With the committed testbench the
-  sign-off's gatesim check passed in a run of its own (24 of 24 items, on the
-  R4 netlists), and coverage (99.8% and 98.6%) and mutants (27 of 30, 20 of
-  20) passed again. The bench change had let two mutants survive by a shift of
-  the random sequence, so the incast run gained two cases that catch them.
-* Clock insertion and skew at the slow corner: `core_clk` reaches 359.7 ps at
-  a register file's clock pin against 350 (the registers stay at or under
-  339.7 ps), and the prot ports lag the core crossing registers by 89.7 ps
-  against 80 (`runs/clock_tree.rst`).
-* The first-beat latency meets its limit of 20 core cycles with no margin.
-* Not done yet: the hand-off views (LEF, Liberty per corner, SDC for the
-  router top) and the read of those views at a scratch top.
+* Read throughput: 251.18 Gb/s against 256 in the sign-off's workload run.
+  A read is lost in each cycle in which every adapter with cells in the pool
+  has a full egress FIFO, and each loss stays lost while writes run at one a
+  cycle. A read in every cycle needs about 100 to 200 cells of egress storage
+  per adapter, which the frozen outline does not hold. The cause was traced
+  cycle by cycle, and the fix that followed (admission) is in the RTL
+  (`runs/throughput.rst`, specification section Sustained rates).
+* Register matching: one register of 22,451, `u_buffer_manager.prefer[1][2]`,
+  has a next state that the sign-off's register matching finds different from
+  the RTL's. The project's equivalence check proves the placed netlist equal
+  to the RTL (`runs/register_matching.rst`).
+* The slow and fast SPEF views carry the nominal extraction, because the kit
+  has no rule set for maximum or minimum RC (`runs/views.rst`). This is an own
+  item, which the sign-off does not judge.
+
+No locked limit was found to misstate the requirements.
 
 Targets
 -------
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz | +32.4 ps at SS, worst of both modes | R4 sign-off |
-| hold | 0 ps | +7.1 ps at FF | R4 sign-off |
-| write throughput | 256 Gb/s | 255.71 Gb/s | R4 sign-off bench, `workload` |
-| read throughput | 256 Gb/s | 253.89 Gb/s | R4 sign-off bench, `workload` |
-| first-beat latency, lane to lane | 20 core cycles | 20, on the RTL and on the routed netlist | R4 sign-off bench; `make latency-netlist` |
-| pick and credit decrement | one core cycle | one cycle on the RTL (`latency`, `credits`); on the netlist only through the credit counts | R4 |
-| insertion delay, `core_clk` | 350 ps | 359.7 ps at SS (macro pin), 214.2 ps at FF | `make measure`, R4 |
-| insertion delay, `lane_clk` / `prot_clk` | 420 ps | 381.6 / 413.2 ps at SS, 224.3 / 248.4 ps at FF | `make measure`, R4 |
-| skew within a domain | 80 ps | 36.4 ps at SS (core) | `make measure`, R4 |
-| skew at crossing registers, lane / prot | 80 ps | 52.2 / 89.7 ps at SS, 25.8 / 53.2 ps at FF | `make measure`, R4 |
-| line and branch coverage | 90% | 99.8% and 98.6% | R4 sign-off |
-| mutants caught | 85% of 30, 70% of 20 | 90% and 100% | R4 sign-off |
-| standard cells | 50,000 planned | 95,005 after synthesis, 111,847 routed | R4 |
-| utilization | 53% at the floorplan | 53.00% at the floorplan, 59.3% routed | R4 |
-| SLVT share | 28% | 2.71% of cells | `make measure`, R4 |
-| static IR drop | 3% (1.5% from the block's pins) | 0.88% | R4 sign-off (estimate: macros by the specification's power) |
-| power, workload | | 99.2 mW | R4 sign-off (estimate) |
+| core clock, setup, both modes | 1.0 GHz at SS, 5% OCV | +48.4 ps (func, SS); shift +599.6 ps | R13 sign-off |
+| hold, both modes | 0 ps at SS and FF | +28.0 ps at SS, +8.1 ps at FF (estimate: into a pool bank) | R13 sign-off |
+| write throughput | 256 Gb/s | 256.00 Gb/s | R13 sign-off bench, `workload` |
+| read throughput | 256 Gb/s | **251.18 Gb/s, open** | R13 sign-off bench, `workload` |
+| first-beat latency, lane to lane | 20 core cycles | 20 on the RTL and on the routed netlist | R13 sign-off bench; `make latency-netlist` |
+| pick and credit decrement | one core cycle | one cycle on the routed netlist (36 picks); path slack +129.4 and +53.7 ps at SS, no multicycle | R13 `make pick-credit`, `make pick-credit-path` |
+| insertion delay, `core_clk` | 350 ps | 326.4 ps at SS, 198.5 ps at FF | R13 `make measure` |
+| insertion delay, `lane_clk` / `prot_clk` | 420 ps | 342.5 / 371.8 ps at SS, 204.8 / 225.7 ps at FF | R13 `make measure` |
+| skew within a domain | 80 ps | 26.1 ps at SS, 19.3 ps at FF (core) | R13 `make measure` |
+| skew at crossing registers, lane / prot | 80 ps | 32.4 / 62.6 ps at SS, 17.3 / 39.3 ps at FF | R13 `make measure` |
+| false paths among core, lane, prot | none | none in `constraints/` or the hand-off SDC; each of the 14 exceptions has a reason | `constraints/`, `views/`; R13 sign-off `exceptions` |
+| SLVT share | 28% | 2.48% of cells | R13 `make measure` |
+| static IR drop | 3% (1.5% from the block's pins) | 0.87% (6.1 mV) | R13 sign-off (estimate: macros by the specification's power) |
+| DRC, LVS | no error beyond a stock block's | 0 markers judged; LVS 7 of 7 | R13 sign-off |
+| line and branch coverage | 90% | 99.8% and 98.6% | R13 sign-off |
+| mutants caught | 85% of 30, 70% of 20 | 90% and 100% | R13 sign-off |
+| die area | 51,143.4 um2 (frozen outline) | 51,143.4 um2 | R13 sign-off |
+| standard cells | 50,000 planned | 95,602 after synthesis, 112,203 routed | R13 sign-off |
+| utilization | 53% at the floorplan | 53.17% at the floorplan (the outline was fixed at 53.00% of the frozen netlist), 59.37% routed | R13 `make check-floorplan`, `make measure` |
+| power, workload | | 99.2 mW | R13 sign-off (estimate) |
 
-Figures that touch a macro rest on its typical-only Liberty and are estimates.
+Figures that touch a macro rest on its typical-only Liberty and are
+estimates, and so are power and IR drop, which take the macros' power from the
+specification.
+
+Hand-off views
+--------------
+
+`make views` builds them from the routed layout into `build/views`. The
+abstract, the pin order and the Liberty files are committed in `views/` with
+the hand-off SDC, and the sign-off's `[[rebuilt]]` entries compare the
+committed abstract, pin order and Liberty with the rebuilt ones.
+
+| view | file | check |
+|---|---|---|
+| GDS | `build/views/huasco_sw.gds` (the kit has no layout for the three macro types) | sign-off `drc`, `lvs`; `make check-views-physical` |
+| LEF | `views/huasco_sw.lef` | `make check-views-physical` (pins, outline and obstructions against the DEF, a test top routed to it) |
+| Liberty | `views/huasco_sw_{ss,ff}.lib`, `_shift` for mode `shift` | `make check-views-timing` (scratch top; arcs against flat timing within 1 ps) |
+| netlist | `build/views/huasco_sw.v`, `huasco_sw_physical.v` | `make check-views-physical` |
+| SPEF | `build/views/huasco_sw_{slow,fast}.spef` | `make check-views-physical` |
+| SDC | `views/huasco_sw_func.sdc`, `views/huasco_sw_shift.sdc` | `make check-views-timing` (no unconstrained port, budgets equal to the limits) |
+| pin order | `views/huasco_sw_pins.csv` | `make check-views-physical` (against DEF and LEF) |
+
+`doc/integration.rst` says what the router top must do and may assume.
 
 Building and testing
 --------------------
@@ -103,17 +133,23 @@ It calls `make ci`: the sign-off's lock, design, testbench, coverage and
 mutation checks, then synthesis, placement with the scan chains, the floorplan
 and flow checks with their failure cases, equivalence of the placed netlist
 with the RTL (and of a broken netlist, which must fail), and the early
-sign-off on the placed DEF. It passed in a clean clone at 217ae10 in 16
-minutes.
+sign-off on the placed DEF. It passed in a clean clone at 6eb39e9 in 20
+minutes, with an empty HOME.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the
-whole sign-off and then the project's own checks (`make own-checks`), and
-fails if any of them does. It runs outside CI. From a clean clone at 61e37ea it rebuilt the layout to GDS in about 10 minutes and then ran the sign-off, whose checks passed as in R4 as far as it was followed; its end and the own-check step were not seen.
+`make signoff` rebuilds everything from a clean checkout to GDS, builds the
+hand-off views, runs the whole sign-off and then the project's own checks
+(`make own-checks`), and fails if any of them does. It runs outside CI. Run
+R13 took 114 minutes with `THREADS=4` (the sign-off 62 of them) and exited
+with status 0.
+
 Other targets: `make synth`, `make place`, `make cts`, `make final`,
-`make final-picture`, `make equivalence`, `make measure`, `make scan-shift`,
-`make reset-x`, `make latency-netlist`, the failure cases of each own check
-(`make measure-broken`, `scan-shift-broken`, `reset-x-broken`,
+`make final-picture`, `make views`, `make update-views-physical`,
+`make update-views-timing`, `make equivalence`, `make measure`,
+`make scan-shift`, `make reset-x`, `make latency-netlist`, `make pick-credit`,
+`make pick-credit-path`, the failure cases of each own check (`make
+measure-broken`, `scan-shift-broken`, `reset-x-broken`,
 `latency-netlist-broken`, `check-floorplan-broken`, `check-flow-broken`,
+`check-views-physical-broken`, `check-views-timing-broken`,
 `equivalence-broken`), and `make model`.
 
 The project needs the installed `signoff` command, which judges every result;
@@ -131,10 +167,11 @@ Layout
 | `tb/` | top-level testbench and reference model; `tb/gate/` the gate-level runs |
 | `model/` | Murphi models |
 | `constraints/` | SDC by clock and interface, modes `func` and `shift` |
-| `flow/` | floorplan, pins, power grid, scan, clock tree, routing and measurement scripts |
-| `scripts/` | the floorplan check and the layout measurements |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, routing, ECO, views and measurement scripts |
+| `scripts/` | the floorplan check, the layout measurements and the view checks |
+| `views/` | committed hand-off views |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface, units, floorplan, models, design review |
+| `doc/` | specification, interface, units, floorplan, models, design review, integration notes |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tools/` | tool-specific scripts and notes |
 | `tests/` | test inputs and generators of broken inputs for the project's own checks |
