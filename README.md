@@ -60,8 +60,9 @@ Open (each with its figure and cause in `signoff/pending`):
   has a full egress FIFO, and each loss stays lost while writes run at one a
   cycle. A read in every cycle needs about 100 to 200 cells of egress storage
   per adapter, which the frozen outline does not hold. The cause was traced
-  cycle by cycle, and the fix that followed (admission) is in the RTL
-  (`runs/throughput.rst`, specification section Sustained rates).
+  cycle by cycle. The admission change that came from the same trace brought
+  the write side to 256 Gb/s (`runs/throughput.rst`, specification section
+  Sustained rates).
 * Register matching: one register of 22,451, `u_buffer_manager.prefer[1][2]`,
   has a next state that the sign-off's register matching finds different from
   the RTL's. The project's equivalence check proves the placed netlist equal
