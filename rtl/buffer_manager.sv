@@ -53,6 +53,12 @@ module buffer_manager
 
   localparam int HEAD_W = NCELLS_W + CELL_ADDR_W;   // link and head words
   localparam int FIELD_W = 16;                       // link field in a link RAM word
+  localparam int PAIRS = BANKS * (BANKS - 1) / 2;    // bank preferences, one for each pair
+
+  // Bit of the bank preference for banks b < a.
+  function automatic int pair(input int b, input int a);
+    return b * BANKS - b * (b + 1) / 2 + (a - b - 1);
+  endfunction
 
   // PER-QUEUE STATE
   logic [NQ-1:0]      commit_hit;
@@ -100,7 +106,7 @@ module buffer_manager
   logic [ROW_W-1:0]       bank_row [BANKS];
   logic [8:0]             bank_free [BANKS];
   logic [BANKS-1:0]       bank_take;
-  logic                   prefer [BANKS][BANKS];   // prefer[b][a], b < a: bank b has at least as many free rows
+  logic [PAIRS-1:0]       prefer;                  // bit pair(b, a), b < a: bank b has at least as many free rows
   logic [BANKS-1:0]       write_candidate;
   logic [BANKS-1:0]       write_bank_hot;
   logic                   write_slot;
@@ -290,14 +296,17 @@ module buffer_manager
 
   // BANK PREFERENCE
   // One register for each pair of banks, ties going to the lower bank. The
-  // other order is its complement and is not kept as a second register.
+  // other order is its complement and is not kept as a second register. The
+  // preferences are one packed vector: a two-dimensional unpacked array that
+  // is written element by element reads as a memory in some tools, whose
+  // words do not map onto the registers that synthesis builds.
   always_ff @(posedge clock) begin
     for (int b = 0; b < BANKS; b++) begin
       for (int a = b + 1; a < BANKS; a++) begin
         if (!rst_n)
-          prefer[b][a] <= 1'b1;
+          prefer[pair(b, a)] <= 1'b1;
         else
-          prefer[b][a] <= bank_free[b] >= bank_free[a];
+          prefer[pair(b, a)] <= bank_free[b] >= bank_free[a];
       end
     end
   end
@@ -312,7 +321,7 @@ module buffer_manager
       write_bank_hot[b] = write_candidate[b];
       for (int a = 0; a < BANKS; a++)
         if (a != b)
-          write_bank_hot[b] = write_bank_hot[b] && (!write_candidate[a] || ((b < a) ? prefer[b][a] : !prefer[a][b]));
+          write_bank_hot[b] = write_bank_hot[b] && (!write_candidate[a] || ((b < a) ? prefer[pair(b, a)] : !prefer[pair(a, b)]));
     end
   end
 

@@ -48,9 +48,10 @@ included) took 1,441 s::
     pass macros: 1695 of 1695 macro inputs proved equal to the RTL
 
 Every other register and every bank pin now match. The one preference that
-still differs is built by synthesis from the other preferences, which the
-matching does not follow, while the project's equivalence check proves the
-placed netlist of R7 equal to the RTL with registers free.
+still differs was then taken to be built by synthesis from the other
+preferences, while the project's equivalence check proves the placed netlist
+of R7 equal to the RTL with registers free. The trace below (run R14) showed
+that reading to be wrong.
 
 A ``[[retimed]]`` entry naming that register alone made things worse: the
 check then takes the register as free, and 191 registers behind it (the
@@ -65,3 +66,49 @@ figure                                       R4 netlist  R7 netlist
 registers left to the random runs            254         1
 macro inputs not matched                     40          0
 ============================================ =========== ===========
+
+Preferences as one vector (run R14)
+-----------------------------------
+
+The RTL check of the clean run R13 listed ``u_buffer_manager.prefer[1][2]``
+as different and 95 other registers (header checks, admission flags, path
+registers of the egress units, configuration read data) as undecided, left to
+the random runs.
+
+Trace. The input cone of the ``D`` pin of ``prefer[1][2]`` was taken from the
+synthesized netlist and from the routed netlist of R13 by a script that walks
+back to register outputs and ports. It holds 24 cells (30 routed) and reads
+only the two free-row counts of banks 1 and 2, the core reset and
+``scan_mode``. Evaluated over all 512 x 512 values of the two 9-bit counts,
+with reset released and ``scan_mode`` at 0, the cone equals ``bank_free[1] >=
+bank_free[2]`` in every case, in both netlists. Synthesis therefore does not
+build the register from the other preferences, as the record above had
+assumed.
+
+The RTL side differs instead. Read by Yosys's SystemVerilog front end, the
+RTL's ``logic prefer [BANKS][BANKS]`` came out as a memory of four words of
+four bits, written element by element through six write ports, with the
+lower triangle never written. The other preferences happened to map onto
+their registers, ``prefer[1][2]`` did not.
+
+Fix. The six preferences are now one packed vector, ``logic [PAIRS-1:0]
+prefer``, with bit ``pair(b, a)`` for banks b < a. The function is unchanged.
+The sign-off's bench check gave the same figures (write 256.00, read 251.18,
+first beat 20), coverage and mutants passed with the same three survivors,
+and the RTL check alone on the routed netlist of this RTL took 236 s::
+
+    FAIL  rtl          6 of 7 items passed, 236 s
+        fail pending/registers: nothing fails under the pending row huasco_sw:rtl:registers: remove the row
+
+Every register is now proved, none is left to the random runs, and the only
+points the check lists are the four scan lockup latches that only the
+netlist has. The pending row is removed.
+
+============================================ =========== =========== ===========
+figure                                       R4 netlist  R7 netlist  R14 netlist
+============================================ =========== =========== ===========
+registers found different                    12          1           0
+registers left to the random runs            254         1 + 95      0
+macro inputs not matched                     40          0           0
+time of the RTL check alone                  1,318 s     1,441 s     236 s
+============================================ =========== =========== ===========
