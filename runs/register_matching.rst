@@ -104,11 +104,14 @@ Every register is now proved, none is left to the random runs, and the only
 points the check lists are the four scan lockup latches that only the
 netlist has. The pending row is removed.
 
-============================================ =========== =========== ===========
-figure                                       R4 netlist  R7 netlist  R14 netlist
-============================================ =========== =========== ===========
-registers found different                    12          1           0
-registers left to the random runs            254         1 + 95      0
-macro inputs not matched                     40          0           0
-time of the RTL check alone                  1,318 s     1,441 s     236 s
-============================================ =========== =========== ===========
+=================================== =========== =========== =========== ===========
+figure                              R4 netlist  R7 netlist  R13 netlist R14 netlist
+=================================== =========== =========== =========== ===========
+registers found different           12          1           1           0
+registers left to the random runs   254         1           96          0
+macro inputs not matched            40          0           0           0
+time of the RTL check               1,318 s     1,441 s     3,203 s     236 s
+=================================== =========== =========== =========== ===========
+
+R4, R7 and R14 are runs of the RTL check alone; R13's time is from the whole
+sign-off, with other checks beside it.
