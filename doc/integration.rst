@@ -10,7 +10,7 @@ and the test ports on the north edge. Only ``core_clk`` (1.0 GHz), ``hclk``
 ``core_clk`` with the same restart on ``sync_strobe``.
 
 The block is not signed off (see the README for the open items of the clean
-run R13). These notes give what the top must do
+run R14). These notes give what the top must do
 and what it may assume. Port and register behaviour is defined in the
 interface document, and function, clocks and resets in the specification.
 
@@ -33,22 +33,23 @@ The uncertainties are those of ``constraints/clocks.sdc`` and
 held low.
 
 Clock insertion inside the block, from the ``core_clk`` pin to the registers
-(run R13, ``make measure``):
+(run R14, ``make measure``):
 
 ========================= ================== ==================
 domain                    SS                 FF
 ========================= ================== ==================
-core registers            300.2 to 326.4 ps  179.1 to 198.5 ps
-core, macro clock pins    300.2 to 316.1 ps  179.1 to 192.5 ps
-lane registers            334.5 to 342.5 ps  197.2 to 204.8 ps
-prot registers            366.7 to 371.8 ps  219.6 to 225.7 ps
-``hclk`` registers        238.9 to 239.6 ps  144.7 to 145.4 ps
+core registers            304.0 to 329.7 ps  182.8 to 201.5 ps
+core, macro clock pins    304.0 to 322.0 ps  182.8 to 198.3 ps
+lane registers            335.3 to 346.9 ps  197.6 to 207.8 ps
+prot registers            381.7 to 387.7 ps  227.5 to 237.1 ps
+``hclk`` registers        252.1 to 253.2 ps  154.3 to 155.5 ps
 ========================= ================== ==================
 
 The exact arrival per corner is given in the Liberty views. Every insertion
 and skew target of the block passes at both corners. The worst crossing skew
-between a divided clock's port registers and the core registers is 62.6 ps at
-SS (prot), against 80.
+between a divided clock's port registers and the core registers is 78.2 ps at
+SS (prot), against 80, between ``prot_clk`` port registers and the HopID
+table's clock pin; it is 49.1 ps at FF.
 
 Sync strobe and phase outputs
 -----------------------------
@@ -229,8 +230,8 @@ figure                                value
 ===================================== =================================
 limit per rail                        3%
 block's share, from its own pins      1.5% (design figure)
-block, measured                       0.87% (6.1 mV), run R13, estimate
-power on the workload                 99.2 mW, run R13, estimate
+block, measured                       0.87% (6.1 mV), run R14, estimate
+power on the workload                 99.0 mW, run R14, estimate
 macro power assumed in the analysis   16.6 mW
 ===================================== =================================
 
@@ -314,14 +315,14 @@ item                value
 =================== ==========================================================
 chains              16, ``scan_in[15:0]`` to ``scan_out[15:0]``
 flops per chain     1,402 in chains 0, 5 and 10, 1,401 in the others
-                    (22,419 in all), run R13
+                    (22,419 in all), run R14
 lockup latches      4, ``DLLx1_ASAP7_75t_R`` named ``scan_lockup_*``
 shift clock         ``scan_clk``, 100 MHz
 mode pins           ``scan_mode`` and ``scan_en`` at 1, ``core_clk`` and ``hclk``
                     held low
 inputs              driven 5 ns after each rising edge of ``scan_clk``
 outputs             strobed 5 ns before the next rising edge
-shift timing        setup +599.6 ps at SS, hold +8.1 ps at FF, run R13
+shift timing        setup +591.9 ps at SS, hold +9.7 ps at FF, run R14
 =================== ==========================================================
 
 Chains are stitched by location (``flow/scan_stitch.tcl``), and a lockup
@@ -330,7 +331,7 @@ flop inverts, and a latch adds neither a cycle nor an inversion, so a chain
 returns its input after exactly as many shifts as it has flops, inverted when
 that number is odd: chains 0, 5 and 10 return it as it went in, and the other
 13 return it inverted. The chain lengths, latches and polarity are those of
-the gate-level ``scan-shift`` run on the routed netlist of run R13. The layout
+the gate-level ``scan-shift`` run on the routed netlist of run R14. The layout
 flow's chain report gives the first and last flop of each chain.
 
 While ``scan_mode`` is 1 the reset synchronizers are held released, so both
@@ -367,11 +368,11 @@ The SRAM and register-file macros have only a typical Liberty. It stands in at
 both corners with a 10% derate (5% for the cells), so these figures are
 estimates:
 
-* setup and hold slack of every path that touches a macro, including the
-  worst hold of run R13 (+8.1 ps at FF, into pool bank 3);
-* the ``core_clk`` insertion at the macro clock pins (up to 316.1 ps at SS,
-  run R13);
-* the power (99.2 mW) and IR drop (0.87%) of run R13, whose macro powers are
+* setup and hold slack of every path that touches a macro (the worst hold
+  of run R14, +9.7 ps at FF, runs between two flip-flops and is not one);
+* the ``core_clk`` insertion at the macro clock pins (up to 322.0 ps at SS,
+  run R14), and with it the worst crossing skew above;
+* the power (99.0 mW) and IR drop (0.87%) of run R14, whose macro powers are
   assumed figures of the specification (3.0 mW per 256x256 bank, 1.0 mW per
   128x64 register file, 0.6 mW for the 256x32 table);
 * any arc of the Liberty views that passes a macro.

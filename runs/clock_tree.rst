@@ -256,3 +256,30 @@ setup / hold, flow's extracted slack  +24.1 / +10.4           +40.9 / +7.3
 
 Every clock target passes at both corners. The macro clock pins span 300.3 to
 316.1 ps at SS and 179.1 to 192.5 ps at FF, inside the core registers' spread.
+
+Run R14: the layout of the packed bank preferences
+--------------------------------------------------
+
+The RTL change of R14 (``runs/register_matching.rst``) gave a new synthesis
+and placement, and the trees were built by the same hooks. The prot tree came
+out 15 ps slower at SS, and the worst ``core_clk``/``prot_clk`` crossing pair
+is now a ``prot_clk`` port register against the HopID table's clock pin, at
+78.2 ps against the limit of 80.
+
+===================================== ======================= =======================
+figure (ps), own clock script         R11b                    R14
+===================================== ======================= =======================
+SS ``lane_clk`` source (divider)      150.6                   154.8
+SS insertion core / lane / prot       327.0 / 344.0 / 372.7   329.7 / 346.9 / 387.7
+SS skew core / lane / prot            26.7 / 8.9 / 5.1        25.7 / 11.6 / 6.0
+SS crossing core-lane / core-prot     32.0 / 62.8             34.0 / 78.2
+FF insertion core / lane / prot       198.2 / 205.7 / 226.3   201.5 / 207.8 / 237.1
+FF skew core / lane / prot            19.1 / 8.5 / 6.3        18.7 / 10.1 / 9.6
+FF crossing core-lane / core-prot     18.4 / 40.0             17.2 / 49.1
+setup / hold, flow's ECO stage        +40.9 / +7.3            +23.7 / +10.1
+===================================== ======================= =======================
+
+Every clock target passes at both corners, with 1.8 ps to spare on the SS
+core/prot crossing. The macro clock pins span 304.0 to 322.0 ps at SS and
+182.8 to 198.3 ps at FF. Figures are from ``make measure`` in the clean run
+R14.

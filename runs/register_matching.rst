@@ -108,10 +108,11 @@ netlist has. The pending row is removed.
 figure                              R4 netlist  R7 netlist  R13 netlist R14 netlist
 =================================== =========== =========== =========== ===========
 registers found different           12          1           1           0
-registers left to the random runs   254         1           96          0
+registers left to the random runs   254         1           95          0
 macro inputs not matched            40          0           0           0
 time of the RTL check               1,318 s     1,441 s     3,203 s     236 s
 =================================== =========== =========== =========== ===========
 
 R4, R7 and R14 are runs of the RTL check alone; R13's time is from the whole
-sign-off, with other checks beside it.
+sign-off, with other checks beside it. In the whole sign-off of the clean run
+R14 the RTL check passed 6 of 6 items in 837 s (``runs/signoff.rst``, R14).

@@ -23,3 +23,4 @@ R11,2026-12-23,51a3f30,route,28.9,0,10.3,,0,16593,112768,"every port on a held b
 R11b,2026-12-23,1075620,route,40.9,0,7.3,,0,16559,112203,"functional scan budgets kept in the flow SDC, every output arc measured by the model script, multicycle hand-off SDC; own clock script passes (SS core 327.0 ps, crossings 32.0 and 62.8 ps); check-views-timing and check-views-physical pass (runs/views.rst)"
 R12,2026-12-24,1075620,signoff,48.3,0,8.1,,0,16559,112203,"clean-checkout make signoff, SIGNOFF FAIL: structure, equiv and rtl read 169 output ports on two nets (the old port net kept its name); 25 checks passed; stopped in the own checks once fixed (runs/signoff.rst)"
 R13,2026-12-24,6eb39e9,signoff,48.4,0,8.1,,0,16559,112203,"clean-checkout make signoff with the output port nets kept: SIGNOFF OPEN, 27 checks passed, open rtl (one register) and the read goal; release 1.0 (runs/release.rst)"
+R14,2026-12-24,bbceab4,signoff,38.3,0,9.7,,0,16474,111202,"bank preferences as one packed vector; clean-checkout make signoff: SIGNOFF OPEN, 28 checks passed, open only the read goal; RTL check proves every register (837 s); own checks pass; release 1.1 (runs/release.rst)"

@@ -4,16 +4,16 @@ huasco_sw,bench_read_gbps,251.18
 huasco_sw,bench_short_read_gbps,255.24
 huasco_sw,bench_short_write_gbps,256
 huasco_sw,bench_write_gbps,256
-huasco_sw,cell_area_um2,16559.4
+huasco_sw,cell_area_um2,16473.8
 huasco_sw,core_area_um2,49191.8
 huasco_sw,die_area_um2,51143.4
 huasco_sw,excepted_endpoints,170
 huasco_sw,exceptions,14
-huasco_sw,hold_slack_ns,0.008069
+huasco_sw,hold_slack_ns,0.009735
 huasco_sw,max_delays_ns,1
 huasco_sw,period_ns,1
-huasco_sw,power_mw,99.2472
-huasco_sw,setup_slack_ns,0.048401
-huasco_sw,synth_cells,95602
+huasco_sw,power_mw,98.953
+huasco_sw,setup_slack_ns,0.038319
+huasco_sw,synth_cells,95258
 huasco_sw,timed_endpoints,94193
-huasco_sw,wire_length_um,853967
+huasco_sw,wire_length_um,852047

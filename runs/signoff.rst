@@ -238,3 +238,84 @@ first-beat latency                     20 core cycles
 
 The own checks that ``make signoff`` runs afterwards are given in
 ``runs/release.rst``.
+
+R14: clean checkout at bbceab4
+------------------------------
+
+The RTL check of R13 was traced to the reading of the bank preferences, which
+are now one packed vector (``runs/register_matching.rst``, run R14). The
+layout and the hand-off views were rebuilt from that RTL and committed
+(bbceab4). ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` from a fresh clone
+(next to the lock, so the lock check compared it), with an empty environment,
+rebuilt the layout (the same DEF as the in-tree build, byte for byte), the
+hand-off views (each Liberty, the abstract and the pin order equal to the
+committed copies) and ran the whole sign-off in 62 minutes with ``-j 4``. It
+ended in SIGNOFF OPEN, with only the read goal open::
+
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  structure    7 of 7 items passed, 55 s
+   PASS  equiv        6 of 6 items passed, 174 s
+   PASS  rtl          6 of 6 items passed, 837 s
+   PASS  slack        36 of 36 items passed, 1635 s
+   PASS  routing      5 of 5 items passed, 2535 s
+   PASS  gatesim      24 of 24 items passed, 3006 s
+   PASS  clocks       19 of 19 items passed, 3324 s
+   PASS  drc          3 of 3 items passed, 3542 s
+   PASS  mutants      2 of 2 items passed, 3740 s
+   OPEN  goals        4 of 5 items passed, 0 s
+         fail bench_read_gbps: 251.18 (at least 256) [open: ...]
+   SIGNOFF OPEN huasco_sw (not signed off): 28 passed; open: goals;
+   not applicable: frozen, antenna, levels, faults, record
+
+The RTL check now proves all 22,419 registers and 1,695 macro inputs, with
+none left to the random runs. The open goal is the read throughput (251.18
+Gb/s, ``runs/throughput.rst``); the bench figures are those of R13, since the
+function did not change. The own checks that ``make signoff`` runs afterwards
+all passed (``runs/release.rst``, release 1.1).
+
+Worst paths, from the sign-off's timing reports:
+
+.. code-block:: text
+
+   func SS setup  +0.0383  g_ingress[0].u_ingress_unit.head_select[2]$_DFFE_PP_
+                           to g_ingress[0].u_ingress_unit.pad_left[1]$_DFF_P_
+   func SS hold   +0.0283  g_ingress[2].u_ingress_unit.head_select[2]$_DFFE_PP_
+                           to g_ingress[2].u_ingress_unit.fifo_status[3][9]$_DFFE_PP_/SI
+   func FF setup  +0.2382  scan_in[0] to u_ahb_slave.req_addr[3]$_DFFE_PP_/SI
+   func FF hold   +0.0097  g_egress[5].u_credit_capture.credit_path[3]$_DFFE_PP_
+                           to u_config_regs.path_cell_limit[7][5]$_DFFE_PP_/SI
+   shift SS setup +0.5919  hresetn to u_clock_unit.u_ahb_sync.first_stage$_DFF_P_ (bounded by set_max_delay)
+   shift SS hold  +0.0283  as func
+   shift FF setup +0.7596
+   shift FF hold  +0.0097  as func
+
+Hold margins are +28.3 ps at SS and +9.7 ps at FF in both modes (+18.7 ps at
+TT). Both worst hold paths run between two flip-flops along a scan chain, so
+unlike R13's neither is an estimate.
+
+====================================== =============== ===============
+figure                                 R13             R14
+====================================== =============== ===============
+setup slack (func, SS)                 +48.4 ps        +38.3 ps
+hold slack (FF, both modes)            +8.1 ps         +9.7 ps
+setup slack (shift, SS)                +599.6 ps       +591.9 ps
+clock slew at registers                28.4 ps         28.4 ps
+port skew                              86.6 ps         92.3 ps (limit 500)
+IR drop                                0.87% (6.1 mV)  0.87% (6.1 mV)
+power on the workload                  99.2 mW         99.0 mW
+cells after synthesis                  95,602          95,258
+placed cells, cell area                112,203, 16,559 111,202, 16,474 um2
+utilization (cells, taps, macros)      59.7%           59.6%
+wire length, vias                      853,967 um      852,047 um, 1,136,674
+router markers, DRC markers judged     0, 0            0, 0
+RTL registers different, undecided     1, 95           0, 0
+lines and branches covered             99.8%, 98.6%    99.8%, 98.6%
+mutants caught                         27 of 30, 20/20 27 of 30, 20/20
+write and read throughput              256.00, 251.18  256.00, 251.18 Gb/s
+first-beat latency                     20 core cycles  20 core cycles
+====================================== =============== ===============
+
+The RTL check counted 22,451 registers in R13 and 22,419 in R14, which is
+the number of flip-flops in the netlist of both runs. The preference
+declaration is the only RTL change between them, so the 32 extra places of
+R13 belong to its reading as a memory.
