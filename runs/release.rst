@@ -1,12 +1,101 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Huasco-SW is commit bbceab4, built by run R14. The block is
+**not signed off**: the sign-off ended in SIGNOFF OPEN with one open item, the
+read throughput goal, and release 1.1 is made from R14's routed database.
+Against release 1.0 it changes the declaration of the bank preferences (one
+packed vector, same function), with which the sign-off's RTL check proves
+every register, and the layout and views rebuilt from that RTL.
+
+Clean-checkout run
+^^^^^^^^^^^^^^^^^^
+
+R14 is ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` in a fresh clone of
+bbceab4, run with an empty environment (``env -i`` with ``PATH`` and a fresh
+``HOME``) and seen to its end. It rebuilt synthesis, the layout to GDS, the
+hand-off views, the whole sign-off and the project's own checks.
+
+* The routed DEF was byte for byte the one of the in-tree build, and the
+  rebuilt Liberty, abstract and pin order equal the committed copies (the
+  sign-off's ``rebuilt``, 6 of 6 items).
+* The sign-off took 62 minutes with ``-j 4`` and ended in SIGNOFF OPEN, 28
+  checks passing and only ``goals`` open (runs/signoff.rst, R14).
+* The run wrote its figures to ``runs/signoff.csv`` (``--record``).
+* The own checks (``make own-checks``) then all passed, and ``make signoff``
+  exited with status 0 after 119 minutes.
+
+``signoff run --release``
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/huasco_sw.toml --release -j 8 --out
+build/signoff/release`` on the same clone and build ended in:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 434 s
+   FAIL  goals        4 of 5 items passed, 0 s
+         fail bench_read_gbps: 251.18 (at least 256) [open: ...]
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL huasco_sw (not signed off): 29 passed; failed: goals;
+   not applicable: frozen, antenna, levels, faults
+
+It took 40 minutes. Every other check passed again, and ``record`` passed 20
+of 20 items against ``runs/signoff.csv``. The release bars allow no open
+item, so the read goal fails it, and the release is not signed off.
+
+Own checks
+^^^^^^^^^^
+
+================================ ======== ==================================================
+check                            result   figure
+================================ ======== ==================================================
+``check-floorplan``              pass     outline, keep-outs, pin sides, macros, chains, layers
+``measure``                      pass     utilization 59.20%, SLVT 2.56%, every clock target
+``scan-shift``                   pass     16 chains, 1,401 or 1,402 flops, 4 lockup latches
+``reset-x``                      pass     no control output unknown after reset (344 edges)
+``latency-netlist``              pass     first beat 20 core cycles on the routed netlist
+``pick-credit``                  pass     36 picks, each credit taken at its pick edge
+``pick-credit-path``             pass     single-cycle paths at SS, slack +109.9 and +34.9 ps
+``check-views-physical``         pass     no item failed, and the test top routed
+``check-views-timing``           pass     152 scratch items and 8 flat items
+================================ ======== ==================================================
+
+Clock figures of ``measure`` at SS (FF): insertion ``core_clk`` 329.7 ps
+(201.5), ``lane_clk`` 346.9 ps (207.8), ``prot_clk`` 387.7 ps (237.1), skew
+within the domains at most 25.7 ps (18.7), crossing skew 34.0 ps to the lane
+registers and 78.2 ps to the prot registers (17.2 and 49.1).
+
+Open items
+^^^^^^^^^^
+
+============================== ======================= =====================================================
+item                           figure                  cause
+============================== ======================= =====================================================
+``bench_read_gbps`` goal       251.18 Gb/s (256)       a read is lost in each cycle in which every adapter
+                                                       with cells has a full egress FIFO, and stays lost;
+                                                       about 100 to 200 cells of egress storage per adapter
+                                                       would be needed (runs/throughput.rst)
+slow and fast SPEF views       nominal extraction      the kit has no maximum or minimum RC rule set, so the
+                                                       views carry the nominal figures (runs/views.rst)
+============================== ======================= =====================================================
+
+Continuous integration (``bash .ci/run``) passed in a clean clone of 75e34d1
+(the code of bbceab4 with the run records) with an empty ``HOME`` in 19
+minutes.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Huasco-SW is commit 6eb39e9, built by run R13. The block is
 **not signed off**: the sign-off ended in SIGNOFF OPEN with two open items,
 and release 1.0 is made from R13's routed database, the best we have.
 
 Clean-checkout run
-------------------
+^^^^^^^^^^^^^^^^^^
 
 R13 is ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` in a fresh clone of
 6eb39e9, run with an empty environment (``env -i`` with ``PATH`` and a fresh
@@ -23,7 +112,7 @@ hand-off views, the whole sign-off and the project's own checks.
   exited with status 0 after 114 minutes.
 
 ``signoff run --release``
--------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``signoff run signoff/huasco_sw.toml --release -j 8 --out
 build/signoff/release`` on the same clone and build ended in:
@@ -44,7 +133,7 @@ no open item, so the two sign-off rows of ``signoff/pending`` fail it, and
 the release is not signed off.
 
 Own checks
-----------
+^^^^^^^^^^
 
 ================================ ======== ==================================================
 check                            result   figure
@@ -66,7 +155,7 @@ within the domains at most 26.1 ps (19.3), crossing skew 32.4 ps to the lane
 registers and 62.6 ps to the prot registers (17.3 and 39.3).
 
 Open items
-----------
+^^^^^^^^^^
 
 ============================== ======================= =====================================================
 item                           figure                  cause
@@ -78,7 +167,9 @@ item                           figure                  cause
 ``rtl`` registers              1 of 22,451 registers   ``u_buffer_manager.prefer[1][2]``: synthesis builds
                                                        its next state in a form that the register matching
                                                        does not follow; the equivalence check proves the
-                                                       netlist equal (runs/register_matching.rst)
+                                                       netlist equal (runs/register_matching.rst); closed
+                                                       in release 1.1, where the cause was found to lie in
+                                                       the reading of the RTL's preference array
 slow and fast SPEF views       nominal extraction      the kit has no maximum or minimum RC rule set, so the
                                                        views carry the nominal figures (runs/views.rst)
 ============================== ======================= =====================================================

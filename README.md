@@ -11,19 +11,19 @@ ASAP7, `huasco_sw`, with nine SRAM macros, at a 1.0 GHz core clock.
 
 ![Routed huasco_sw, cell density: the pool row of four banks across the middle, the HopID table at its west end, the four register files below it, ingress pins west, egress pins east, AHB, clocks and test north](doc/images/huasco_sw_routed.png)
 
-The picture is the cell density of the routed layout of run R13 (commit
-6eb39e9).
+The picture is the cell density of the routed layout of run R14 (commit
+bbceab4).
 
 Status
 ------
 
-Release 1.0 is commit 6eb39e9. The design is **not signed off**: the whole
-sign-off of the clean-checkout run R13 (`make signoff` at 6eb39e9) ended in
-SIGNOFF OPEN, with two items open, and release 1.0 is made from that run's
-routed database. `signoff run --release` on the same build gave
-SIGNOFF FAIL (rtl and goals, the same two items), since the release bars
-allow no open item
-(`runs/release.rst`).
+Release 1.1 is commit bbceab4 (release 1.0 was 6eb39e9). The design is **not
+signed off**: the whole sign-off of the clean-checkout run R14 (`make signoff`
+at bbceab4) ended in SIGNOFF OPEN, with one item open, the read throughput
+goal, and release 1.1 is made from that run's routed database.
+`signoff run --release` on the same build gave SIGNOFF FAIL on that goal
+alone, since the release bars allow no open item (`runs/release.rst`). All
+figures below are from R14 unless a row says otherwise.
 
 The RTL is frozen at commit c7a1d5a, with the later changes that
 `runs/register_matching.rst` and `runs/throughput.rst` give with their causes.
@@ -41,12 +41,13 @@ Closed:
   chains stitched by location with lockup latches, placement, our own clock
   tree hooks, a held buffer at every port, routing on M2 to M7, a timing ECO
   stage on the routed database, and the GDS.
-* Every check of the sign-off in run R13 except the two open rows below:
-  lock, rebuilt, design, bench, coverage, mutants, gatesim, size,
-  structure, equiv, crossings, placement, macros, grid, routing, power, ir,
-  drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained
-  and exceptions.
-* The project's own checks on the routed design of R13 (`make own-checks`):
+* Every check of the sign-off in run R14 except the read goal: lock, rebuilt,
+  design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl,
+  crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners,
+  parasitics, slack, clocks, electrical, sdc, constrained and exceptions. The
+  RTL check proves all 22,419 registers against the RTL since the bank
+  preferences became one packed vector (`runs/register_matching.rst`).
+* The project's own checks on the routed design of R14 (`make own-checks`):
   floorplan and flow settings, utilization, SLVT share, clock insertion and
   skew at both corners, scan shift through every chain, the four-state reset
   run, first-beat latency, pick and credit decrement on the netlist with the
@@ -60,16 +61,17 @@ Open (each with its figure and cause in `signoff/pending`):
   has a full egress FIFO, and each loss stays lost while writes run at one a
   cycle. A read in every cycle needs about 100 to 200 cells of egress storage
   per adapter, which the frozen outline does not hold. The cause was traced
-  cycle by cycle. The admission change that came from the same trace brought
-  the write side to 256 Gb/s (`runs/throughput.rst`, specification section
-  Sustained rates).
-* Register matching: one register of 22,451, `u_buffer_manager.prefer[1][2]`,
-  has a next state that the sign-off's register matching finds different from
-  the RTL's. The project's equivalence check proves the placed netlist equal
-  to the RTL (`runs/register_matching.rst`).
+  cycle by cycle, and six changes to the read side were tried (one kept) and
+  are recorded with their figures. The admission change that came from the same
+  trace brought the write side to 256 Gb/s (`runs/throughput.rst`,
+  specification section Sustained rates).
 * The slow and fast SPEF views carry the nominal extraction, because the kit
   has no rule set for maximum or minimum RC (`runs/views.rst`). This is an own
   item, which the sign-off does not judge.
+
+Thin margins, all passing: the `core_clk` to `prot_clk` crossing skew is
+78.2 ps at SS against 80 (its worst pair ends at the HopID table's clock pin,
+an estimate), and the hold margin is +9.7 ps at FF.
 
 No locked limit was found to misstate the requirements.
 
@@ -78,26 +80,26 @@ Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup, both modes | 1.0 GHz at SS, 5% OCV | +48.4 ps (func, SS); shift +599.6 ps | R13 sign-off |
-| hold, both modes | 0 ps at SS and FF | +28.0 ps at SS, +8.1 ps at FF (estimate: into a pool bank) | R13 sign-off |
-| write throughput | 256 Gb/s | 256.00 Gb/s | R13 sign-off bench, `workload` |
-| read throughput | 256 Gb/s | **251.18 Gb/s, open** | R13 sign-off bench, `workload` |
-| first-beat latency, lane to lane | 20 core cycles | 20 on the RTL and on the routed netlist | R13 sign-off bench; `make latency-netlist` |
-| pick and credit decrement | one core cycle | one cycle on the routed netlist (36 picks); path slack +129.4 and +53.7 ps at SS, no multicycle | R13 `make pick-credit`, `make pick-credit-path` |
-| insertion delay, `core_clk` | 350 ps | 326.4 ps at SS, 198.5 ps at FF | R13 `make measure` |
-| insertion delay, `lane_clk` / `prot_clk` | 420 ps | 342.5 / 371.8 ps at SS, 204.8 / 225.7 ps at FF | R13 `make measure` |
-| skew within a domain | 80 ps | 26.1 ps at SS, 19.3 ps at FF (core) | R13 `make measure` |
-| skew at crossing registers, lane / prot | 80 ps | 32.4 / 62.6 ps at SS, 17.3 / 39.3 ps at FF | R13 `make measure` |
-| false paths among core, lane, prot | none | none in `constraints/` or the hand-off SDC; each of the 14 exceptions has a reason | `constraints/`, `views/`; R13 sign-off `exceptions` |
-| SLVT share | 28% | 2.48% of cells | R13 `make measure` |
-| static IR drop | 3% (1.5% from the block's pins) | 0.87% (6.1 mV) | R13 sign-off (estimate: macros by the specification's power) |
-| DRC, LVS | no error beyond a stock block's | 0 markers judged; LVS 7 of 7 | R13 sign-off |
-| line and branch coverage | 90% | 99.8% and 98.6% | R13 sign-off |
-| mutants caught | 85% of 30, 70% of 20 | 90% and 100% | R13 sign-off |
-| die area | 51,143.4 um2 (frozen outline) | 51,143.4 um2 | R13 sign-off |
-| standard cells | 50,000 planned | 95,602 after synthesis, 112,203 routed | R13 sign-off |
-| utilization | 53% at the floorplan | 53.17% at the floorplan (the outline was fixed at 53.00% of the frozen netlist), 59.37% routed | R13 `make check-floorplan`, `make measure` |
-| power, workload | | 99.2 mW | R13 sign-off (estimate) |
+| core clock, setup, both modes | 1.0 GHz at SS, 5% OCV | +38.3 ps (func, SS); shift +591.9 ps | R14 sign-off |
+| hold, both modes | 0 ps at SS and FF | +28.3 ps at SS, +9.7 ps at FF | R14 sign-off |
+| write throughput | 256 Gb/s | 256.00 Gb/s | R14 sign-off bench, `workload` |
+| read throughput | 256 Gb/s | **251.18 Gb/s, open** | R14 sign-off bench, `workload` |
+| first-beat latency, lane to lane | 20 core cycles | 20 on the RTL and on the routed netlist | R14 sign-off bench; `make latency-netlist` |
+| pick and credit decrement | one core cycle | one cycle on the routed netlist (36 picks); path slack +109.9 and +34.9 ps at SS, no multicycle | R14 `make pick-credit`, `make pick-credit-path` |
+| insertion delay, `core_clk` | 350 ps | 329.7 ps at SS, 201.5 ps at FF | R14 `make measure` |
+| insertion delay, `lane_clk` / `prot_clk` | 420 ps | 346.9 / 387.7 ps at SS, 207.8 / 237.1 ps at FF | R14 `make measure` |
+| skew within a domain | 80 ps | 25.7 ps at SS, 18.7 ps at FF (core) | R14 `make measure` |
+| skew at crossing registers, lane / prot | 80 ps | 34.0 / 78.2 ps at SS, 17.2 / 49.1 ps at FF | R14 `make measure` |
+| false paths among core, lane, prot | none | none in `constraints/` or the hand-off SDC; each of the 14 exceptions has a reason | `constraints/`, `views/`; R14 sign-off `exceptions` |
+| SLVT share | 28% | 2.56% of cells | R14 `make measure` |
+| static IR drop | 3% (1.5% from the block's pins) | 0.87% (6.1 mV) | R14 sign-off (estimate: macros by the specification's power) |
+| DRC, LVS | no error beyond a stock block's | 0 markers judged; LVS 7 of 7 | R14 sign-off |
+| line and branch coverage | 90% | 99.8% and 98.6% | R14 sign-off |
+| mutants caught | 85% of 30, 70% of 20 | 90% and 100% | R14 sign-off |
+| die area | 51,143.4 um2 (frozen outline) | 51,143.4 um2 | R14 sign-off |
+| standard cells | 50,000 planned | 95,258 after synthesis, 111,202 routed | R14 sign-off |
+| utilization | 53% at the floorplan | 53.12% at the floorplan (the outline was fixed at 53.00% of the frozen netlist), 59.20% routed | R14 `make check-floorplan`, `make measure` |
+| power, workload | | 99.0 mW | R14 sign-off (estimate) |
 
 Figures that touch a macro rest on its typical-only Liberty and are
 estimates, and so are power and IR drop, which take the macros' power from the
@@ -135,12 +137,13 @@ mutation checks, then synthesis, placement with the scan chains, the floorplan
 and flow checks with their failure cases, equivalence of the placed netlist
 with the RTL (and of a broken netlist, which must fail), and the early
 sign-off on the placed DEF. It passed in a clean clone at 6eb39e9 in 20
-minutes, with an empty HOME.
+minutes, with an empty HOME, in CI at 1c0d3d3 in 22 minutes, and in a clean
+clone of 75e34d1 (the code of release 1.1) in 19 minutes.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, builds the
 hand-off views, runs the whole sign-off and then the project's own checks
 (`make own-checks`), and fails if any of them does. It runs outside CI. Run
-R13 took 114 minutes with `THREADS=4` (the sign-off 62 of them) and exited
+R14 took 119 minutes with `THREADS=4` (the sign-off 62 of them) and exited
 with status 0.
 
 Other targets: `make synth`, `make place`, `make cts`, `make final`,
