@@ -9,7 +9,10 @@ from the review of the changes that the second review caused, rows M1 to
 M4 from the Murphi models (doc/models.rst), and rows A1 to A8 from two reviews
 of the admission change that the workload trace called for (*Workload
 throughput*, Cycle trace of the workload window), the first of the proposal and
-the second of the rules as built.
+the second of the rules as built. Rows E1 to E8 come from the review of the
+``POOL_PEAK`` register (interface, POOL_PEAK), which was added as an ECO after
+release 1.1, and was given the requirements and the specification with the
+change only.
 
 Findings
 --------
@@ -258,3 +261,70 @@ Findings
      - minor
      - The parked tail takes precedence at the last cell's write.
      - ``admission``, RTL assertion ``tail_apart_from_write``
+   * - E1
+     - A core reset against an AHB access in flight: the specification's
+       Resets section says an access that has reached the core completes,
+       the interface table says it completes with an error, and a SNAPSHOT
+       whose request is still crossing when a short reset ends could latch a
+       nonzero peak after the master saw the write end with an error.
+     - serious
+     - Not resolved by the ECO. The behaviour is that of release 1.1, whose
+       RTL is frozen, and the two documents have not been reconciled with it
+       yet. Listed as open.
+     - ``reset_core``, ``reset_handshake`` (release 1.1 behaviour); the
+       crossing case of a SNAPSHOT request at the end of a short reset is not
+       tested
+   * - E2
+     - The rules at the snapshot boundary (the snapshot cycle in both
+       intervals, no transient value) cannot be seen at the ports, and the
+       relation to ``CELLS_WRITTEN - CELLS_READ`` holds only in quiet
+       cycles, so two implementations that differ by one cycle at the
+       boundary read alike in every port-level test.
+     - serious
+     - The counters' count points are not changed by the ECO. The interface
+       now says that every read frees its row and that the relation is taken
+       modulo 2^32. The boundary rules are checked only by the equivalence
+       and RTL proofs of the ECO netlist against the patched RTL, not by a
+       test. This weakness is listed.
+     - ``pool_peak`` (quiet snapshots, exact values), ``workload`` (bounds)
+   * - E3
+     - The documents do not say which domain holds the response register or
+       how a core reset meets a response that the AHB side is sampling.
+     - minor
+     - Not changed by the ECO: ``POOL_PEAK`` uses the qualified crossing of
+       the other core registers (``u_config_regs.rsp_rdata``, held without
+       reset). The AHB section has not been extended yet.
+     - sign-off crossings check (qualified ``rsp_rdata``), ``reset_handshake``
+   * - E4
+     - ``hresetn`` during a SNAPSHOT write followed at once by a read of
+       0x034: the order of the two is not stated.
+     - minor
+     - Not resolved by the ECO (release 1.1 AHB behaviour). Listed as open.
+     - ``reset_ahb`` covers a write in flight at ``hresetn``; the read of
+       0x034 right after it is not tested
+   * - E5
+     - "Some hclk cycles after its data phase" left the snapshot cycle
+       unbounded.
+     - minor
+     - The interface now bounds it by the edge that samples ``ahb_hwdata``
+       and the rise of ``ahb_hreadyout``.
+     - ``pool_peak`` (read of 0x034 during the SNAPSHOT's wait states)
+   * - E6
+     - A peak of 1,024 does not fit the 10-bit ``cell_limit`` that firmware is
+       told to set from it.
+     - minor
+     - The interface now says that ``cell_limit`` holds at most 1,023.
+     - ``pool_peak`` (full pool of 1,024 cells)
+   * - E7
+     - "The tail cell of a queue that is not drained is never freed" read
+       literally contradicts the same-cycle rule and would leak a row.
+     - minor
+     - The specification now says that every read frees its row at the edge
+       after its grant, and why the tail case is safe.
+     - ``pool_peak`` (drain to zero), ``workload``
+   * - E8
+     - A SNAPSHOT write with ``ahb_hsize`` other than 2 gets an error, and the
+       documents do not say whether it still latches.
+     - minor
+     - Not changed by the ECO (release 1.1 decode). Listed as open.
+     - ``route`` (size errors); a SNAPSHOT with a wrong size is not tested

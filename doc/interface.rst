@@ -141,13 +141,59 @@ address                   name               access function
 0x028                     DROP_ROUTE         RO     snapshot: packets dropped, adapter or path missing
 0x02C                     PADDED             RO     snapshot: packets padded after an early ``eop``
 0x030                     TRUNCATED          RO     snapshot: packets with beats dropped after their Length
+0x034                     POOL_PEAK          RO     snapshot: most pool cells in use in one core cycle
 0x100 + 4a                WEIGHTS            RW     WRR weights of egress adapter ``a`` (0 to 5)
 0x400 + 4i                ROUTE              RW     HopID table entry ``i = {adapter[2:0], HopID[4:0]}``, adapter 0 to 5
 0x800 + 128a + 4p         PATH               RW     configuration of path ``p`` of egress adapter ``a``
 ========================= ================== ====== =============================================
 
 The counters are 32 bits, start at zero after ``core_rst_n`` and wrap. Reads of
-0x010 to 0x030 return the values latched by the last SNAPSHOT write, or zero.
+0x010 to 0x034 return the values latched by the last SNAPSHOT write, or zero
+when no SNAPSHOT write has completed since ``core_rst_n`` was released.
+
+POOL_PEAK
+^^^^^^^^^
+
+========= ======== ===================================================
+bits      field    meaning
+========= ======== ===================================================
+10:0      peak     most pool cells in use in one core cycle of the interval, 0 to 1,024
+31:11     --       zero
+========= ======== ===================================================
+
+Firmware sets each path's ``cell_limit`` from this figure, which can reach
+1,024 while ``cell_limit`` holds at most 1,023. A pool cell is in
+use from the core edge at which its row is taken by a pool write until the
+core edge at which the row is returned after the cell's pool read. The row is
+taken at the edge after the write's grant, or later while the write waits for
+a bank, and it is returned at the edge after the read's grant. The occupancy
+of a core cycle is the number of cells in use during that cycle, so a cell
+whose row is taken and another whose row is returned at one edge leave it
+unchanged, and the cycle counts neither the one nor the other twice. No
+transient value between the two is seen.
+
+The occupancy equals ``CELLS_WRITTEN - CELLS_READ`` (both counted since
+``core_rst_n``, modulo 2^32) in every cycle in which no cell has been granted
+for writing or reading for the four cycles before, and no write waits for a
+bank. Every read frees its row at the edge after its grant.
+
+A SNAPSHOT write takes effect in one core cycle, the snapshot cycle, which
+lies between the ``hclk`` edge that samples its ``ahb_hwdata`` and the edge at
+which ``ahb_hreadyout`` rises for it.
+The snapshot cycle belongs to two intervals. At its end the value latched for
+reads is the most cells in use in any cycle from the first cycle of the
+interval through the snapshot cycle itself, and the next interval starts with
+the occupancy of the snapshot cycle. The first interval starts in the first
+core cycle after the core logic leaves reset, when the pool is empty.
+
+``core_rst_n`` clears both the running peak and the latched value. A core reset
+in mid-interval therefore loses that interval, reads in reset get an error
+response as for every core register, and a read after the reset and before
+the next SNAPSHOT write returns zero. ``hresetn`` alone changes neither.
+
+POOL_PEAK is read through the same held response register as the other core
+registers, so it crosses to ``hclk`` with them. A write to 0x034 gets an error
+response and changes nothing.
 
 WEIGHTS
 ^^^^^^^
@@ -230,4 +276,17 @@ AHB access in flight when ``hresetn`` asserts  The core completes it. A write ta
                                                the response is discarded.
 SNAPSHOT write in the cycle a counter counts   The snapshot holds the counts up to the
                                                cycle before; the event counts afterwards.
+SNAPSHOT write in a cycle in which a pool row  POOL_PEAK latches the largest occupancy up
+is taken or returned                           to and including the snapshot cycle, whose
+                                               occupancy already holds the change made at
+                                               the edge that starts it. The next interval
+                                               starts from that occupancy.
+Read of POOL_PEAK issued on AHB while a        AHB transfers are served one at a time in
+SNAPSHOT write is still in its wait states     the order of their address phases, so the
+                                               read returns the value that this SNAPSHOT
+                                               latched.
+Two SNAPSHOT writes in a row on AHB            Each latches its own interval. The second
+                                               interval is at least one core cycle long
+                                               and holds at least the occupancy of the
+                                               first snapshot cycle.
 ============================================== =========================================

@@ -183,9 +183,10 @@ Queue rules:
 * A queue is eligible for a pick when ``waiting > 0`` and neither ``busy`` nor
   ``head_pending``. A path is therefore never picked twice for one head, and
   a head read always returns a written head.
-* A cell's row is freed when the cell is granted for reading. The tail cell of
-  a queue that is not drained is never freed, since its link is still to be
-  written.
+* A cell's row is freed at the edge after the cell is granted for reading,
+  and every read frees its row. A read of a queue's tail cell either sets
+  ``drained`` or meets a first cell written in the same cycle, which does not
+  link from it (rule below).
 * When the first cell of a packet is written in the cycle in which the
   queue's last unread cell is granted for reading, the write treats the queue
   as drained and queues its own head write, and the read leaves ``drained``
