@@ -95,20 +95,26 @@ equivalence-broken:
 -include flow/views.mk
 -include flow/timing_views.mk
 include flow/gatesim.mk
+-include flow/eco.mk
 
 # HAND-OFF VIEWS
 .PHONY: views
 views: views-physical views-timing
 
 # SIGN-OFF
-# From a clean checkout: synthesis, the layout to GDS, the hand-off views, the whole sign-off and
-# the project's own checks on the routed design. Every step after the layout runs even when an
-# earlier one fails, and the target fails if any did.
+# From a clean checkout, make signoff builds the frozen design to GDS, applies the ECO and signs the
+# ECO off (flow/eco.mk). The frozen design's own sign-off is signoff-frozen: the layout to GDS, the
+# hand-off views, the whole sign-off and the project's own checks on the routed design. Every step
+# after the layout runs even when an earlier one fails, and the target fails if any did.
 OWN_CHECKS = check-floorplan measure scan-shift reset-x latency-netlist pick-credit pick-credit-path \
     check-views-physical check-views-timing
 
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-frozen own-checks
 signoff:
+	$(MAKE) final
+	$(MAKE) eco-signoff
+
+signoff-frozen:
 	$(MAKE) final
 	status=0; \
 	$(MAKE) views || status=1; \
@@ -128,7 +134,7 @@ model:
 	sh model/run.sh
 
 # CONTINUOUS INTEGRATION
-# The sign-off's function checks, then the flow through placement with its own checks and
+# The sign-off's function checks, the ECO's testbench on the patched RTL, then the flow through placement with its own checks and
 # their failure cases, equivalence of the placed netlist with the RTL, and the early sign-off
 # on the placed DEF. Each step stops the run when it fails.
 SIGNOFF = signoff run signoff/$(TOP).toml
@@ -142,6 +148,8 @@ check-tools:
 
 ci-function:
 	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/function --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-sources
+	$(ECO_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/eco_function --only lock,design,bench
 
 ci-layout:
 	$(MAKE) synth
