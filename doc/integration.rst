@@ -180,6 +180,22 @@ the new limit.
 more are ignored. The specification gives no separate sequence for a reset of
 the adapter alone, beyond the rule above.
 
+Pool occupancy peak
+-------------------
+
+From release 1.2 the block has ``POOL_PEAK`` (0x034, read-only), the most pool
+cells in use in any core cycle since the previous SNAPSHOT write, latched with
+the other statistics by SNAPSHOT. Firmware reads it after a SNAPSHOT to size
+each path's ``cell_limit`` under load. The value runs from 0 to 1,024, while
+``cell_limit`` holds at most 1,023, so firmware must clamp it. A core reset
+clears it, and it reads zero until the first SNAPSHOT after the reset. Release
+1.1 answered 0x034 with an error response, so firmware that probes the
+register can tell the two releases apart.
+
+The register changes nothing at the block's boundary: the ports, the pin
+order, the abstract and the hand-off SDC are those of release 1.1, and only the
+Liberty of each corner and mode is new (``eco/views/``).
+
 Port budgets
 ------------
 

@@ -1,6 +1,59 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Huasco-SW is commit a16da9d, built by run R15. It adds the
+read-only register ``POOL_PEAK`` (0x034) as a functional ECO on the routed
+database of release 1.1 (runs/eco_pool_peak.rst). The block is **not signed
+off**: the ECO's sign-off ended in SIGNOFF OPEN with one open item, the read
+throughput goal, which the ECO does not touch, and release 1.2 is made from
+R15's ECO database.
+
+Clean-checkout run
+^^^^^^^^^^^^^^^^^^
+
+R15 is ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` in a fresh clone of
+a16da9d, run with an empty environment (``env -i`` with ``PATH`` and a fresh
+``HOME``) and seen to its end.
+
+* ``make final`` rebuilt release 1.1's routed DEF byte for byte, and the ECO
+  stage the in-tree ECO DEF byte for byte.
+* The ECO's rebuilt abstract and pin order equal release 1.1's, and its four
+  Liberty files the committed ``eco/views/`` (``rebuilt`` 6 of 6).
+* The ECO's sign-off took 74 minutes with ``-j 4`` and ended in SIGNOFF OPEN,
+  29 checks passing and only ``goals`` open (runs/signoff.rst, R15).
+* The run wrote the ECO's figures to ``runs/signoff.csv`` (``--record``),
+  keyed ``huasco_sw_eco``.
+* The own checks on the ECO database (``make eco-own-checks``) then all
+  passed, and ``make signoff`` exited with status 0 after 109 minutes.
+
+Own checks
+^^^^^^^^^^
+
+================================ ======== ==================================================
+check                            result   figure
+================================ ======== ==================================================
+``measure``                      pass     utilization 59.29%, SLVT 2.58%, every clock target
+``scan-shift``                   pass     16 chains, 1,401 to 1,427 flops, 4 lockup latches
+``reset-x``                      pass     no control output unknown after reset (344 edges)
+``latency-netlist``              pass     first beat 20 core cycles on the ECO netlist
+``pick-credit``                  pass     36 picks, each credit taken at the pick edge
+``pick-credit-path``             pass     +108.5 and +33.4 ps at SS, single cycle
+``check-views-physical``         pass     LEF, pin order, GDS, netlists, SPEF; abstract routed
+``check-views-timing``           pass     scratch top and flat timing against eco/views/
+================================ ======== ==================================================
+
+The floorplan check (``check-floorplan``) passed on the frozen placement as
+part of ``make final``. The ECO does not change the floorplan, and the check
+was not run on the ECO database.
+
+``signoff run --release``
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+@@RELEASE@@
+
 Release 1.1
 -----------
 

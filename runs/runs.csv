@@ -24,3 +24,10 @@ R11b,2026-12-23,1075620,route,40.9,0,7.3,,0,16559,112203,"functional scan budget
 R12,2026-12-24,1075620,signoff,48.3,0,8.1,,0,16559,112203,"clean-checkout make signoff, SIGNOFF FAIL: structure, equiv and rtl read 169 output ports on two nets (the old port net kept its name); 25 checks passed; stopped in the own checks once fixed (runs/signoff.rst)"
 R13,2026-12-24,6eb39e9,signoff,48.4,0,8.1,,0,16559,112203,"clean-checkout make signoff with the output port nets kept: SIGNOFF OPEN, 27 checks passed, open rtl (one register) and the read goal; release 1.0 (runs/release.rst)"
 R14,2026-12-24,bbceab4,signoff,38.3,0,9.7,,0,16474,111202,"bank preferences as one packed vector; clean-checkout make signoff: SIGNOFF OPEN, 28 checks passed, open only the read goal; RTL check proves every register (837 s); own checks pass; release 1.1 (runs/release.rst)"
+R15a,2026-12-24,uncommitted,eco,-261.4,,10.1,,0,,,"ECO trial: combinational occupancy sum into the peak compare; 487 gates and 23 registers; stage timing on extracted wires"
+R15b,2026-12-24,uncommitted,eco,-44.3,,10.2,,0,,,"ECO trial: occupancy registered; new cones on root nets slowed rsp_rdata[16]; repair buffered frozen nets and broke the scan_out[2] report"
+R15c,2026-12-24,uncommitted,eco,9.3,0,10.1,,0,,,"ECO trial: two-stage occupancy sum, nearest buffered copies, untouched nets held; 17 frozen cells moved by repair"
+R15d,2026-12-24,uncommitted,eco,7.9,0,10.3,,0,,,"ECO trial: frozen cells held FIRM in legalisation and repair; weight_word to nonzero path lost 16 ps to the new loads"
+R15e,2026-12-24,uncommitted,eco,13.7,0,10.2,,0,,,"ECO trial: 134 isolation buffers; 677 cells added, 310 removed, none moved; timing views stopped on unescaped register names"
+R15f,2026-12-24,afdc1a7,eco,13.7,0,10.2,,0,,,"ECO: register names escaped; partial sign-off passes frozen, equiv, rtl, crossings, slack (+32.1 ps SS), clocks"
+R15,2026-12-24,a16da9d,signoff,32.1,0,9.8,,0,16521,111569,"ECO of POOL_PEAK on release 1.1's routed database; clean-checkout make signoff: SIGNOFF OPEN, 29 checks passed, open only the read goal (252.95 Gb/s); 677 cells added, 310 removed, none moved; release 1.2"

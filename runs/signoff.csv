@@ -17,3 +17,21 @@ huasco_sw,setup_slack_ns,0.038319
 huasco_sw,synth_cells,95258
 huasco_sw,timed_endpoints,94193
 huasco_sw,wire_length_um,852047
+huasco_sw_eco,bench_first_beat_cycles,20
+huasco_sw_eco,bench_read_gbps,252.95
+huasco_sw_eco,bench_short_read_gbps,255.12
+huasco_sw_eco,bench_short_write_gbps,256
+huasco_sw_eco,bench_write_gbps,256
+huasco_sw_eco,cell_area_um2,16521.4
+huasco_sw_eco,core_area_um2,49191.8
+huasco_sw_eco,die_area_um2,51143.4
+huasco_sw_eco,excepted_endpoints,170
+huasco_sw_eco,exceptions,14
+huasco_sw_eco,hold_slack_ns,0.009784
+huasco_sw_eco,max_delays_ns,1
+huasco_sw_eco,period_ns,1
+huasco_sw_eco,power_mw,99.0832
+huasco_sw_eco,setup_slack_ns,0.032109
+huasco_sw_eco,synth_cells,95616
+huasco_sw_eco,timed_endpoints,94417
+huasco_sw_eco,wire_length_um,863758

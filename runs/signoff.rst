@@ -319,3 +319,21 @@ The RTL check counted 22,451 registers in R13 and 22,419 in R14, which is
 the number of flip-flops in the netlist of both runs. The preference
 declaration is the only RTL change between them, so the 32 extra places of
 R13 belong to its reading as a memory.
+
+R15: the ECO of release 1.2
+---------------------------
+
+R15 ran ``signoff run signoff/huasco_sw_eco.toml`` for the first time in a
+whole run, from a clean checkout of a16da9d, on the ECO database
+(runs/eco_pool_peak.rst). It took 74 minutes with ``-j 4`` and ended in
+SIGNOFF OPEN, with 29 checks passing and only the read goal open. The
+``frozen`` check compared the ECO's DEF with release 1.1's routed DEF and
+found no change of ports, pins, pin order, outline or placement beyond the
+310 removed cells that its ``except`` list names. ``record`` was N/A, since
+the run wrote the configuration's first rows into ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   fail bench_read_gbps: 252.95 (at least 256) [open]
+   figures: setup_slack_ns=0.032109 hold_slack_ns=0.009784 power_mw=99.083
+            cells_added=677 cells_removed=310 cells_resized=0 cells_moved=0 nets_rerouted=2246
