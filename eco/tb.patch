@@ -1,3 +1,102 @@
+diff -ruN a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -29,6 +29,14 @@
+ issues it, so tests change a limit only while no clamped write or return can
+ meet a pick in flight.
+ 
++The pool occupancy of a core cycle cannot be seen at the ports, so the model
++keeps bounds on POOL_PEAK instead of one value (see Readings of the documents).
++Every SNAPSHOT write of the bench is followed by a read of POOL_PEAK against
++them. Where the bench knows that no cell can move, the bounds meet and the
++check is exact. The AHB master can drive the address phase of the next
++transfer in the data phase of a transfer, so that a read or a second SNAPSHOT
++can be issued in the wait states of a SNAPSHOT write.
++
+ The files are compiled in this order, after ``rtl/huasco_pkg.sv``, the RTL and
+ the macro models:
+ 
+@@ -38,10 +46,10 @@
+ ``tb/bench_pkg.sv``         register map, header and divider functions, failure reporting
+ ``tb/packet.sv``            one packet and its expected egress beats
+ ``tb/ahb_request.sv``       one register access
+-``tb/ref_model.sv``         routes, drops, rewrite, padding, queues, credits
++``tb/ref_model.sv``         routes, drops, rewrite, padding, queues, credits, pool occupancy bounds
+ ``tb/adapter_source.sv``    ingress adapter model
+ ``tb/adapter_sink.sv``      egress adapter model and credit returns
+-``tb/ahb_master.sv``        AHB-Lite master on ``hclk``
++``tb/ahb_master.sv``        AHB-Lite master on ``hclk``, with pipelined address phases
+ ``tb/huasco_sw_tb.sv``      clocks, port checks, reset monitor and the runs
+ =========================== ==============================================
+ 
+@@ -49,7 +57,9 @@
+ ----
+ 
+ Every run takes ``+period_ns`` for ``core_clk``. ``hclk`` runs at 5 ns from
+-0.37 ns, ``scan_clk`` at 10 ns.
++0.37 ns, ``scan_clk`` at 10 ns. A ``+test`` may name several tests, separated
++by commas, which run in turn. The sign-off allows twelve runs, so the pool_peak
++test follows the route test in the run ``+test=route,pool_peak``.
+ 
+ ========================= =======================================================
+ plusargs                  content
+@@ -61,11 +71,12 @@
+ ``+test=reset_ahb``       ``hresetn`` alone in traffic and in each cycle of a write, access in the first cycle the slave allows after it
+ ``+test=reset_both``      both resets at minimum length after random inputs, strobes and AHB traffic
+ ``+test=reset_handshake`` ``core_rst_n`` in each core cycle of a register read and of a table write
+-``+test=route``           HopIDs 32, 40 and 2047, entries before any write, adapters 6 and 7, paths 8, 15 and 31, bad HEC, ``pcie`` drops of every reason and ending each followed at once by a good packet of every ending, register map errors
++``+test=route``           HopIDs 32, 40 and 2047, entries before any write, adapters 6 and 7, paths 8, 15 and 31, bad HEC, ``pcie`` drops of every reason and ending each followed at once by a good packet of every ending, register map errors, a write to POOL_PEAK that must leave it unchanged, 0x038 as the hole after it
+ ``+test=incast``          5-to-1 into ``dp`` with the pool full, cell limits on ``dp`` path 4 and ``lane1`` path 0, a packet held open on ``dp`` path 1 while other queues admit, early and late ``eop``, a cell limit of 10 on every queue, one-beat packets queued behind each port while it waits for admission and the other ports send drops to an unwritten entry
+ ``+test=admission``       back-to-back packets of one, two and three cells on one and two queues of ``lane2`` with the write port busy and idle at gaps of 0 to 4 cycles, a ``lane1`` packet meeting ``lane0``'s packets on one queue at offsets of 0 to 8 cycles, a cell limit of 4 with two packets that do not fit and the port stopping, a core reset in the traffic; the sign-off runs it after the incast cases in the ``incast`` run, since it allows twelve runs
+ ``+test=credits``         returns on all six adapters at one edge, returns for paths 8 and up, PATH writes in traffic that keep, raise and lower the limit, weighted round robin
+ ``+test=phase``           strobes at each divider phase and of random length, core reset released at each phase
++``+test=pool_peak``       POOL_PEAK read before any SNAPSHOT, a peak of 60 cells held at the snapshot and then drained, a peak of 90 cells reached and drained inside one interval, snapshots in traffic, the pool filled with 1,024 one-cell packets on six queues with no credits and cell limits of 512, a write to POOL_PEAK, two SNAPSHOT writes back to back (pipelined and one after the other), reads issued 0, 2 and 4 ``hclk`` cycles into the wait states of a SNAPSHOT write, a core reset in mid-interval with a read in it, ``hresetn`` alone
+ ``+test=random +seed=1``  mixed traffic, random ``out_ready`` and credits, register traffic that keeps routes stable
+ ========================= =======================================================
+ 
+@@ -107,6 +118,27 @@
+   to be counted for them, since these are counted only for forwarded packets.
+ * A register access cut by ``core_rst_n`` may end OKAY with correct data or
+   ERROR, and a table write it cut never leaves the entry valid.
++* The occupancy of a core cycle is at most the cells that have come in (a cell
++  counts from its first beat, or from the ``eop`` that pads it) less the cells
++  whose first beat has gone out, and at most 1,024. The snapshot cycle falls
++  between the issue of the SNAPSHOT write and its response, so the latched
++  peak must lie between the lower bound of the running peak at the issue and
++  the largest upper bound up to the response.
++* The peak of an interval is at least CELLS_WRITTEN - CELLS_READ of the
++  snapshot that ends it, less 5. A read returns its row at the edge after its
++  grant and is counted no earlier and, by the rule for quiet cycles, within
++  four cycles. A write is counted no earlier than its row is taken, except
++  while it waits for a bank, and we take the one write in the write bus
++  register as the only one that can wait. The interface document does not say
++  in which cycle the counters count, so the margin of 5 is our reading.
++* The bench treats the pool as settled when no beat has come in for 100 core
++  cycles and no queue that holds cells has a credit, or when every packet is
++  out and every source idle. CELLS_WRITTEN - CELLS_READ must then equal the
++  cells held, and POOL_PEAK must read exactly the peak that the interface
++  document gives. In traffic the bounds were 33 to 57 cells apart in the
++  workload and route,pool_peak runs of the sign-off's bench check on the ECO
++  sources, since the ports do not show the cells in the ingress and egress
++  stages.
+ 
+ Mutants
+ -------
+@@ -127,6 +159,14 @@
+ These are readings, not proofs. The route run sends drops of every reason and
+ ending on ``pcie`` for the first one, and it still survives.
+ 
++On the ECO sources with POOL_PEAK the draw is the same, with the same result
++and the same three survivors. No drawn mutant lies in the POOL_PEAK logic, as
++far as the signal names in the sign-off's mutant list show. A second draw
++(``--seed 2``), run once as a probe and not a sign-off figure, caught 25 of 30
++and 18 of 20. Its seven survivors lie in ``egress_port``, ``head_write_queue``,
++the read arbiter, ``free_row_map``, ``ingress_unit`` and the head read request,
++none in the POOL_PEAK logic, and they have no better test yet.
++
+ Debugging
+ ---------
+ 
 diff -ruN a/tb/adapter_sink.sv b/tb/adapter_sink.sv
 --- a/tb/adapter_sink.sv
 +++ b/tb/adapter_sink.sv
@@ -394,7 +493,7 @@ diff -ruN a/tb/huasco_sw_tb.sv b/tb/huasco_sw_tb.sv
      expect_error(0, 12'h118, 3'd2, "WEIGHTS of adapter 6");
      expect_error(1, 12'h118, 3'd2, "WEIGHTS of adapter 6");
      expect_error(0, 12'h700, 3'd2, "ROUTE of adapter 6");
-@@ -2170,9 +2206,262 @@
+@@ -2170,9 +2206,264 @@
      check_configuration();
    endtask
  
@@ -557,7 +656,7 @@ diff -ruN a/tb/huasco_sw_tb.sv b/tb/huasco_sw_tb.sv
 +    snapshot_peak("after the traffic drained");
 +    snapshot_peak("of the next interval, pool empty");
 +
-+    // the pool filled to the last cell by one-cell packets on six queues without credits
++    // pool filled to the last cell by one-cell packets on six queues without credits
 +    for (int s = 0; s < ADAPTERS; s++)
 +      set_route(s, 2, (s + 1) % ADAPTERS, 1, 1, 0);
 +    for (int e = 0; e < ADAPTERS; e++)
@@ -590,8 +689,10 @@ diff -ruN a/tb/huasco_sw_tb.sv b/tb/huasco_sw_tb.sv
 +    // a read issued in the wait states of a SNAPSHOT write returns the new value
 +    held = 0;
 +    for (int delay = 0; delay <= 4; delay += 2) begin
-+      hold_cells(3 + 3 * (delay / 2));
-+      held += 5 * (3 + 3 * (delay / 2));
++      int packets;
++      packets = 3 + 3 * delay / 2;
++      hold_cells(packets);
++      held += 5 * packets;
 +      settle_pool(held);
 +      second = new(0, REG_POOL_PEAK, 32'h0, 3'd2);
 +      snapshot_then(second, delay, 1);
@@ -657,7 +758,7 @@ diff -ruN a/tb/huasco_sw_tb.sv b/tb/huasco_sw_tb.sv
      $timeformat(-9, 3, " ns", 0);
      cycle = 0;
      watchdog_cycles = 100000;
-@@ -2218,7 +2507,23 @@
+@@ -2218,7 +2509,23 @@
        test_name = "workload";
      $display("%t test %s", $realtime, test_name);
  
@@ -682,7 +783,7 @@ diff -ruN a/tb/huasco_sw_tb.sv b/tb/huasco_sw_tb.sv
        "workload": test_workload();
        "short": test_short();
        "latency": test_latency();
-@@ -2236,10 +2541,9 @@
+@@ -2236,10 +2543,9 @@
        "credits": test_credits();
        "phase": test_phase();
        "random": test_random();
@@ -754,15 +855,17 @@ diff -ruN a/tb/ref_model.sv b/tb/ref_model.sv
    // CREDIT COUNTS
    // Picks are seen at the egress port, after the switch made them. The
    // count stays exact while no write or return is clamped in between.
-@@ -39,6 +68,7 @@
+@@ -39,7 +68,9 @@
      for (int i = 0; i < 256; i++)
        table_word[i] = '0;
      trace = 0;
 +    resets = 0;
      core_reset();
++    issue_resets = resets;
    endfunction
  
-@@ -65,6 +95,21 @@
+   // CORE RESET
+@@ -65,6 +96,20 @@
      cells_delivered = 0;
      packets_admitted = 0;
      packets_delivered = 0;
@@ -778,7 +881,6 @@ diff -ruN a/tb/ref_model.sv b/tb/ref_model.sv
 +    latched_high = 0;
 +    window_high = 0;
 +    issue_low = 0;
-+    issue_resets = resets;
 +    issue_settled = 0;
 +    snapshot_occupancy = -1;
    endfunction
@@ -808,7 +910,7 @@ diff -ruN a/tb/ref_model.sv b/tb/ref_model.sv
      if (trace)
        $display("%t model: %s admitted", $realtime, current.describe());
    endfunction
-@@ -194,10 +242,25 @@
+@@ -194,10 +242,27 @@
          padded_count++;
        if (current.truncated)
          truncated_count++;
@@ -821,6 +923,8 @@ diff -ruN a/tb/ref_model.sv b/tb/ref_model.sv
 +  // ended and the cell is pad.
 +  function void count_entered(packet current);
 +    int entered;
++    if (current.drop_reason >= 0)
++      return;
 +    entered = current.complete ? current.cells : (current.beats.size() + 1) / 2;
 +    if (entered > current.cells)
 +      entered = current.cells;
@@ -834,7 +938,7 @@ diff -ruN a/tb/ref_model.sv b/tb/ref_model.sv
    // EGRESS MATCHING
    function void find_by_first_beat(int egress, logic [127:0] data, ref packet found [$]);
      found.delete();
-@@ -275,8 +338,119 @@
+@@ -275,8 +340,119 @@
  
    // Capped at the limit, so returns while the limit is 0 are lost.
    function void credit_returned(int egress, int path);

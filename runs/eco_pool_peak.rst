@@ -187,3 +187,20 @@ its target, so no clock buffer was touched. The clock slew figure rose by
 9.2 ps, since the new registers hang on existing leaf buffers. The read
 figure moved because the patched testbench's extra register reads shift the
 workload's random draws. The RTL of the read side is unchanged.
+
+After the release
+-----------------
+
+The testbench patch was refined after a16da9d: dropped packets no longer count
+toward the model's upper bound on the occupancy, a core reset during a
+SNAPSHOT write is handled as the interface allows, and ``tb/README.rst``
+describes the bounds and the run ``+test=route,pool_peak``. On the ECO's RTL,
+in-tree and not in a clean run, the sign-off's bench passed 17 of 17 items with
+the figures of R15 (read 252.95 Gb/s), coverage 99.93% of lines and 99.20% of
+branches, and mutants 27 of 30 and 20 of 20 with the same three survivors.
+The gate-level runs of the sign-off were not repeated with it.
+
+A probe of the mutation draw with a second seed, run once, caught 25 of 30 and
+18 of 20. Its seven survivors lie in logic of release 1.1, none in the ECO's,
+and have no better tests yet. This weakness is listed here and in
+``tb/README.rst``.
