@@ -52,7 +52,21 @@ was not run on the ECO database.
 ``signoff run --release``
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-@@RELEASE@@
+``signoff run signoff/huasco_sw_eco.toml --release -j 8 --out
+build/signoff/release`` on the same clone and build ended in:
+
+.. code-block:: text
+
+   FAIL  goals        6 of 7 items passed, 0 s
+         fail bench_read_gbps: 252.95 (at least 256) [open: ...]
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL huasco_sw_eco (not signed off): 30 passed; failed: goals;
+   not applicable: antenna, levels, faults
+
+It took 47 minutes, partly beside R15's own checks. Every other check passed
+again, and ``record`` passed 20 of 20 items against the rows that R15 wrote.
+The release bars allow no open item, so the read goal fails it, and the
+release is not signed off.
 
 Release 1.1
 -----------

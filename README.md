@@ -24,7 +24,7 @@ POOL_PEAK), as a functional ECO on the routed database of release 1.1. The
 design is **not signed off**: the whole sign-off of the ECO in the
 clean-checkout run R15 (`make signoff` at a16da9d) ended in SIGNOFF OPEN, 29 checks passing, with
 one item open, the read throughput goal, as in release 1.1.
-`signoff run --release` on the ECO gave @@RELEASE@@ (`runs/release.rst`). All
+`signoff run --release` on the ECO gave SIGNOFF FAIL on that goal alone, with 30 checks passing, since the release bars allow no open item (`runs/release.rst`). All
 figures below are from R15 unless a row says otherwise.
 
 The ECO keeps the frozen design as it is: `rtl/` (locked), `tb/`,
