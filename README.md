@@ -25,7 +25,7 @@ design is **not signed off**: the whole sign-off of the ECO in the
 clean-checkout run R15 (`make signoff` at a16da9d) ended in SIGNOFF OPEN, 29 checks passing, with
 one item open, the read throughput goal, as in release 1.1.
 `signoff run --release` on the ECO gave SIGNOFF FAIL on that goal alone, with 30 checks passing, since the release bars allow no open item (`runs/release.rst`). All
-figures below are from R15 unless a row says otherwise.
+figures below are from R15 unless a row says otherwise. After the release the ECO's testbench patch was refined (commit 664ca0b); it passed the sign-off's bench, coverage and mutants in-tree with the same figures but has not had a clean run (`runs/eco_pool_peak.rst`).
 
 The ECO keeps the frozen design as it is: `rtl/` (locked), `tb/`,
 `constraints/`, the flow scripts and `signoff/huasco_sw.toml` are those of
