@@ -168,7 +168,7 @@ placement with the scan chains, the floorplan and flow checks with their
 failure cases, equivalence of the placed netlist with the RTL (and of a broken
 netlist, which must fail), and the early sign-off on the placed DEF. It passed
 in a clean clone of a16da9d with an empty HOME in 28 minutes, while the clean
-run R15 shared the machine (19 minutes for release 1.1 alone).
+run R15 shared the machine (19 minutes for release 1.1 alone), and in a clean clone of f2feaa8, with the refined testbench patch, in 23 minutes.
 
 `make signoff` rebuilds everything from a clean checkout: the frozen design to
 GDS, the ECO (synthesis of the patched RTL, the cone analysis and the ECO
