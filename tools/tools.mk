@@ -7,7 +7,7 @@ PIN = $(if $(CPUS),taskset -c $(CPUS))
 
 # SYNTHESIS
 SYNTH_RUN = $(PIN) $(SYNTHESIS) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
-    top $(TOP) out $(SYNTH_DIR) sdc constraints/func.sdc threads $(THREADS) \
+    top $(TOP) out $(SYNTH_DIR) sdc $(FUNC_SDC) threads $(THREADS) \
     files "$(addprefix $(SOURCES)/,$(SYNTH_FILES))" \
     libs "$(strip $(SLOW_LIBS) $(MACRO_LIBS))" \
     dont_use "$(strip $(DONT_USE))" \
