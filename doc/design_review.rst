@@ -6,7 +6,7 @@ row gives the case, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME`` of the top-level testbench) or flow run that
 covers it. Rows P1 to P4 come from a second review of the plan, rows C1 to C3
 from the review of the changes that the second review caused, rows M1 to
-M4 from the Murphi models (doc/models.rst), and rows A1 to A8 from two reviews
+M4 from the Murphi models (document Models), and rows A1 to A8 from two reviews
 of the admission change that the workload trace called for (*Workload
 throughput*, Cycle trace of the workload window), the first of the proposal and
 the second of the rules as built. Rows E1 to E8 come from the review of the
@@ -268,12 +268,16 @@ Findings
        whose request is still crossing when a short reset ends could latch a
        nonzero peak after the master saw the write end with an error.
      - serious
-     - Not resolved by the ECO. The behaviour is that of release 1.1, whose
-       RTL is frozen, and the two documents have not been reconciled with it
-       yet. Listed as open.
-     - ``reset_core``, ``reset_handshake`` (release 1.1 behaviour); the
-       crossing case of a SNAPSHOT request at the end of a short reset is not
-       tested
+     - The RTL of release 1.1 is frozen, and the specification (Resets) and
+       the interface (Where requests meet, POOL_PEAK) now follow it. An
+       access in flight gets the core's response only if it reaches the AHB
+       slave before the reset flag, and an error otherwise, and the core
+       ignores a request still high when its logic leaves reset, so a
+       SNAPSHOT ended with an error leaves nothing latched.
+     - ``reset_core`` (SNAPSHOT inside a long core reset), ``reset_handshake``
+       (a register read and a table write cut in each core cycle); a
+       SNAPSHOT write cut by a core reset, and the crossing case of a SNAPSHOT
+       request at the end of a short reset, are not tested
    * - E2
      - The rules at the snapshot boundary (the snapshot cycle in both
        intervals, no transient value) cannot be seen at the ports, and the

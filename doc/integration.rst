@@ -307,9 +307,11 @@ counters, WEIGHTS,     reset values of the interface document    unaffected
 PATH
 AHB                    core registers answer with an error; ID   a write whose data were sampled,
                        and STATUS answer; an access in flight    and any access that reached the
-                       completes with an error                   core, completes; its response is
-                                                                 discarded
-STATUS bit 0           0 from S+1 to R+12                        unaffected
+                       gets the core's response if it reaches    core, completes; its response is
+                       the slave before the reset flag, an       discarded
+                       error otherwise
+STATUS bit 0           0 from S+1 to R+12, seen two or three     unaffected
+                       ``hclk`` edges late
 ====================== ========================================= ===================================
 
 S is the core edge at which the synchronizer shows the assertion, two core

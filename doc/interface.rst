@@ -3,7 +3,7 @@ Huasco-SW interface
 
 This document gives every port and register of ``huasco_sw`` and the outcome
 wherever two requests meet on one address or resource. The packet format and
-the function are in the specification (``doc/spec.rst``).
+the function are in the specification.
 
 Parameters
 ----------
@@ -121,7 +121,8 @@ low) while the request crosses to the core and back, four to eight ``hclk``
 cycles. An error is the usual two-cycle response (``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then both high). The slave answers with an error for an
 ``ahb_hsize`` other than 2, an address that is not in the map, a write to a
-read-only register, and any core register while the core is in reset.
+read-only register, and any core register while the core is in reset
+(specification, Resets).
 
 Register map
 ------------
@@ -189,7 +190,9 @@ core cycle after the core logic leaves reset, when the pool is empty.
 ``core_rst_n`` clears both the running peak and the latched value. A core reset
 in mid-interval therefore loses that interval, reads in reset get an error
 response as for every core register, and a read after the reset and before
-the next SNAPSHOT write returns zero. ``hresetn`` alone changes neither.
+the next SNAPSHOT write returns zero. A SNAPSHOT write in flight at the core
+reset that ends with an error leaves nothing latched, even when its request is
+still crossing as a short reset ends. ``hresetn`` alone changes neither.
 
 POOL_PEAK is read through the same held response register as the other core
 registers, so it crosses to ``hclk`` with them. A write to 0x034 gets an error
@@ -270,8 +273,15 @@ one cycle                                      bank.
 A link, head or tail descriptor read of a word The read returns the new value: the write
 written in the same cycle                      is forwarded, or the read is held a cycle.
 AHB access while the core is in reset          Error response. ID and STATUS answer.
-AHB access in flight when ``core_rst_n``       The access completes with an error.
-asserts
+AHB access in flight when ``core_rst_n``       The core's response if it reaches the slave
+asserts                                        before the reset flag, an error otherwise.
+                                               A write ended with an error may have been
+                                               carried out, and the core logic reset then
+                                               clears it.
+AHB request still crossing when a short        Not served. The slave has already ended
+``core_rst_n`` ends, SNAPSHOT included         the access with an error, and the core
+                                               ignores a request still high when its logic
+                                               leaves reset. A SNAPSHOT latches nothing.
 AHB access in flight when ``hresetn`` asserts  The core completes it. A write takes effect;
                                                the response is discarded.
 SNAPSHOT write in the cycle a counter counts   The snapshot holds the counts up to the

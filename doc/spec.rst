@@ -14,8 +14,7 @@ each direction. The adapters together offer 288 Gb/s (three lane adapters at
 64 Gb/s and three protocol adapters at 32 Gb/s), so the pool, not the ports,
 sets the throughput.
 
-Ports, registers and their ordering rules are in the interface document
-(``doc/interface.rst``). This document covers function, units, memories,
+Ports, registers and their ordering rules are in the interface document. This document covers function, units, memories,
 clocks, resets and the floorplan.
 
 Adapters and sizes
@@ -415,7 +414,8 @@ the logic behind it is in reset:
 4. When ``core_rst_n`` rises and the synchronizer shows it at edge R, the core
    logic leaves reset at R+12. Each port's reset register releases at the first
    edge of its port clock after R+12, and ``in_ready`` and ``out_valid`` may
-   rise from the port edge after that. STATUS bit 0 reads 0 from S+1 to R+12.
+   rise from the port edge after that. The flag behind STATUS bit 0 is set
+   from S+1 to R+12.
 
 ``ready`` and ``valid`` change only at edges of their own port clock, so an
 adapter that keeps running never samples them mid-change.
@@ -428,8 +428,27 @@ needed, so ingress ports take beats from their first edge after release.
 ``core_rst_n`` alone keeps the dividers running, and the adapters keep their
 phase. Packets in the pool are lost, and credit counts restart from zero until
 software writes the path limits again. The HopID entry valid bits are cleared.
-AHB accesses to core registers while the core is in reset get an error
-response. An access that has reached the core completes.
+
+AHB accesses meet the core reset through the flag behind STATUS bit 0. The
+core registers start no write from S+1 on, and every access that they complete
+while the flag is set gets an error response. The AHB slave takes the flag
+through its own two-flop synchronizer and sees each change two or three
+``hclk`` edges after S+1 and R+12. While it sees the flag it answers every core
+register access with an error, including one already waiting for the core, and
+raises no new request.
+
+An access in flight when ``core_rst_n`` falls therefore gets the core's response
+only if that response reaches the slave before the flag does, and an error
+otherwise. A write that ends with an error may still have been carried out, if
+the core took it before S+1. The core logic reset at S+12 then clears it like
+any earlier write, since every register and every HopID entry valid bit is
+reset. When the core logic leaves reset it ignores a request that is still high
+from before until the slave drops it. No access that ended with an error is
+served after the reset, even when its request is still crossing as a short
+reset ends, so a SNAPSHOT write ended this way leaves nothing latched. This
+relies on the flag staying set for more than two ``hclk`` cycles. The minimum
+length of ``core_rst_n`` gives that with margin, since the flag stays set 11
+core cycles longer than the synchronizer shows the reset.
 
 ``hresetn`` alone resets the AHB slave. The core keeps switching. A request
 that reached the core before ``hresetn`` asserted completes in the core, and
