@@ -1,5 +1,6 @@
 set constraint_dir [file dirname [info script]]
 
+source [file join $constraint_dir periods.sdc]
 source [file join $constraint_dir clocks.sdc]
 source [file join $constraint_dir derates.sdc]
 

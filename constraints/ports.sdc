@@ -41,16 +41,16 @@ set_output_delay {*}$outside -min 0 $ahb_outputs
 # The specification sets no budget for these, so each takes half a core period.
 set outside [at_mean_arrival core_clk]
 
-set_input_delay {*}$outside -max 500 [get_ports sync_strobe]
+set_input_delay {*}$outside -max $half_core_period [get_ports sync_strobe]
 set_input_delay {*}$outside -min 50 [get_ports sync_strobe]
-set_output_delay {*}$outside -max 500 [get_ports {lane_phase prot_phase}]
+set_output_delay {*}$outside -max $half_core_period [get_ports {lane_phase prot_phase}]
 set_output_delay {*}$outside -min 0 [get_ports {lane_phase prot_phase}]
 
 # SCAN PORTS
 # The chains do not shift in functional mode, and scan_in is held still, so half a core period on each
 # side only ties these ports to a clock.
-set_input_delay {*}$outside 500 [get_ports scan_in*]
-set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_input_delay {*}$outside $half_core_period [get_ports scan_in*]
+set_output_delay {*}$outside -max $half_core_period [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # RESETS
@@ -61,5 +61,5 @@ set outside [at_mean_arrival hclk]
 set_input_delay {*}$outside 0 [get_ports hresetn]
 
 # The raw resets reach only two-flop synchronizers, so each is bounded as an asynchronous input without a hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]

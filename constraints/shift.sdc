@@ -1,5 +1,6 @@
 set constraint_dir [file dirname [info script]]
 
+source [file join $constraint_dir periods.sdc]
 source [file join $constraint_dir scan_clock.sdc]
 source [file join $constraint_dir derates.sdc]
 
@@ -34,5 +35,5 @@ set_output_delay {*}$outside -min 5000 [all_outputs]
 set_input_delay {*}$outside 0 [get_ports {core_rst_n hresetn}]
 
 # The raw resets reach only two-flop synchronizers, so each is bounded as an asynchronous input without a hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]

@@ -2,8 +2,9 @@
 TOP       ?= huasco_sw
 FLOW_HOME ?= /opt/orfs/flow
 
-MEASURE_DEF           ?= build/final/$(TOP).def
-MEASURE_DIR           ?= build/measure
+BUILD                 ?= build
+MEASURE_DEF           ?= $(BUILD)/final/$(TOP).def
+MEASURE_DIR           ?= $(BUILD)/measure
 MEASURE_CORNERS       ?= SS FF
 MEASURE_THREADS       ?= 2
 MEASURE_STA           ?= openroad
@@ -18,7 +19,7 @@ BROKEN_DIR          = $(MEASURE_DIR)/broken
 # target or cannot run exits non-zero, and every check runs before the target fails.
 UTILIZATION = python3 scripts/utilization.py --config flow/config.mk
 VT_SHARE    = python3 scripts/vt_share.py --config flow/config.mk --limit $(SLVT_LIMIT)
-CLOCK_CHECK = FLOW_HOME=$(FLOW_HOME) MEASURE_DIR=$(abspath $(MEASURE_DIR)) $(PIN) \
+CLOCK_CHECK = FLOW_HOME=$(FLOW_HOME) MEASURE_SDC=$(FUNC_SDC) MEASURE_DIR=$(abspath $(MEASURE_DIR)) $(PIN) \
     $(MEASURE_STA) -no_init -no_splash -threads $(MEASURE_THREADS) -exit scripts/clock_skew.tcl
 
 measure: $(MEASURE_DEF)
@@ -61,14 +62,14 @@ measure-broken: $(MEASURE_DEF)
 # The worst register-to-register paths from the pick's sources to the credit registers at the slow
 # corner, with the routed parasitics. They must be single-cycle, free of exceptions, and met.
 PICK_DEF    ?= $(MEASURE_DEF)
-PICK_SPEF   ?= build/place/results/asap7/$(TOP)/base/6_final.spef
+PICK_SPEF   ?= $(BUILD)/place/results/asap7/$(TOP)/base/6_final.spef
 PICK_CORNER ?= SS
 
 pick-credit-path:
 	test -f $(PICK_DEF) || { echo "missing $(PICK_DEF)"; exit 1; }
 	test -f $(PICK_SPEF) || { echo "missing $(PICK_SPEF)"; exit 1; }
 	mkdir -p $(MEASURE_DIR)
-	status=0; PICK_DEF=$(PICK_DEF) PICK_SPEF=$(PICK_SPEF) MEASURE_CORNER=$(PICK_CORNER) FLOW_HOME=$(FLOW_HOME) \
+	status=0; PICK_DEF=$(PICK_DEF) PICK_SPEF=$(PICK_SPEF) PICK_SDC=$(FUNC_SDC) MEASURE_CORNER=$(PICK_CORNER) FLOW_HOME=$(FLOW_HOME) \
 	    $(PIN) $(MEASURE_STA) -no_init -no_splash -threads $(MEASURE_THREADS) -exit scripts/pick_credit_path.tcl \
 	    > $(MEASURE_DIR)/pick_credit_path_$(PICK_CORNER).log 2>&1 || status=$$?; \
 	grep -v '^\[' $(MEASURE_DIR)/pick_credit_path_$(PICK_CORNER).log | tee $(MEASURE_DIR)/pick_credit_path_$(PICK_CORNER).txt; \

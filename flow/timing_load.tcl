@@ -13,7 +13,9 @@ if {$corner ni {SS FF} || $mode ni {func shift}} {
   puts "ERROR corner $corner and mode $mode, expected SS or FF and func or shift"
   exit 1
 }
-set sdc_file constraints/$mode.sdc
+# A speed grade reads its own mode files (constraints/func_1g1.sdc for VIEW_GRADE=1g1).
+set grade_suffix [expr {[info exists ::env(VIEW_GRADE)] && $::env(VIEW_GRADE) ne "" ? "_$::env(VIEW_GRADE)" : ""}]
+set sdc_file constraints/$mode$grade_suffix.sdc
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64}
 foreach file [list $::env(VIEW_DEF) $::env(VIEW_SPEF) $sdc_file] {

@@ -18,12 +18,14 @@ view_spef = $(if $(filter ss SS,$(1)),$(VIEW_SPEF_SLOW),$(VIEW_SPEF_FAST))
 VIEW_CORNERS = ss ff
 VIEW_MODES   = func shift
 VIEW_LIBS    = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner)_shift.lib)
-HANDOFF_SDC  = views/$(TOP)_func.sdc views/$(TOP)_shift.sdc
+# A speed grade keeps its own Liberty and hand-off SDC in views/GRADE/, beside release 1.1's abstract.
+VIEWS_COMMITTED = views$(if $(GRADE),/$(GRADE))
+HANDOFF_SDC  = $(VIEWS_COMMITTED)/$(TOP)_func.sdc $(VIEWS_COMMITTED)/$(TOP)_shift.sdc
 
 TIMING_MODEL = FLOW_HOME=$(FLOW_HOME) VIEW_DEF=$(VIEW_DEF) $(PIN) \
     openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit flow/timing_model.tcl
 TIMING_MODEL_INPUTS = $(VIEW_DEF) flow/timing_model.tcl flow/timing_load.tcl \
-    constraints/clocks.sdc constraints/scan_clock.sdc constraints/derates.sdc constraints/ports.sdc \
+    constraints/periods.sdc constraints/clocks.sdc constraints/scan_clock.sdc constraints/derates.sdc constraints/ports.sdc \
     constraints/exceptions.sdc
 
 .PHONY: views-timing update-views-timing check-views-timing check-views-timing-broken
@@ -33,29 +35,31 @@ TIMING_MODEL_INPUTS = $(VIEW_DEF) flow/timing_model.tcl flow/timing_load.tcl \
 views-timing: $(VIEW_LIBS)
 
 update-views-timing: $(VIEW_LIBS)
-	cp $(VIEW_LIBS) views/
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $(VIEW_LIBS) $(VIEWS_COMMITTED)/
 
 .SECONDEXPANSION:
-$(VIEWS_DIR)/$(TOP)_%_shift.lib: $(TIMING_MODEL_INPUTS) constraints/shift.sdc $$(call view_spef,$$*)
+$(VIEWS_DIR)/$(TOP)_%_shift.lib: $(TIMING_MODEL_INPUTS) $(SHIFT_SDC) $$(call view_spef,$$*)
 	mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) VIEW_MODE=shift VIEW_LIB=$@ VIEW_SPEF=$(call view_spef,$*) $(TIMING_MODEL) > $@.log 2>&1 || \
+	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) VIEW_MODE=shift VIEW_GRADE=$(GRADE) VIEW_LIB=$@ VIEW_SPEF=$(call view_spef,$*) $(TIMING_MODEL) > $@.log 2>&1 || \
 	    { tail -20 $@.log; rm -f $@; exit 1; }
 	grep '^Timing model' $@.log
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(TIMING_MODEL_INPUTS) constraints/func.sdc $$(call view_spef,$$*)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(TIMING_MODEL_INPUTS) $(FUNC_SDC) $$(call view_spef,$$*)
 	mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) VIEW_MODE=func VIEW_LIB=$@ VIEW_SPEF=$(call view_spef,$*) $(TIMING_MODEL) > $@.log 2>&1 || \
+	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) VIEW_MODE=func VIEW_GRADE=$(GRADE) VIEW_LIB=$@ VIEW_SPEF=$(call view_spef,$*) $(TIMING_MODEL) > $@.log 2>&1 || \
 	    { tail -20 $@.log; rm -f $@; exit 1; }
 	grep '^Timing model' $@.log
 
 # CHECKS
 # The scratch top reads each committed Liberty with its mode's hand-off SDC, and the flat block is timed
 # against each Liberty at sample ports.
-VIEW_CHECK = python3 scripts/check_timing_views.py --threads $(VIEW_THREADS) --cpus "$(CPUS)"
-VIEW_PAIRS = $(foreach corner,SS FF,$(corner):func=views/$(TOP)_$(shell echo $(corner) | tr A-Z a-z).lib \
-    $(corner):shift=views/$(TOP)_$(shell echo $(corner) | tr A-Z a-z)_shift.lib)
+VIEW_CHECK = VIEW_GRADE=$(GRADE) python3 scripts/check_timing_views.py --threads $(VIEW_THREADS) --cpus "$(CPUS)" \
+    --limits signoff/$(TOP)$(GRADE_SUFFIX).toml
+VIEW_PAIRS = $(foreach corner,SS FF,$(corner):func=$(VIEWS_COMMITTED)/$(TOP)_$(shell echo $(corner) | tr A-Z a-z).lib \
+    $(corner):shift=$(VIEWS_COMMITTED)/$(TOP)_$(shell echo $(corner) | tr A-Z a-z)_shift.lib)
 VIEW_LIBERTY = $(addprefix --liberty ,$(VIEW_PAIRS))
-VIEW_SDC = --sdc func=views/$(TOP)_func.sdc --sdc shift=views/$(TOP)_shift.sdc
+VIEW_SDC = --sdc func=$(VIEWS_COMMITTED)/$(TOP)_func.sdc --sdc shift=$(VIEWS_COMMITTED)/$(TOP)_shift.sdc
 # ahb_htrans[0] is never read by the slave, so it has no arc.
 VIEW_SCRATCH = $(VIEW_CHECK) scratch $(VIEW_SDC) --exempt 'ahb_htrans[0]' \
     --lef views/$(TOP).lef --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef

@@ -16,7 +16,7 @@ if {$corner ni {SS FF}} {
 }
 set def_file $::env(PICK_DEF)
 set spef_file $::env(PICK_SPEF)
-set sdc_file constraints/func.sdc
+set sdc_file [expr {[info exists ::env(PICK_SDC)] ? $::env(PICK_SDC) : "constraints/func.sdc"}]
 set exceptions_file constraints/exceptions.sdc
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64}
