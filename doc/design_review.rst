@@ -12,7 +12,9 @@ throughput*, Cycle trace of the workload window), the first of the proposal and
 the second of the rules as built. Rows E1 to E8 come from the review of the
 ``POOL_PEAK`` register (interface, POOL_PEAK), which was added as an ECO after
 release 1.1, and was given the requirements and the specification with the
-change only.
+change only. Rows G1 to G5 come from the review of the 1.1 GHz speed grade
+(*Speed grade at 1.1 GHz*, the run record of the grade), worked at a 909 ps
+core period on the figures of release 1.2.
 
 Findings
 --------
@@ -332,3 +334,53 @@ Findings
      - minor
      - Not changed by the ECO (release 1.1 decode). Listed as open.
      - ``route`` (size errors); a SNAPSHOT with a wrong size is not tested
+   * - G1
+     - ``hclk`` at 5.0 ns has no common period with a 909 ps core clock, so
+       the nearest edges lie 1 ps apart and the scan paths between ``hclk``
+       and core registers in func mode would be timed against them.
+     - serious
+     - Bounding every path between ``hclk`` and the core clocks to one core
+       period was tried first, on release 1.2's database at the grade's
+       periods, and the timer still warned twice that it found no common
+       period. The grade now defines ``hclk`` at five core periods (4,545 ps,
+       tighter than 5.0 ns) in the period table, and the table refuses a
+       grade whose ``hclk`` period is not a multiple of its core period.
+     - Timing of release 1.2 at the grade's periods (two warnings, then the
+       change); the grade's sign-off, run R16b; ``check-periods-broken``
+       in CI (a 5.0 ns ``hclk`` in the grade must stop the constraints)
+   * - G2
+     - The limiting paths at 909 ps are ``weight_word``, ``credit_path`` and
+       ``owed`` to ``u_scheduler.nonzero``, ``head_select`` to the ingress
+       checks and the free-row cache, not the buses.
+     - serious
+     - The grade is synthesized at its own period, so those cones are mapped
+       for delay, and the layout's repair swaps Vt where they still miss. No
+       useful skew was needed. The go or no-go figure at global route was
+       met in both attempts (+21.8 ps after the repair in R16b).
+     - Release 1.2 at the grade's periods: -56.9 ps, 252 endpoints. Grade
+       R16b: +39.4 ps at SS, with ``credit_path`` to ``nonzero`` at +40.6 ps
+   * - G3
+     - An SLVT swap on the ``credit_path`` flops takes 9 to 10 ps off the
+       +9.8 ps FF hold path into ``path_cell_limit[7][5]/SI``.
+     - serious
+     - The flow repairs hold at SS and FF with a 10 ps margin in the tree's
+       repair, after global route and in the routed ECO, so every swap made
+       there is followed by hold repair at FF.
+     - Grade R16b: FF hold +9.2 ps (into a register file's address, a
+       typical-only view), 6,091 hold buffers
+   * - G4
+     - The AHB handshake and reset bounds of 1,000 ps are 1.1 core periods
+       at the grade.
+     - minor
+     - Every crossing bound is the core period of the period table, 909 ps
+       in the grade, and the grade's limits set ``max_delay_ns = 0.909``.
+     - Sign-off ``sdc`` and ``constrained`` in R16b
+   * - G5
+     - The own budgets of 0.5 ns for ``sync_strobe``, ``*_phase`` and
+       ``scan_*`` were half a core period.
+     - minor
+     - They are half the core period of the period table, 454.5 ps in the
+       grade, in the constraints, in the grade's ``[[timing.port]]`` rows and
+       in its hand-off SDC.
+     - Sign-off ``sdc`` and ``slack`` in R16b; ``scan_out[0]`` is watched in
+       the grade's port class
