@@ -128,8 +128,13 @@ OWN_CHECKS = check-floorplan measure scan-shift reset-x latency-netlist pick-cre
 ECO_CPUS = 0-3
 
 .PHONY: signoff signoff-eco-chain signoff-grade-chain signoff-frozen own-checks
+# The chains run as two jobs of the shell rather than of make, since the layout flow's own makefile must run
+# serially and a parallel make would hand its sub-makes a job server.
 signoff:
-	$(MAKE) -k -j 2 signoff-eco-chain signoff-grade-chain
+	$(MAKE) signoff-eco-chain & eco=$$!; \
+	status=0; $(MAKE) signoff-grade-chain || status=1; \
+	wait $$eco || status=1; \
+	exit $$status
 
 signoff-eco-chain:
 	$(MAKE) final CPUS=$(ECO_CPUS)
