@@ -196,6 +196,59 @@ The register changes nothing at the block's boundary: the ports, the pin
 order, the abstract and the hand-off SDC are those of release 1.1, and only the
 Liberty of each corner and mode is new (``eco/views/``).
 
+Speed grade at 1.1 GHz
+----------------------
+
+From release 1.3 the block also comes as a 1.1 GHz grade,
+``huasco_sw_1g1``, with the function of release 1.2. It is a drop-in for the
+same slot: the outline, pins, pin order and abstract are release 1.1's
+(``views/huasco_sw.lef``, ``views/huasco_sw_pins.csv``), and its Liberty and
+hand-off SDC are in ``views/1g1/``. What differs at the boundary:
+
+=========================================== ===================== =====================
+item                                        1.0 GHz (release 1.2) 1.1 GHz grade
+=========================================== ===================== =====================
+``core_clk`` period                         1.0 ns                0.909 ns
+``lane_clk``, ``prot_clk``                  2.0 ns, 4.0 ns        1.818 ns, 3.636 ns
+setup uncertainty, core, lane, prot         30, 60, 120 ps        28, 55, 110 ps
+``hclk`` period in the SDC                  5.0 ns                4.545 ns
+crossing and reset bounds                   1,000 ps              909 ps
+``sync_strobe``, ``*_phase``, ``scan_*``    0.5 ns                0.4545 ns
+adapter and AHB port budgets                unchanged             unchanged
+=========================================== ===================== =====================
+
+The grade's SDC defines ``hclk`` at five core periods, so that the timer has a
+common period for the paths between ``hclk`` and the core clocks. ``hclk`` is
+asynchronous to the core, and the block works with any ``hclk`` of 4.545 ns or
+longer. The AHB budgets were met against the shorter period, so they hold at
+5.0 ns. The top reads the grade's Liberty with the SDC of ``views/1g1/``.
+
+A core reset still meets an AHB access as the specification's Resets section
+describes, since the reset flag stays set for 11 core cycles beyond the
+synchronized reset, 10 ns at the grade, against two ``hclk`` cycles of
+9.1 ns at 4.545 ns.
+
+Inside the block (run R16b):
+
+============================== ===================== =====================
+figure                         1.0 GHz (R15)         1.1 GHz grade (R16b)
+============================== ===================== =====================
+setup, func, SS                +32.1 ps              +39.4 ps
+hold, FF                       +9.8 ps               +9.2 ps
+hold buffers                   5,013 (release 1.1)   6,091
+SLVT share                     2.58%                 3.99%
+power on the workload          99.1 mW               108.7 mW
+static IR drop                 0.87%                 0.96% (6.7 mV)
+``core_clk`` insertion, SS     330.0 ps              349.4 ps of 350
+core/prot crossing skew, SS    78.0 ps               50.6 ps
+============================== ===================== =====================
+
+Power and IR drop are estimates, since the macros have typical views only and
+their power comes from the specification, scaled by 1.1. Note that the
+``core_clk`` insertion delay at SS has 0.6 ps to spare against its target, so
+a top that budgets clock latency from the Liberty views should take the
+grade's own figures, not release 1.2's.
+
 Port budgets
 ------------
 
