@@ -228,10 +228,11 @@ describes, since the reset flag stays set for 11 core cycles beyond the
 synchronized reset, 10 ns at the grade, against two ``hclk`` cycles of
 9.1 ns at 4.545 ns.
 
-Inside the block (run R16b):
+Inside the block (clean run R16, whose layout equals the in-tree run R16b byte
+for byte):
 
 ============================== ===================== =====================
-figure                         1.0 GHz (R15)         1.1 GHz grade (R16b)
+figure                         1.0 GHz (R15)         1.1 GHz grade (R16) 
 ============================== ===================== =====================
 setup, func, SS                +32.1 ps              +39.4 ps
 hold, FF                       +9.8 ps               +9.2 ps

@@ -337,3 +337,27 @@ the run wrote the configuration's first rows into ``runs/signoff.csv``.
    fail bench_read_gbps: 252.95 (at least 256) [open]
    figures: setup_slack_ns=0.032109 hold_slack_ns=0.009784 power_mw=99.083
             cells_added=677 cells_removed=310 cells_resized=0 cells_moved=0 nets_rerouted=2246
+
+R16: release 1.2 and the 1.1 GHz grade
+--------------------------------------
+
+R16 ran both whole sign-offs from a clean checkout of f75fbec, side by side:
+``signoff/huasco_sw_eco.toml`` on the ECO database of release 1.2 with
+``-j 4``, and ``signoff/huasco_sw_1g1.toml`` on the grade's layout with
+``-j 8`` (runs/speed_grade.rst). Both ended in SIGNOFF OPEN with only the read
+goal open. ``record`` was N/A in both: the run wrote the grade's first rows
+into ``runs/signoff.csv`` and rewrote the ECO's with equal figures.
+
+.. code-block:: text
+
+   SIGNOFF OPEN huasco_sw_1g1 (not signed off): 28 passed; open: goals;
+           not applicable: frozen, antenna, levels, faults, record
+   figures: bench_read_gbps=253.96 power_mw=108.74 period_ns=0.909
+            setup_slack_ns=0.039391 hold_slack_ns=0.00924 max_delays_ns=0.909
+   SIGNOFF OPEN huasco_sw_eco (not signed off): 29 passed; open: goals;
+           not applicable: antenna, levels, faults, record
+   figures: bench_read_gbps=252.95 power_mw=99.083 period_ns=1
+            setup_slack_ns=0.032109 hold_slack_ns=0.009784
+
+The ECO's figures equal R15's, now with the refined testbench patch of commit
+664ca0b, which had not had a clean run before.

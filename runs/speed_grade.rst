@@ -178,3 +178,26 @@ delay at SS, 349.4 ps against 350, which came from the repair's larger tree
 loads and was not worked on. The core/prot crossing skew, whose worst pair
 ended at the HopID table's clock pin in R15, is now 50.6 ps with its worst pair
 inside the clock unit, 29 ps under the target.
+
+Clean run R16
+-------------
+
+R16 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of f75fbec,
+with an empty environment. The grade's chain ran beside the ECO's chain, on
+cores 4 to 11 with 8 threads against cores 0 to 3 with 4.
+
+* The grade's routed DEF equals R16b's byte for byte (MD5 c2996095...), and
+  its four Liberty files equal the committed ``views/1g1/`` (``rebuilt`` 6 of
+  6). Release 1.1's routed DEF and release 1.2's ECO DEF were rebuilt byte for
+  byte as well.
+* The grade's sign-off ended in SIGNOFF OPEN, 28 checks passing and only the
+  read goal open (253.96 Gb/s), with the figures of R16b above. ``record``
+  wrote the configuration's first rows into ``runs/signoff.csv``.
+* ``make grade-own-checks`` passed every check. The first-beat count on the
+  grade's netlist is 20 core cycles. That simulation runs the netlist without
+  cell delays at a 1 ns clock, so it counts cycles and does not time them.
+
+A first start of R16 stopped in both floorplans after two minutes: ``make -j
+2`` had handed the layout flow's makefile a job server, and that makefile
+builds one stage's files in two rules that must run in order. The chains now
+run as two jobs of the shell (commit f75fbec).

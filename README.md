@@ -9,151 +9,155 @@ shared pool of 1,024 cells, schedules them per egress adapter against link
 credits, and sends them out on the east edge. The block is one flat level in
 ASAP7, `huasco_sw`, with nine SRAM macros, at a 1.0 GHz core clock.
 
-![Routed huasco_sw, cell density: the pool row of four banks across the middle, the HopID table at its west end, the four register files below it, ingress pins west, egress pins east, AHB, clocks and test north](doc/images/huasco_sw_routed.png)
+![Routed huasco_sw, cell density: the pool row of four banks across the middle, the HopID table at its west end, the four register files below it, ingress pins west, egress pins east, AHB, clocks and test north](doc/images/huasco_sw_1g1_routed.png)
 
-The picture is the cell density of the routed layout of release 1.2 (the ECO
-database of run R15, commit a16da9d).
+The picture is the cell density of the routed layout of the 1.1 GHz grade
+(run R16, commit f75fbec). Release 1.2's ECO layout is
+`doc/images/huasco_sw_routed.png`.
 
 Status
 ------
 
-Release 1.2 is commit a16da9d (release 1.1 was bbceab4, release 1.0 6eb39e9).
-It adds one read-only register, `POOL_PEAK` at 0x034, the most pool cells in
-use in one core cycle of each snapshot interval (`doc/interface.rst`,
-POOL_PEAK), as a functional ECO on the routed database of release 1.1. The
-design is **not signed off**: the whole sign-off of the ECO in the
-clean-checkout run R15 (`make signoff` at a16da9d) ended in SIGNOFF OPEN, 29 checks passing, with
-one item open, the read throughput goal, as in release 1.1.
-`signoff run --release` on the ECO gave SIGNOFF FAIL on that goal alone, with 30 checks passing, since the release bars allow no open item (`runs/release.rst`). All
-figures below are from R15 unless a row says otherwise. After the release the ECO's testbench patch was refined (commit 664ca0b); it passed the sign-off's bench, coverage and mutants in-tree with the same figures but has not had a clean run (`runs/eco_pool_peak.rst`).
+Release 1.3 is commit f75fbec, built by the clean-checkout run R16 (release
+1.2 was a16da9d, 1.1 bbceab4, 1.0 6eb39e9). It adds a 1.1 GHz speed grade,
+`huasco_sw_1g1`: the function of release 1.2 implemented a second time from
+synthesis to GDS at a 909 ps core period, for the same slot (same outline,
+pins, pin order and abstract). Release 1.2 at 1.0 GHz stays as it was and
+keeps building. Neither is **signed off**: in R16 both sign-offs end in
+SIGNOFF OPEN with one item open each, the read throughput goal, as in every
+release so far. Figures below are from R16 unless a row says otherwise.
 
-The ECO keeps the frozen design as it is: `rtl/` (locked), `tb/`,
-`constraints/`, the flow scripts and `signoff/huasco_sw.toml` are those of
-release 1.1, and `make final` still rebuilds release 1.1's routed database,
-byte for byte the same DEF in R15. The RTL and testbench changes are patches
-in `eco/`, which make applies to a copy under `build/eco/src`. The layout
-change is a scripted stage on the routed database (`flow/eco.tcl`,
-`make eco-final`): the cones of the changed and new registers are taken from
-the patched netlist into the database, the dead gates of the old cones are
-removed, only the new cells are placed, the new registers join the nearest
-`core_clk` leaf buffers and the nearest scan chains, and the changed nets are
-routed again. There is no new placement, clock tree or full route
-(`runs/eco_pool_peak.rst`). The ECO is signed off by its own configuration,
-`signoff/huasco_sw_eco.toml`, with the same locked limits, a `[frozen]` table
-that starts from release 1.1's routed DEF, and its own goals.
+R16 ran `make signoff SIGNOFF_ARGS=--record` in a fresh clone of f75fbec
+with an empty environment:
 
-| frozen check (R15) | figure |
-|---|---|
-| `cells_added` | 677 (goal at most 930, 1.5 times the estimate of 620) |
-| `cells_removed` | 310 (the old cones, each named in the `[frozen]` exceptions) |
-| `cells_resized` | 0 |
-| `cells_moved` | 0 (goal 0) |
-| `nets_rerouted` | 2,246 |
-| ports, pins, pin order, outline, placement | unchanged (`frozen` 6 of 6) |
+| chain | sign-off | checks passing | open | own checks |
+|---|---|---|---|---|
+| grade, 1.1 GHz (`signoff/huasco_sw_1g1.toml`) | SIGNOFF OPEN | 28 | read goal, 253.96 Gb/s | all pass (`make grade-own-checks`) |
+| release 1.2, 1.0 GHz (`signoff/huasco_sw_eco.toml`) | SIGNOFF OPEN | 29 | read goal, 252.95 Gb/s | all pass (`make eco-own-checks`) |
 
-The new registers are 56 scan flops: the occupancy in two register stages,
-the running and the latched peak, the read decode and a two-cycle snapshot
-strobe. Twelve frozen registers change their next state (`access_error` and
-`rsp_rdata[10:0]`).
+The grade's layout closes at its own period: setup +39.4 ps and hold +9.2 ps
+at FF in the sign-off, with 3.99% SLVT. Its routed DEF equals the in-tree
+build of run R16b byte for byte, and its four Liberty files the committed
+`views/1g1/`. RELEASE_RUN_PLACEHOLDER The refined testbench patch of release
+1.2 (commit 664ca0b) had its first clean run in R16, and the ECO's figures
+equal R15's (bench 17 of 17, read 252.95 Gb/s, coverage 99.9% of lines and
+99.2% of branches, mutants 90% and 100%).
+
+The grade reads its periods from one table, `constraints/periods.sdc`, and
+its layout settings from `flow/grade_1g1.mk`; `make GRADE=1g1 ...` builds it
+in `build/1g1` (`runs/speed_grade.rst`). Its SDC defines `hclk` at five core
+periods (4.545 ns, tighter than 5.0), since at 5.0 ns the timer found no common
+period with the 909 ps core clock (design review G1). The 1.0 GHz build is
+unchanged by this: its constraints read identically, and R16 rebuilt release
+1.1's routed DEF and release 1.2's ECO DEF byte for byte.
+
+Release 1.2 (commit a16da9d, run R15) added `POOL_PEAK` at 0x034 as a
+functional ECO on the routed database of release 1.1: the cones of the changed
+and new registers taken from the patched netlist into the database, only the
+new cells placed and the changed nets routed again (`runs/eco_pool_peak.rst`,
+`signoff/huasco_sw_eco.toml` with a `[frozen]` table on release 1.1's DEF).
+Its frozen figures were 677 cells added, 310 removed, none resized or moved,
+and 2,246 nets rerouted. The RTL and testbench changes are patches in `eco/`,
+which make applies to copies under `build/eco/src` and `build/1g1/eco/src`.
 
 Closed:
 
 * Specification, interface, unit contracts and design review (`doc/`), with
-  the review of `POOL_PEAK` (rows E1 to E8), and Murphi models of the credit
-  loop and the buffer-manager pipeline (`make model`, outside CI).
+  the reviews of `POOL_PEAK` (rows E1 to E8) and of the speed grade (G1 to
+  G5), and Murphi models of the credit loop and the buffer-manager pipeline
+  (`make model`, outside CI). E1 is reconciled in the documents.
 * RTL of every unit at full size, `PATHS` = 8, with the nine macros behind
   wrappers and our own macro models; the ECO's RTL as `eco/rtl.patch`.
-* Layout to GDS of the frozen design (`make final`), and the ECO on its
-  routed database (`make eco-final`).
-* Every check of the ECO's sign-off in run R15 except the read goal: lock, rebuilt, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, frozen, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained and exceptions. The RTL check proves all 22,475 registers of the ECO netlist against the patched RTL, and equivalence proves it against the resynthesized patched netlist.
-* The project's own checks on the ECO database (`make eco-own-checks`):
-  utilization, SLVT share, clock insertion and skew at both corners, scan
-  shift through every chain with the new lengths, the four-state reset run,
-  first-beat latency and pick and credit decrement on the ECO netlist with the
+* Layout to GDS of release 1.1 (`make final`), the ECO on its routed database
+  (`make eco-final`) and the 1.1 GHz grade (`make grade-final`).
+* Every check of both sign-offs in R16 except the read goal.
+* The project's own checks on both layouts (`make eco-own-checks`, `make
+  grade-own-checks`): utilization, SLVT share, clock insertion and skew at
+  both corners, scan shift through every chain, the four-state reset run,
+  first-beat latency and pick and credit decrement on each netlist with the
   timer's report of that path, and both checks of the hand-off views.
-* Hand-off views of the ECO (`make eco-views`, below), each with its check.
-  The abstract and pin order are those of release 1.1, byte for byte.
+* Hand-off views of both (below), each with its check. The abstract and pin
+  order are release 1.1's, byte for byte.
 
 Open (each with its figure and cause in `signoff/pending`):
 
-* Read throughput: 252.95 Gb/s against 256 in the sign-off's workload run
-  on the patched testbench (251.18 on release 1.1's). The ECO does not touch
-  the read side. A read is lost in each cycle in which every adapter with
-  cells in the pool has a full egress FIFO, and each loss stays lost while
-  writes run at one a cycle. A read in every cycle needs about 100 to 200
-  cells of egress storage per adapter, which the frozen outline does not hold
-  (`runs/throughput.rst`, specification section Sustained rates).
+* Read throughput, below 256 Gb/s in the sign-off's workload run at both
+  grades (table below). The read side is that of release 1.1. A read is lost in
+  each cycle in which every adapter with cells in the pool has a full egress
+  FIFO, and each loss stays lost while writes run at one a cycle. A read in
+  every cycle needs about 100 to 200 cells of egress storage per adapter, which
+  the frozen outline does not hold (`runs/throughput.rst`, specification
+  section Sustained rates).
 * The slow and fast SPEF views carry the nominal extraction, because the kit
   has no rule set for maximum or minimum RC (`runs/views.rst`). This is an own
   item, which the sign-off does not judge.
-* Four findings of the review of `POOL_PEAK` concern behaviour of release 1.1
-  that the ECO does not change, and stay open (`doc/design_review.rst`, E1,
-  E3, E4, E8). The rules at the snapshot boundary cannot be seen at the ports,
-  so they rest on the equivalence and RTL proofs of the ECO netlist, not on a
-  test (E2).
+* Findings E3, E4 and E8 of the review of `POOL_PEAK` concern AHB and reset
+  behaviour of release 1.1 and stay open, and the SNAPSHOT cases of E1 are not
+  tested, since the testbench is frozen. The rules at the snapshot boundary
+  rest on the equivalence and RTL proofs, not on a test (E2).
 
-Thin margins, all passing: the `core_clk` to `prot_clk` crossing skew is
-78.0 ps at SS against 80 (its worst pair ends at the HopID table's clock pin,
-an estimate), and the hold margin is +9.8 ps at FF.
+Thin margins, all passing: the grade's `core_clk` insertion delay at SS is
+349.4 ps against 350, its FF hold margin +9.2 ps and release 1.2's +9.8 ps,
+and release 1.2's `core_clk` to `prot_clk` crossing skew 78.0 ps at SS against
+80 (50.6 ps in the grade).
 
 No locked limit was found to misstate the requirements.
 
 Targets
 -------
 
-Before is release 1.1 (run R14), after is release 1.2 (run R15, the ECO).
+Release 1.2 at 1.0 GHz is run R15 at a16da9d (its figures repeated by R16 are
+noted), the grade is run R16 at f75fbec.
 
-| target | limit | release 1.1 (R14) | release 1.2 (R15) | source |
+| target | limit | release 1.2, 1.0 GHz (R15) | grade, 1.1 GHz (R16) | source |
 |---|---|---|---|---|
-| core clock, setup, both modes | 1.0 GHz at SS, 5% OCV | +38.3 ps (func, SS); shift +591.9 ps | +32.1 ps (func, SS); shift +591.9 ps | sign-off |
-| hold, both modes | 0 ps at SS and FF | +28.3 ps at SS, +9.7 ps at FF | +28.3 ps at SS, +9.8 ps at FF | sign-off |
+| core clock, setup, both modes | period at SS, 5% OCV | +32.1 ps (func); shift +591.9 ps | +39.4 ps (func); shift +487.3 ps | sign-off |
+| hold, both modes | 0 ps at SS and FF | +28.3 ps SS, +9.8 ps FF | +27.5 ps SS, +9.2 ps FF | sign-off |
 | write throughput | 256 Gb/s | 256.00 Gb/s | 256.00 Gb/s | sign-off bench, `workload` |
-| read throughput | 256 Gb/s | **251.18 Gb/s, open** | **252.95 Gb/s, open** | sign-off bench, `workload` |
-| first-beat latency, lane to lane | 20 core cycles | 20 | 20 on the RTL and on the ECO netlist | sign-off bench; `latency-netlist` |
-| pick and credit decrement | one core cycle | one cycle (36 picks); +109.9 / +34.9 ps | one cycle (36 picks); +108.5 / +33.4 ps at SS, no multicycle | `pick-credit`, `pick-credit-path` |
-| insertion delay, `core_clk` | 350 ps | 329.7 ps SS, 201.5 ps FF | 330.0 ps SS, 201.7 ps FF | `measure` |
-| insertion delay, `lane_clk` / `prot_clk` | 420 ps | 346.9 / 387.7 ps SS, 207.8 / 237.1 ps FF | 347.2 / 387.8 ps SS, 207.9 / 237.2 ps FF | `measure` |
-| skew within a domain | 80 ps | 25.7 ps SS, 18.7 ps FF (core) | 25.7 ps SS, 18.7 ps FF (core) | `measure` |
-| skew at crossing registers, lane / prot | 80 ps | 34.0 / 78.2 ps SS, 17.2 / 49.1 ps FF | 34.0 / 78.0 ps SS, 17.1 / 49.0 ps FF | `measure` |
-| false paths among core, lane, prot | none | none; 14 exceptions, each with a reason | none; the same 14 exceptions | sign-off `exceptions` |
-| SLVT share | 28% | 2.56% | 2.58% | `measure` |
-| static IR drop | 3% (1.5% from the block's pins) | 0.87% (6.1 mV) | 0.87% (6.1 mV) | sign-off (estimate) |
+| read throughput | 256 Gb/s | **252.95 Gb/s, open** | **253.96 Gb/s, open** | sign-off bench, `workload` |
+| first-beat latency, lane to lane | 20 core cycles | 20 | 20 on the RTL and on the grade's netlist | sign-off bench; `latency-netlist` |
+| pick and credit decrement | one core cycle | one cycle (36 picks); +108.5 / +33.4 ps | one cycle (36 picks); +107.4 / +41.3 ps, no multicycle | `pick-credit`, `pick-credit-path` |
+| insertion delay, `core_clk` | 350 ps | 330.0 ps SS, 201.7 ps FF | 349.4 ps SS, 212.7 ps FF | `measure` |
+| insertion delay, `lane_clk` / `prot_clk` | 420 ps | 347.2 / 387.8 ps SS | 354.7 / 380.0 ps SS, 213.9 / 230.1 ps FF | `measure` |
+| skew within a domain | 80 ps | 25.7 ps SS (core) | 25.4 ps SS, 17.1 ps FF (core) | `measure` |
+| skew at crossing registers, lane / prot | 80 ps | 34.0 / 78.0 ps SS, 17.1 / 49.0 ps FF | 24.9 / 50.6 ps SS, 12.8 / 31.6 ps FF | `measure` |
+| crossing bounds | one core period | 1,000 ps | 909 ps | sign-off `sdc` |
+| SLVT share | 28% | 2.58% | 3.99% | `measure` |
+| hold buffers | | 5,013 (release 1.1) | 6,091 | layout logs |
+| static IR drop | 3% | 0.87% (6.1 mV) | 0.96% (6.7 mV), macro power times 1.1 | sign-off (estimate) |
 | DRC, LVS | no error beyond a stock block's | 0 markers judged; LVS 7 of 7 | 0 markers judged; LVS 7 of 7 | sign-off |
-| line and branch coverage | 90% | 99.8% and 98.6% | 99.9% and 99.2% | sign-off |
-| mutants caught | 85% of 30, 70% of 20 | 90% and 100% | 90% and 100% (the same three survivors) | sign-off |
-| die area | 51,143.4 um2 (frozen outline) | 51,143.4 um2 | 51,143.4 um2 | sign-off, `frozen` outline |
-| standard cells | 50,000 planned | 95,258 after synthesis, 111,202 routed | 95,616 after synthesis of the patched RTL, 111,569 routed | sign-off, `measure` |
-| utilization | 53% at the floorplan | 53.12% at the floorplan, 59.20% routed | 59.29% routed | `measure` |
-| power, workload | | 99.0 mW | 99.1 mW | sign-off (estimate) |
+| line and branch coverage | 90% | 99.9% and 99.2% | 99.9% and 99.2% | sign-off |
+| mutants caught | 85% of 30, 70% of 20 | 90% and 100% | 90% and 100% | sign-off |
+| die area | 51,143.4 um2 | 51,143.4 um2 | 51,143.4 um2 | sign-off |
+| standard cells | 50,000 planned | 95,616 after synthesis, 111,569 routed | 96,072 after synthesis, 113,163 placed | sign-off |
+| utilization, routed | | 59.29% | 59.51% | `measure` |
+| power, workload | | 99.1 mW | 108.7 mW | sign-off (estimate) |
 
-Own checks in the table ran as `make own-checks` (R14) and `make
-eco-own-checks` (R15). Figures that touch a macro rest on its typical-only
-Liberty and are estimates, and so are power and IR drop, which take the
-macros' power from the specification.
+Figures that touch a macro rest on its typical-only Liberty and are
+estimates, and so are power and IR drop, which take the macros' power from the
+specification.
 
 Hand-off views
 --------------
 
-`make eco-views` builds the views of release 1.2 from the ECO's routed layout
-into `build/eco/views`. The ECO changes no port, so the abstract, the pin
-order and the hand-off SDC are those of release 1.1 in `views/`, and the ECO's
-sign-off compares the rebuilt abstract and pin order with them. Only the
-Liberty of each corner and mode is new, committed in `eco/views/` and compared
-by the same `[[rebuilt]]` check.
+Both grades keep release 1.1's abstract and pin order in `views/`, and each
+sign-off compares its rebuilt abstract and pin order with them. The Liberty of
+each corner and mode is each build's own, committed and compared by the same
+`[[rebuilt]]` check: `eco/views/` for release 1.2 and `views/1g1/` for the
+grade, which also holds the grade's hand-off SDC of both modes.
 
-| view | file | check |
-|---|---|---|
-| GDS | `build/eco/views/huasco_sw.gds` (the kit has no layout for the three macro types) | sign-off `drc`, `lvs`; `check-views-physical` |
-| LEF | `views/huasco_sw.lef` (unchanged) | `check-views-physical` (pins, outline and obstructions against the DEF, a test top routed to it) |
-| Liberty | `eco/views/huasco_sw_{ss,ff}.lib`, `_shift` for mode `shift` | `check-views-timing` (scratch top; arcs against flat timing within 1 ps) |
-| netlist | `build/eco/views/huasco_sw.v`, `huasco_sw_physical.v` | `check-views-physical` |
-| SPEF | `build/eco/views/huasco_sw_{slow,fast}.spef` | `check-views-physical` |
-| SDC | `views/huasco_sw_func.sdc`, `views/huasco_sw_shift.sdc` (unchanged) | `check-views-timing` (no unconstrained port, budgets equal to the limits) |
-| pin order | `views/huasco_sw_pins.csv` (unchanged) | `check-views-physical` (against DEF and LEF) |
+| view | release 1.2 (1.0 GHz) | grade (1.1 GHz) | check |
+|---|---|---|---|
+| GDS | `build/eco/views/huasco_sw.gds` | `build/1g1/views/huasco_sw.gds` | sign-off `drc`, `lvs`; `check-views-physical` |
+| LEF | `views/huasco_sw.lef` | `views/huasco_sw.lef` (the same) | `check-views-physical` (pins, outline and obstructions against the DEF, a test top routed to it) |
+| Liberty | `eco/views/huasco_sw_{ss,ff}.lib`, `_shift` for mode `shift` | `views/1g1/huasco_sw_{ss,ff}.lib`, `_shift` | `check-views-timing` (scratch top; arcs against flat timing) |
+| netlist | `build/eco/views/huasco_sw.v` | `build/1g1/views/huasco_sw.v` | `check-views-physical` |
+| SPEF | `build/eco/views/huasco_sw_{slow,fast}.spef` | `build/1g1/views/huasco_sw_{slow,fast}.spef` | `check-views-physical` |
+| SDC | `views/huasco_sw_{func,shift}.sdc` | `views/1g1/huasco_sw_{func,shift}.sdc` | `check-views-timing` (no unconstrained port, budgets equal to the limits) |
+| pin order | `views/huasco_sw_pins.csv` | the same | `check-views-physical` |
 
-`make eco-own-checks` runs both view checks on the ECO views.
-`doc/integration.rst` says what the router top must do and may assume, and
-what the new register means for firmware.
+`doc/integration.rst` says what the router top must do and may assume, what
+`POOL_PEAK` means for firmware, and what differs at the grade.
 
 Building and testing
 --------------------
@@ -166,32 +170,41 @@ It calls `make ci`: the sign-off's lock, design, testbench, coverage and
 mutation checks, the ECO's testbench on the patched RTL, then synthesis,
 placement with the scan chains, the floorplan and flow checks with their
 failure cases, equivalence of the placed netlist with the RTL (and of a broken
-netlist, which must fail), and the early sign-off on the placed DEF. It passed
-in a clean clone of a16da9d with an empty HOME in 28 minutes, while the clean
-run R15 shared the machine (19 minutes for release 1.1 alone), and in a clean clone of f2feaa8, with the refined testbench patch, in 23 minutes.
+netlist, which must fail), and the early sign-off on the placed DEF. It then
+checks that the period table refuses an `hclk` without a common period, places
+the 1.1 GHz grade and runs the grade's early sign-off (lock, constraints,
+exceptions, taps). It passed in a clean clone of a845a93 with an empty HOME in
+39 minutes, while the grade's in-tree sign-off shared the machine; this is
+well over the 20-minute aim, and the grade's part takes about 10 of them.
 
-`make signoff` rebuilds everything from a clean checkout: the frozen design to
-GDS, the ECO (synthesis of the patched RTL, the cone analysis and the ECO
-stage), the ECO's hand-off views, the ECO's whole sign-off and then the
-project's own checks on the ECO database, and fails if any of them does. It
-runs outside CI. Run R15 took 109 minutes with `THREADS=4` (the ECO's sign-off 74 of them) and exited with status 0.
+`make signoff` rebuilds everything from a clean checkout, in two chains side by
+side on their own cores. One builds release 1.1 to GDS, the ECO (synthesis of
+the patched RTL, the cone analysis and the ECO stage), the ECO's hand-off
+views, the ECO's whole sign-off and its own checks, with `THREADS=4`. The other
+builds the grade from synthesis to GDS with 8 threads, its views, its whole
+sign-off and its own checks. It fails if any step does, and runs outside CI.
+Run R16 took 109 minutes and exited with status 0.
 
 Release 1.1 stays buildable from this tree: `make signoff-frozen` builds it to
 GDS and runs its own sign-off (`signoff/huasco_sw.toml`, with its views in
-`views/`) and own checks, as run R14 did. The tag `release-1.1` holds the tree
-as it was released.
+`views/`) and own checks, as run R14 did. The tags `release-1.1`,
+`release-1.2` and `release-1.3` hold the trees as released.
 
-Other targets: `make eco-sources`, `make eco-synth`, `make eco-cones`,
-`make eco-final`, `make eco-views`, `make update-eco-views`,
-`make eco-own-checks`, `make synth`, `make place`, `make cts`, `make final`,
-`make final-picture`, `make views`, `make update-views-physical`,
-`make update-views-timing`, `make equivalence`, `make measure`,
-`make scan-shift`, `make reset-x`, `make latency-netlist`, `make pick-credit`,
-`make pick-credit-path`, the failure cases of each own check (`make
-measure-broken`, `scan-shift-broken`, `reset-x-broken`,
+Other targets: `make grade-final`, `make grade-views`, `make
+update-grade-views`, `make grade-own-checks`, `make grade-signoff`, `make
+grade-plan` and `make grade-classes` (timing by endpoint class), `make
+grade-picture`, `make check-periods-broken`, `make eco-sources`, `make
+eco-synth`, `make eco-cones`, `make eco-final`, `make eco-views`, `make
+update-eco-views`, `make eco-own-checks`, `make synth`, `make place`, `make
+cts`, `make final`, `make final-picture`, `make views`, `make
+update-views-physical`, `make update-views-timing`, `make equivalence`, `make
+measure`, `make scan-shift`, `make reset-x`, `make latency-netlist`, `make
+pick-credit`, `make pick-credit-path`, the failure cases of each own check
+(`make measure-broken`, `scan-shift-broken`, `reset-x-broken`,
 `latency-netlist-broken`, `check-floorplan-broken`, `check-flow-broken`,
 `check-views-physical-broken`, `check-views-timing-broken`,
-`equivalence-broken`), and `make model`.
+`equivalence-broken`), and `make model`. Any layout, view or check target
+takes `GRADE=1g1` for the grade.
 
 The project needs the installed `signoff` command, which judges every result;
 only its SIGNOFF PASS is a sign-off. The synthesis, layout, simulation and
@@ -207,12 +220,13 @@ Layout
 | `macros/` | simulation models of the three macro types |
 | `tb/` | top-level testbench and reference model; `tb/gate/` the gate-level runs |
 | `eco/` | the ECO's RTL and testbench patches, its changed registers, design file and Liberty views |
+| `design_1g1.json` | the grade's design file (the patched sources, the 0.909 ns core clock) |
 | `model/` | Murphi models |
-| `constraints/` | SDC by clock and interface, modes `func` and `shift` |
-| `flow/` | floorplan, pins, power grid, scan, clock tree, routing, ECO, views and measurement scripts |
+| `constraints/` | SDC by clock and interface, modes `func` and `shift`, the period table of both grades and the grade's mode files |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, routing, ECO, grade settings, views and measurement scripts |
 | `scripts/` | the floorplan check, the layout measurements and the view checks |
-| `views/` | committed hand-off views of release 1.1 (abstract, pin order and SDC also of release 1.2) |
-| `signoff/` | sign-off configurations of the frozen design and the ECO, locked limits, pending items |
+| `views/` | committed hand-off views of release 1.1 (abstract, pin order and SDC also of release 1.2; abstract and pin order also of the grade); `views/1g1/` the grade's Liberty and SDC |
+| `signoff/` | sign-off configurations of the frozen design, the ECO and the grade, locked limits, pending items |
 | `doc/` | specification, interface, units, floorplan, models, design review, integration notes |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tools/` | tool-specific scripts and notes |
