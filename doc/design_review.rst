@@ -346,7 +346,7 @@ Findings
        tighter than 5.0 ns) in the period table, and the table refuses a
        grade whose ``hclk`` period is not a multiple of its core period.
      - Timing of release 1.2 at the grade's periods (two warnings, then the
-       change); the grade's sign-off, run R16b; ``check-periods-broken``
+       change); the grade's sign-off, runs R16b and R16; ``check-periods-broken``
        in CI (a 5.0 ns ``hclk`` in the grade must stop the constraints)
    * - G2
      - The limiting paths at 909 ps are ``weight_word``, ``credit_path`` and
@@ -382,5 +382,6 @@ Findings
      - They are half the core period of the period table, 454.5 ps in the
        grade, in the constraints, in the grade's ``[[timing.port]]`` rows and
        in its hand-off SDC.
-     - Sign-off ``sdc`` and ``slack`` in R16b; ``scan_out[0]`` is watched in
-       the grade's port class
+     - Sign-off ``sdc`` and ``slack`` in R16b and R16; ``scan_out[0]`` has
+       +152.6 ps at SS in the grade's class report (``make grade-classes``
+       on R16b, the router's SPEF), and the port class +88.2 ps

@@ -1,6 +1,52 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Huasco-SW is commit f75fbec, built by run R16. It adds the
+1.1 GHz speed grade ``huasco_sw_1g1``, the function of release 1.2 laid out
+again from synthesis at a 909 ps core period, for the same slot
+(runs/speed_grade.rst). Release 1.2 is rebuilt unchanged beside it. Neither is
+**signed off**: both sign-offs ended in SIGNOFF OPEN with the read goal as
+their only open item.
+
+Clean-checkout run
+^^^^^^^^^^^^^^^^^^
+
+R16 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of f75fbec,
+run with an empty environment (``env -i`` with ``PATH`` and a fresh ``HOME``)
+and seen to its end, 109 minutes, exit status 0.
+
+* ``make final`` rebuilt release 1.1's routed DEF byte for byte, the ECO stage
+  release 1.2's ECO DEF, and the grade's chain the in-tree grade DEF of R16b.
+* Both ``rebuilt`` checks passed 6 of 6: the abstract and pin order equal
+  release 1.1's, and the Liberty files the committed ``eco/views/`` and
+  ``views/1g1/``.
+* The grade's sign-off: SIGNOFF OPEN, 28 checks passing, only ``goals`` open
+  (read 253.96 Gb/s). The ECO's: SIGNOFF OPEN, 29 checks passing, only
+  ``goals`` open (read 252.95 Gb/s), every figure as in R15.
+* ``make grade-own-checks`` and ``make eco-own-checks`` passed every check.
+
+Own checks of the grade
+^^^^^^^^^^^^^^^^^^^^^^^
+
+================================ ======== ==================================================
+check                            result   figure
+================================ ======== ==================================================
+``check-floorplan``              pass     outline, macros, pins and chains as release 1.1
+``measure``                      pass     utilization 59.51%, SLVT 3.99%, every clock target
+``scan-shift``                   pass     16 chains, 1,404 to 1,405 flops, 4 lockup latches
+``reset-x``                      pass     no control output unknown after reset (344 edges)
+``latency-netlist``              pass     first beat 20 core cycles on the grade's netlist
+``pick-credit``                  pass     36 picks, each credit taken at the pick edge
+``pick-credit-path``             pass     +107.4 and +41.3 ps at SS, single cycle
+``check-views-physical``         pass     LEF and pin order equal release 1.1's; abstract routed
+``check-views-timing``           pass     scratch top and flat timing against views/1g1/
+================================ ======== ==================================================
+
+RELEASE_SECTION_PLACEHOLDER
+
 Release 1.2
 -----------
 

@@ -34,3 +34,4 @@ R15,2026-12-24,a16da9d,signoff,32.1,0,9.8,,0,16521,111569,"ECO of POOL_PEAK on r
 R16p,2026-12-24,uncommitted,timing,-56.9,-3348,9.8,,,,,"release 1.2's routed database timed at the 1.1 GHz grade's periods (sign-off timing checks on a scratch configuration, hclk 5.0 ns with bounds): 252 endpoints miss, two no-common-period warnings (G1); class report by make grade-plan"
 R16a,2026-12-24,uncommitted,final,20.5,0,8.5,,0,,112712,"1.1 GHz grade, flow unchanged, hclk 5.0 ns with bounds; own class report on the router SPEF; SLVT 6.10%; 5458 hold buffers; sign-off stopped for G1"
 R16b,2026-12-24,uncommitted,signoff,39.4,0,9.2,,0,16627,113163,"1.1 GHz grade with hclk at 4.545 ns (routed DEF byte-identical to R16's at f75fbec); in-tree sign-off: all checks pass but record (no row yet) and the read goal (253.96 Gb/s, listed); own checks pass; SLVT 3.99%; 6091 hold buffers; power 108.74 mW"
+R16,2026-12-24,f75fbec,signoff,39.4,0,9.2,,0,16627,113163,"clean-checkout make signoff, both chains side by side, 109 minutes, exit 0: 1.1 GHz grade SIGNOFF OPEN (28 passed, only the read goal open, 253.96 Gb/s), layout byte-identical to R16b; release 1.2 SIGNOFF OPEN with R15's figures on the refined testbench patch; release 1.3"
