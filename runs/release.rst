@@ -45,7 +45,25 @@ check                            result   figure
 ``check-views-timing``           pass     scratch top and flat timing against views/1g1/
 ================================ ======== ==================================================
 
-RELEASE_SECTION_PLACEHOLDER
+``signoff run --release``
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/huasco_sw_1g1.toml --release -j 8 --out
+build/signoff/release_1g1`` on the same clone and build ended in:
+
+.. code-block:: text
+
+   FAIL  goals        4 of 5 items passed, 0 s
+         fail bench_read_gbps: 253.96 (at least 256) [open: ...]
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL huasco_sw_1g1 (not signed off): 29 passed; failed: goals;
+   not applicable: frozen, antenna, levels, faults
+
+It took 50 minutes, beside R16's last own checks and a CI run. Every other
+check passed again, and ``record`` passed 20 of 20 items against the rows
+that R16 wrote. The release bars allow no open item, so the read goal fails
+it, and the grade is not signed off. The release run was not repeated on the
+ECO, whose figures equal R15's (release 1.2 above).
 
 Release 1.2
 -----------

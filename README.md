@@ -38,7 +38,7 @@ with an empty environment:
 The grade's layout closes at its own period: setup +39.4 ps and hold +9.2 ps
 at FF in the sign-off, with 3.99% SLVT. Its routed DEF equals the in-tree
 build of run R16b byte for byte, and its four Liberty files the committed
-`views/1g1/`. RELEASE_RUN_PLACEHOLDER The refined testbench patch of release
+`views/1g1/`. `signoff run --release` on the grade gave SIGNOFF FAIL on the read goal alone, with 29 checks passing and `record` 20 of 20, since the release bars allow no open item (`runs/release.rst`). The refined testbench patch of release
 1.2 (commit 664ca0b) had its first clean run in R16, and the ECO's figures
 equal R15's (bench 17 of 17, read 252.95 Gb/s, coverage 99.9% of lines and
 99.2% of branches, mutants 90% and 100%).
@@ -173,9 +173,10 @@ failure cases, equivalence of the placed netlist with the RTL (and of a broken
 netlist, which must fail), and the early sign-off on the placed DEF. It then
 checks that the period table refuses an `hclk` without a common period, places
 the 1.1 GHz grade and runs the grade's early sign-off (lock, constraints,
-exceptions, taps). It passed in a clean clone of a845a93 with an empty HOME in
-39 minutes, while the grade's in-tree sign-off shared the machine; this is
-well over the 20-minute aim, and the grade's part takes about 10 of them.
+exceptions, taps). It passed in a clean clone of 19a1b40 with an empty HOME in
+32 minutes, while a sign-off of the grade shared the machine (39 minutes at
+a845a93 beside another). This is well over the 20-minute aim, and the grade's
+part takes about 10 minutes of it.
 
 `make signoff` rebuilds everything from a clean checkout, in two chains side by
 side on their own cores. One builds release 1.1 to GDS, the ECO (synthesis of
