@@ -163,14 +163,36 @@ model:
 	sh model/run.sh
 
 # CONTINUOUS INTEGRATION
-# The sign-off's function checks, the ECO's testbench on the patched RTL, then the flow through placement with its own checks and
-# their failure cases, equivalence of the placed netlist with the RTL, and the early sign-off
-# on the placed DEF. The 1.1 GHz grade is then placed and its constraints and lock judged by its own early
-# sign-off. Each step stops the run when it fails.
+# Three parts that share no file run side by side as jobs of the shell (see make signoff for why not of
+# make), each with THREADS threads and its output in build/ci/PART.log, which is printed when all have ended.
+# A part passes only when its exit status was written and is 0.
+#  - function: the sign-off's function checks (lock, design, testbench, coverage, mutants).
+#  - layout: synthesis, placement with the scan chains, the floorplan and flow checks and their failure
+#    cases, equivalence of the placed netlist with the RTL and of a broken netlist, and the early sign-off
+#    on the placed DEF.
+#  - grade: the period table's failure case, the 1.1 GHz grade's placement and its early sign-off, then the
+#    ECO's testbench on the patched RTL.
+# Each step of a part stops that part when it fails.
 SIGNOFF = signoff run signoff/$(TOP).toml
+CI_PARTS = function layout grade
+CI_LOGS = $(BUILD)/ci
 
-.PHONY: ci ci-function ci-layout check-tools
-ci: check-tools ci-function ci-layout
+.PHONY: ci ci-function ci-layout ci-grade check-tools
+ci: check-tools
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	for part in $(CI_PARTS); do \
+	    { $(MAKE) ci-$$part > $(CI_LOGS)/$$part.log 2>&1; echo $$? > $(CI_LOGS)/$$part.status; } & \
+	done; \
+	wait; \
+	status=0; \
+	for part in $(CI_PARTS); do \
+	    echo "==== ci-$$part"; cat $(CI_LOGS)/$$part.log; \
+	    code=$$(cat $(CI_LOGS)/$$part.status 2>/dev/null || echo "missing"); \
+	    echo "==== ci-$$part: exit status $$code"; \
+	    test "$$code" = 0 || status=1; \
+	done; \
+	exit $$status
 
 check-tools:
 	for tool in $(SYNTHESIS) $(EQUIVALENCE) $(ROUTER) $(VIEWER); do \
@@ -178,8 +200,6 @@ check-tools:
 
 ci-function:
 	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/function --only lock,design,bench,coverage,mutants
-	$(MAKE) eco-sources
-	$(ECO_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/eco_function --only lock,design,bench
 
 ci-layout:
 	$(MAKE) synth
@@ -189,6 +209,10 @@ ci-layout:
 	$(MAKE) equivalence NETLIST=$(BUILD)/place/$(TOP)_placed.v
 	$(MAKE) equivalence-broken
 	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/early --early $(BUILD)/place/$(TOP)_placed.def
+
+ci-grade:
 	$(MAKE) check-periods-broken
 	$(MAKE) grade-place GRADE_THREADS=$(THREADS) GRADE_CPUS=$(CPUS)
 	$(GRADE_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/grade_early --early build/$(GRADE_NAME)/place/$(TOP)_placed.def
+	$(MAKE) eco-sources
+	$(ECO_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/eco_function --only lock,design,bench
