@@ -289,3 +289,28 @@ open for the cause above. With ``next_early`` tied low the workload figures
 were the same on every seed and only ``short_write_gbps`` fell (255.87), so
 most of the gain is the own-queue rule. The change adds 89 flops. Bench,
 coverage and mutants passed on it, and a routed trial gave +30.2 ps of setup.
+
+The grade's read figure
+-----------------------
+
+The 1.1 GHz grade reads 253.96 Gb/s on the bench seed, release 1.2 252.95, with
+the same RTL and testbench. The bench binary that the grade's sign-off built
+in run R16 (``bench`` check, patched RTL and testbench) was run again by hand
+with ``+test=workload`` at both core periods, ``+period_ns=0.909`` and
+``+period_ns=1.0``, on seeds 1 to 12; the binary that release 1.2's sign-off
+built in the same run gave the same figures as the grade's at both periods on
+seed 1.
+
+====================== ======================= ============================
+core period            bench seed (1)          seeds 1 to 12
+====================== ======================= ============================
+0.909 ns (the grade)   253.96, window 8,181    mean 252.26 (250.11 to 253.96)
+1.0 ns (release 1.2)   252.95, window 8,165    mean 252.42 (251.17 to 253.80)
+====================== ======================= ============================
+
+So the difference is the core period alone, and it is a change of phase, not
+of rate: the testbench's ``hclk`` stays at 5 ns, so the register writes that
+set up the workload end at another core cycle, the window starts elsewhere in
+the random stream (8,181 against 8,165 cycles), and the means over twelve
+seeds differ by 0.16 Gb/s, within the seed-to-seed spread. The read goal of
+the grade is open for release 1.1's cause, egress storage.

@@ -87,7 +87,10 @@ Open (each with its figure and cause in `signoff/pending`):
   FIFO, and each loss stays lost while writes run at one a cycle. A read in
   every cycle needs about 100 to 200 cells of egress storage per adapter, which
   the frozen outline does not hold (`runs/throughput.rst`, specification
-  section Sustained rates).
+  section Sustained rates). The grade's figure differs from release 1.2's only
+  by the core period, which moves the workload's window in the random stream:
+  the same bench binary reads 252.95 Gb/s at 1.0 ns, and its means over seeds 1
+  to 12 are 252.26 Gb/s at 0.909 ns and 252.42 Gb/s at 1.0 ns.
 * The slow and fast SPEF views carry the nominal extraction, because the kit
   has no rule set for maximum or minimum RC (`runs/views.rst`). This is an own
   item, which the sign-off does not judge.
