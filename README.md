@@ -169,17 +169,22 @@ The test command, which continuous integration runs, is
 
     bash .ci/run
 
-It calls `make ci`: the sign-off's lock, design, testbench, coverage and
-mutation checks, the ECO's testbench on the patched RTL, then synthesis,
-placement with the scan chains, the floorplan and flow checks with their
-failure cases, equivalence of the placed netlist with the RTL (and of a broken
-netlist, which must fail), and the early sign-off on the placed DEF. It then
-checks that the period table refuses an `hclk` without a common period, places
-the 1.1 GHz grade and runs the grade's early sign-off (lock, constraints,
-exceptions, taps). It passed in a clean clone of 19a1b40 with an empty HOME in
-32 minutes, while a sign-off of the grade shared the machine (39 minutes at
-a845a93 beside another). This is well over the 20-minute aim, and the grade's
-part takes about 10 minutes of it.
+It calls `make ci`, which runs three parts side by side, each with four
+threads and its own log, and fails if any part fails or leaves no exit status:
+
+* function: the sign-off's lock, design, testbench, coverage and mutation
+  checks;
+* layout: synthesis, placement with the scan chains, the floorplan and flow
+  checks with their failure cases, equivalence of the placed netlist with the
+  RTL (and of a broken netlist, which must fail), and the early sign-off on the
+  placed DEF;
+* grade: the check that the period table refuses an `hclk` without a common
+  period, the 1.1 GHz grade's placement and its early sign-off (lock,
+  constraints, exceptions, taps), then the ECO's testbench on the patched RTL.
+
+It passed in a clean clone of 8dfe7a5 with an empty HOME in 12 minutes 15
+seconds, with the machine otherwise nearly idle (a few bench runs of seconds each); the function part is the longest.
+Run one after the other, the same steps took 32 minutes at 19a1b40.
 
 `make signoff` rebuilds everything from a clean checkout, in two chains side by
 side on their own cores. One builds release 1.1 to GDS, the ECO (synthesis of
