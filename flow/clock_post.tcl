@@ -142,6 +142,37 @@ puts "Clock tree: $delay_cells delay buffers ahead of [llength $tree_loads] core
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source [file join [file dirname [info script]] port_buffers.tcl]
+
+# CLOCK ROOT THRESHOLD
+# A grade may set CLOCK_ROOT_VT to give the core clock's port buffer, just added, and clock mux
+# the same cells at another threshold voltage, with the same footprint and pins. Every core, lane
+# and prot register and macro sits behind these two cells, so their latencies shorten alike and
+# the skew within and across the domains stays as the tree made it. The SDC is read again, since
+# the port budgets count from the mean clock arrival, and the repair below then sees the change.
+if {[info exists ::env(CLOCK_ROOT_VT)] && $::env(CLOCK_ROOT_VT) ne ""} {
+  foreach name {port_buffer_core_clk u_clock_unit.u_core_mux.u_mux} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "Clock tree: no cell $name to take CLOCK_ROOT_VT $::env(CLOCK_ROOT_VT)"
+    }
+    set old_master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[A-Z]+$} $old_master "_ASAP7_75t_$::env(CLOCK_ROOT_VT)" new_master]} {
+      error "Clock tree: $name is a $old_master, whose threshold voltage is not in its name"
+    }
+    set master [[ord::get_db] findMaster $new_master]
+    if {$master eq "NULL"} {
+      error "Clock tree: no cell $new_master for $name"
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {![$inst swapMaster $master]} {
+      error "Clock tree: $name could not become a $new_master"
+    }
+    $inst setDoNotTouch $held
+    puts "Clock tree: $name changed from $old_master to $new_master"
+  }
+  read_sdc $::env(FLOW_SDC)
+}
 estimate_parasitics -placement
 
 foreach clock {core_clk lane_clk prot_clk hclk} {
