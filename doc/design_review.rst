@@ -367,7 +367,9 @@ Findings
        repair, after global route and in the routed ECO, so every swap made
        there is followed by hold repair at FF.
      - Grade R16b: FF hold +9.2 ps (into a register file's address, a
-       typical-only view), 6,091 hold buffers
+       typical-only view), 6,091 hold buffers. Grade R17a and R17, with the
+       core clock's port buffer and mux swapped to SLVT before the tree's
+       repair: FF hold +9.6 ps, 5,330 hold buffers
    * - G4
      - The AHB handshake and reset bounds of 1,000 ps are 1.1 core periods
        at the grade.

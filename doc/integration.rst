@@ -228,27 +228,29 @@ describes, since the reset flag stays set for 11 core cycles beyond the
 synchronized reset, 10 ns at the grade, against two ``hclk`` cycles of
 9.1 ns at 4.545 ns.
 
-Inside the block (clean run R16, whose layout equals the in-tree run R16b byte
-for byte):
+Inside the block (clean run R17 of release 1.4, whose layout equals the
+in-tree run R17a byte for byte):
 
 ============================== ===================== =====================
-figure                         1.0 GHz (R15)         1.1 GHz grade (R16) 
+figure                         1.0 GHz (R15)         1.1 GHz grade (R17)
 ============================== ===================== =====================
-setup, func, SS                +32.1 ps              +39.4 ps
-hold, FF                       +9.8 ps               +9.2 ps
-hold buffers                   5,013 (release 1.1)   6,091
-SLVT share                     2.58%                 3.99%
-power on the workload          99.1 mW               108.7 mW
+setup, func, SS                +32.1 ps              +38.6 ps
+hold, FF                       +9.8 ps               +9.6 ps
+hold buffers                   5,013 (release 1.1)   5,330
+SLVT share                     2.58%                 3.52%
+power on the workload          99.1 mW               108.6 mW
 static IR drop                 0.87%                 0.96% (6.7 mV)
-``core_clk`` insertion, SS     330.0 ps              349.4 ps of 350
-core/prot crossing skew, SS    78.0 ps               50.6 ps
+``core_clk`` insertion, SS     330.0 ps              316.6 ps of 350
+core/prot crossing skew, SS    78.0 ps               54.0 ps
 ============================== ===================== =====================
 
 Power and IR drop are estimates, since the macros have typical views only and
-their power comes from the specification, scaled by 1.1. Note that the
-``core_clk`` insertion delay at SS has 0.6 ps to spare against its target, so
-a top that budgets clock latency from the Liberty views should take the
-grade's own figures, not release 1.2's.
+their power comes from the specification, scaled by 1.1. From release 1.4
+the grade's core clock port buffer and clock mux are SLVT cells, so its clock
+latencies are about 32 ps shorter at SS than in release 1.3 (R16: 349.4 ps
+``core_clk`` insertion at SS, 0.6 ps under its target), and its Liberty views
+were written again. A top that budgets clock latency from the Liberty views
+should take the grade's own figures, not release 1.2's or 1.3's.
 
 Port budgets
 ------------

@@ -35,3 +35,5 @@ R16p,2026-12-24,uncommitted,timing,-56.9,-3348,9.8,,,,,"release 1.2's routed dat
 R16a,2026-12-24,uncommitted,final,20.5,0,8.5,,0,,112712,"1.1 GHz grade, flow unchanged, hclk 5.0 ns with bounds; own class report on the router SPEF; SLVT 6.10%; 5458 hold buffers; sign-off stopped for G1"
 R16b,2026-12-24,uncommitted,signoff,39.4,0,9.2,,0,16627,113163,"1.1 GHz grade with hclk at 4.545 ns (routed DEF byte-identical to R16's at f75fbec); in-tree sign-off: all checks pass but record (no row yet) and the read goal (253.96 Gb/s, listed); own checks pass; SLVT 3.99%; 6091 hold buffers; power 108.74 mW"
 R16,2026-12-24,f75fbec,signoff,39.4,0,9.2,,0,16627,113163,"clean-checkout make signoff, both chains side by side, 109 minutes, exit 0: 1.1 GHz grade SIGNOFF OPEN (28 passed, only the read goal open, 253.96 Gb/s), layout byte-identical to R16b; release 1.2 SIGNOFF OPEN with R15's figures on the refined testbench patch; release 1.3"
+R17a,2026-12-25,53cb509,signoff,38.6,0,9.6,,0,16560,112397,"1.1 GHz grade with the core clock port buffer and clock mux at SLVT after the tree (in-tree, layout from the floorplan, 8 threads): core_clk insertion SS 316.6 ps (R16 349.4), FF 200.5; crossing skew SS 27.2/54.0 ps; SLVT 3.52%; 5330 hold buffers; sign-off --only slack,electrical passed; own checks"
+R17,2026-12-25,53cb509,signoff,38.6,0,9.6,,0,16560,112397,"clean-checkout make signoff, both chains side by side, 104 minutes, exit 0: 1.1 GHz grade SIGNOFF OPEN (28 passed, only the read goal open, 253.96 Gb/s), layout byte-identical to R17a; core_clk insertion SS 316.6 ps; power 108.64 mW; release 1.2 SIGNOFF OPEN with R15 figures; release 1.4"

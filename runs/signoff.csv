@@ -22,19 +22,19 @@ huasco_sw_1g1,bench_read_gbps,253.96
 huasco_sw_1g1,bench_short_read_gbps,255.46
 huasco_sw_1g1,bench_short_write_gbps,256
 huasco_sw_1g1,bench_write_gbps,256
-huasco_sw_1g1,cell_area_um2,16627.3
+huasco_sw_1g1,cell_area_um2,16560
 huasco_sw_1g1,core_area_um2,49191.8
 huasco_sw_1g1,die_area_um2,51143.4
 huasco_sw_1g1,excepted_endpoints,170
 huasco_sw_1g1,exceptions,14
-huasco_sw_1g1,hold_slack_ns,0.00924
+huasco_sw_1g1,hold_slack_ns,0.009619
 huasco_sw_1g1,max_delays_ns,0.909
 huasco_sw_1g1,period_ns,0.909
-huasco_sw_1g1,power_mw,108.741
-huasco_sw_1g1,setup_slack_ns,0.039391
+huasco_sw_1g1,power_mw,108.639
+huasco_sw_1g1,setup_slack_ns,0.038614
 huasco_sw_1g1,synth_cells,96072
 huasco_sw_1g1,timed_endpoints,94417
-huasco_sw_1g1,wire_length_um,858164
+huasco_sw_1g1,wire_length_um,857398
 huasco_sw_eco,bench_first_beat_cycles,20
 huasco_sw_eco,bench_read_gbps,252.95
 huasco_sw_eco,bench_short_read_gbps,255.12

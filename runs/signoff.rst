@@ -361,3 +361,23 @@ into ``runs/signoff.csv`` and rewrote the ECO's with equal figures.
 
 The ECO's figures equal R15's, now with the refined testbench patch of commit
 664ca0b, which had not had a clean run before.
+
+R17: release 1.4
+----------------
+
+R17 ran both whole sign-offs from a clean checkout of 53cb509, side by side
+as in R16, after the grade's clock root became SLVT (runs/speed_grade.rst,
+section Clock root at SLVT). Both ended in SIGNOFF OPEN with only the read
+goal open. ``record`` was N/A in both: the run rewrote the grade's rows in
+``runs/signoff.csv`` with its new figures, and the ECO's with equal ones.
+
+.. code-block:: text
+
+   SIGNOFF OPEN huasco_sw_1g1 (not signed off): 28 passed; open: goals;
+           not applicable: frozen, antenna, levels, faults, record
+   figures: bench_read_gbps=253.96 power_mw=108.64 period_ns=0.909
+            setup_slack_ns=0.038614 hold_slack_ns=0.009619 max_delays_ns=0.909
+   SIGNOFF OPEN huasco_sw_eco (not signed off): 29 passed; open: goals;
+           not applicable: antenna, levels, faults, record
+   figures: bench_read_gbps=252.95 power_mw=99.083 period_ns=1
+            setup_slack_ns=0.032109 hold_slack_ns=0.009784

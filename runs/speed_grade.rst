@@ -201,3 +201,77 @@ A first start of R16 stopped in both floorplans after two minutes: ``make -j
 2`` had handed the layout flow's makefile a job server, and that makefile
 builds one stage's files in two rules that must run in order. The chains now
 run as two jobs of the shell (commit f75fbec).
+
+Clock root at SLVT: R17a
+------------------------
+
+R16's ``core_clk`` insertion at SS was 349.4 ps against 350. Its worst
+register's clock path (``g_ingress[2].u_ingress_unit.cell_queue[6]``, read in
+the timer with the own clock check's setup on R16's routed DEF) passed the
+core clock's port buffer (``BUFx4`` RVT, 33.1 ps), the clock mux (``AO22x2``
+RVT, 48.3 ps), the root buffer and seven tree levels. The two RVT cells
+stand ahead of every core, lane and prot register and macro, so their delay
+counts once in every latency and in no skew. Swapped to SLVT with
+``replace_cell`` in the timer, in a probe script on R16's routed DEF that is
+not kept, they took the worst latency to 318.0 ps.
+
+So at the grade the flow gives both cells the SLVT cell of the same
+footprint, right after the tree is built and the port buffers are added
+(``CLOCK_ROOT_VT = SL`` in ``flow/grade_1g1.mk``, applied in
+``flow/clock_post.tcl``). The SDC is then read again, since the port budgets
+count from the mean clock arrival, and the repair after the tree, the hold
+repair after global route and the routed ECO run as before, so hold is
+repaired after the swap (G3). The 1.0 GHz build does not set the variable:
+``make final`` rebuilt release 1.1's routed DEF byte for byte after the change
+(MD5 923d29b0...).
+
+R17a is the grade built again with this change in the working tree (layout
+from the floorplan, since the grade's settings file changed; 8 threads). The
+router left no markers and no antenna violation; the routed ECO found setup
++25.1 ps and hold +9.9 ps on the router's wires and had nothing to repair.
+The sign-off's ``slack`` and ``electrical`` checks (``--only``) and ``make
+grade-own-checks`` ran on it.
+
+====================================== ================= =================
+figure                                 R16 (RVT root)    R17a (SLVT root)
+====================================== ================= =================
+setup, SS (sign-off)                   +39.4 ps          +38.6 ps
+hold (sign-off)                        +9.2 ps           +9.6 ps
+``core_clk`` insertion, SS / FF        349.4 / 212.7 ps  316.6 / 200.5 ps
+lane / prot insertion, SS              354.7 / 380.0 ps  325.1 / 351.6 ps
+``core_clk`` skew, SS                  25.4 ps           22.9 ps
+core/lane, core/prot crossing skew, SS 24.9 / 50.6 ps    27.2 / 54.0 ps
+core/lane, core/prot crossing skew, FF 12.8 / 31.6 ps    13.1 / 33.1 ps
+SLVT share                             3.99%             3.52%
+hold buffers (tree repair + route)     6,091             5,330 (3,108 + 2,222)
+utilization, routed                    59.51%            59.37%
+====================================== ================= =================
+
+On the new worst register (``g_ingress[0].u_ingress_unit.cell_data[216]``)
+the port buffer takes 22.4 ps and the mux 29.8 ps, and the root buffer 2.7 ps
+less on the sharper edge. The insertion margin at SS is now 33.4 ps. The
+crossing skews rose by 2 to 3 ps, since the tree and the repair differ in
+detail, and stay 26 ps or more under the target.
+
+Clean run R17
+-------------
+
+R17 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of 53cb509,
+with an empty environment, the chains side by side as in R16. It took 104
+minutes and exited with status 0.
+
+* The grade's routed DEF equals R17a's byte for byte (MD5 64d87e37...), and
+  its four Liberty files equal the committed ``views/1g1/`` (``rebuilt`` 6 of
+  6). Release 1.1's routed DEF (923d29b0...) and release 1.2's ECO DEF
+  (5bcb9aed...) are R16's, byte for byte.
+* The grade's sign-off ended in SIGNOFF OPEN, 28 checks passing and only the
+  read goal open (253.96 Gb/s). Setup +38.6 ps at SS in func mode and
+  +507.3 ps in shift; hold +27.6 ps at SS and +9.6 ps at FF; power 108.64 mW
+  and IR drop 0.96% (6.7 mV), both estimates. ``record`` rewrote the grade's
+  rows in ``runs/signoff.csv``.
+* The ECO's sign-off ended in SIGNOFF OPEN, 29 checks passing, with R15's
+  figures.
+* ``make grade-own-checks`` and ``make eco-own-checks`` passed every check,
+  with the grade's figures of R17a above. Pick and credit decrement take one
+  cycle on the grade's netlist (36 picks), with path slack +96.9 and
+  +35.4 ps at SS; the first beat takes 20 core cycles.
