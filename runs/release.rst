@@ -1,6 +1,72 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Huasco-SW is commit 53cb509, built by run R17. It changes only
+the layout of the 1.1 GHz grade ``huasco_sw_1g1``: the core clock's port
+buffer and clock mux are SLVT cells, which takes the grade's ``core_clk``
+insertion delay at SS from 349.4 ps to 316.6 ps of 350 (runs/speed_grade.rst,
+sections Clock root at SLVT and Clean run R17). The grade's Liberty views in
+``views/1g1/`` were written again; its abstract and pin order are release
+1.1's as before. Release 1.2 is rebuilt unchanged beside it. Neither is
+**signed off**: both sign-offs ended in SIGNOFF OPEN with the read goal as
+their only open item.
+
+Clean-checkout run
+^^^^^^^^^^^^^^^^^^
+
+R17 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of 53cb509,
+run with an empty environment (``env -i`` with ``PATH`` and a fresh ``HOME``)
+and seen to its end, 104 minutes, exit status 0.
+
+* ``make final`` rebuilt release 1.1's routed DEF byte for byte, the ECO stage
+  release 1.2's ECO DEF, and the grade's chain the in-tree grade DEF of R17a.
+* Both ``rebuilt`` checks passed 6 of 6.
+* The grade's sign-off: SIGNOFF OPEN, 28 checks passing, only ``goals`` open
+  (read 253.96 Gb/s). The ECO's: SIGNOFF OPEN, 29 checks passing, only
+  ``goals`` open (read 252.95 Gb/s), every figure as in R15.
+* ``make grade-own-checks`` and ``make eco-own-checks`` passed every check.
+
+Own checks of the grade
+^^^^^^^^^^^^^^^^^^^^^^^
+
+================================ ======== ==================================================
+check                            result   figure
+================================ ======== ==================================================
+``check-floorplan``              pass     outline, macros, pins and chains as release 1.1
+``measure``                      pass     utilization 59.37%, SLVT 3.52%, every clock target
+``scan-shift``                   pass     16 chains, 1,404 to 1,405 flops, 4 lockup latches
+``reset-x``                      pass     no control output unknown after reset (344 edges)
+``latency-netlist``              pass     first beat 20 core cycles on the grade's netlist
+``pick-credit``                  pass     36 picks, each credit taken at the pick edge
+``pick-credit-path``             pass     +96.9 and +35.4 ps at SS, single cycle
+``check-views-physical``         pass     LEF and pin order equal release 1.1's; abstract routed
+``check-views-timing``           pass     scratch top and flat timing against views/1g1/
+================================ ======== ==================================================
+
+``signoff run --release``
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/huasco_sw_1g1.toml --release -j 8 --out
+build/signoff/release_1g1`` on the same clone and build, after R17 had ended,
+ended in:
+
+.. code-block:: text
+
+   FAIL  goals        4 of 5 items passed, 0 s
+         fail bench_read_gbps: 253.96 (at least 256) [open: ...]
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL huasco_sw_1g1 (not signed off): 29 passed; failed: goals;
+   not applicable: frozen, antenna, levels, faults
+
+It took 49 minutes, beside a CI run. Every other check passed again, and
+``record`` passed 20 of 20 items against the rows that R17 wrote. The release
+bars allow no open item, so the read goal fails it, and the grade is not
+signed off. The release run was not repeated on the ECO, whose layout and
+figures equal R15's.
+
 Release 1.3
 -----------
 

@@ -12,22 +12,27 @@ ASAP7, `huasco_sw`, with nine SRAM macros, at a 1.0 GHz core clock.
 ![Routed huasco_sw, cell density: the pool row of four banks across the middle, the HopID table at its west end, the four register files below it, ingress pins west, egress pins east, AHB, clocks and test north](doc/images/huasco_sw_1g1_routed.png)
 
 The picture is the cell density of the routed layout of the 1.1 GHz grade
-(run R16, commit f75fbec). Release 1.2's ECO layout is
+(in-tree run R17a, whose routed DEF the clean run R17 at commit 53cb509
+rebuilt byte for byte). Release 1.2's ECO layout is
 `doc/images/huasco_sw_routed.png`.
 
 Status
 ------
 
-Release 1.3 is commit f75fbec, built by the clean-checkout run R16 (release
-1.2 was a16da9d, 1.1 bbceab4, 1.0 6eb39e9). It adds a 1.1 GHz speed grade,
-`huasco_sw_1g1`: the function of release 1.2 implemented a second time from
-synthesis to GDS at a 909 ps core period, for the same slot (same outline,
-pins, pin order and abstract). Release 1.2 at 1.0 GHz stays as it was and
-keeps building. Neither is **signed off**: in R16 both sign-offs end in
-SIGNOFF OPEN with one item open each, the read throughput goal, as in every
-release so far. Figures below are from R16 unless a row says otherwise.
+Release 1.4 is commit 53cb509, built by the clean-checkout run R17 (release
+1.3 was f75fbec, 1.2 a16da9d, 1.1 bbceab4, 1.0 6eb39e9). Release 1.3 added a
+1.1 GHz speed grade, `huasco_sw_1g1`: the function of release 1.2 implemented
+a second time from synthesis to GDS at a 909 ps core period, for the same slot
+(same outline, pins, pin order and abstract). Release 1.4 changes only the
+grade's layout: the core clock's port buffer and clock mux are SLVT cells,
+which takes the grade's `core_clk` insertion delay at SS from 349.4 ps (R16)
+to 316.6 ps of 350 (`runs/speed_grade.rst`, section Clock root at SLVT).
+Release 1.2 at 1.0 GHz stays as it was and keeps building. Neither is
+**signed off**: in R17 both sign-offs end in SIGNOFF OPEN with one item open
+each, the read throughput goal, as in every release so far. Figures below are
+from R17 unless a row says otherwise.
 
-R16 ran `make signoff SIGNOFF_ARGS=--record` in a fresh clone of f75fbec
+R17 ran `make signoff SIGNOFF_ARGS=--record` in a fresh clone of 53cb509
 with an empty environment:
 
 | chain | sign-off | checks passing | open | own checks |
@@ -35,20 +40,22 @@ with an empty environment:
 | grade, 1.1 GHz (`signoff/huasco_sw_1g1.toml`) | SIGNOFF OPEN | 28 | read goal, 253.96 Gb/s | all pass (`make grade-own-checks`) |
 | release 1.2, 1.0 GHz (`signoff/huasco_sw_eco.toml`) | SIGNOFF OPEN | 29 | read goal, 252.95 Gb/s | all pass (`make eco-own-checks`) |
 
-The grade's layout closes at its own period: setup +39.4 ps and hold +9.2 ps
-at FF in the sign-off, with 3.99% SLVT. Its routed DEF equals the in-tree
-build of run R16b byte for byte, and its four Liberty files the committed
-`views/1g1/`. `signoff run --release` on the grade gave SIGNOFF FAIL on the read goal alone, with 29 checks passing and `record` 20 of 20, since the release bars allow no open item (`runs/release.rst`). The refined testbench patch of release
-1.2 (commit 664ca0b) had its first clean run in R16, and the ECO's figures
-equal R15's (bench 17 of 17, read 252.95 Gb/s, coverage 99.9% of lines and
-99.2% of branches, mutants 90% and 100%).
+The grade's layout closes at its own period: setup +38.6 ps and hold +9.6 ps
+at FF in the sign-off, with 3.52% SLVT. Its routed DEF equals the in-tree
+build of run R17a byte for byte, and its four Liberty files the committed
+`views/1g1/`. `signoff run --release` on the grade gave SIGNOFF FAIL on
+the read goal alone, with 29 checks passing and `record` 20 of 20, since the
+release bars allow no open item (`runs/release.rst`). The ECO's figures in
+R17 equal R15's and R16's (bench 17 of 17, read 252.95 Gb/s, coverage 99.9%
+of lines and 99.2% of branches, mutants 90% and 100%), and its routed DEF and
+release 1.1's are byte for byte those of R16.
 
 The grade reads its periods from one table, `constraints/periods.sdc`, and
 its layout settings from `flow/grade_1g1.mk`; `make GRADE=1g1 ...` builds it
 in `build/1g1` (`runs/speed_grade.rst`). Its SDC defines `hclk` at five core
 periods (4.545 ns, tighter than 5.0), since at 5.0 ns the timer found no common
 period with the 909 ps core clock (design review G1). The 1.0 GHz build is
-unchanged by this: its constraints read identically, and R16 rebuilt release
+unchanged by this: its constraints read identically, and R17 rebuilt release
 1.1's routed DEF and release 1.2's ECO DEF byte for byte.
 
 Release 1.2 (commit a16da9d, run R15) added `POOL_PEAK` at 0x034 as a
@@ -70,7 +77,7 @@ Closed:
   wrappers and our own macro models; the ECO's RTL as `eco/rtl.patch`.
 * Layout to GDS of release 1.1 (`make final`), the ECO on its routed database
   (`make eco-final`) and the 1.1 GHz grade (`make grade-final`).
-* Every check of both sign-offs in R16 except the read goal.
+* Every check of both sign-offs in R17 except the read goal.
 * The project's own checks on both layouts (`make eco-own-checks`, `make
   grade-own-checks`): utilization, SLVT share, clock insertion and skew at
   both corners, scan shift through every chain, the four-state reset run,
@@ -99,42 +106,41 @@ Open (each with its figure and cause in `signoff/pending`):
   tested, since the testbench is frozen. The rules at the snapshot boundary
   rest on the equivalence and RTL proofs, not on a test (E2).
 
-Thin margins, all passing: the grade's `core_clk` insertion delay at SS is
-349.4 ps against 350, its FF hold margin +9.2 ps and release 1.2's +9.8 ps,
-and release 1.2's `core_clk` to `prot_clk` crossing skew 78.0 ps at SS against
-80 (50.6 ps in the grade).
+Thin margins, all passing: the FF hold margin, +9.6 ps in the grade and
++9.8 ps in release 1.2, and release 1.2's `core_clk` to `prot_clk` crossing
+skew, 78.0 ps at SS against 80 (54.0 ps in the grade).
 
 No locked limit was found to misstate the requirements.
 
 Targets
 -------
 
-Release 1.2 at 1.0 GHz is run R15 at a16da9d (its figures repeated by R16 are
-noted), the grade is run R16 at f75fbec.
+Release 1.2 at 1.0 GHz is run R15 at a16da9d (its figures repeated by R16 and
+R17), the grade is run R17 at 53cb509.
 
-| target | limit | release 1.2, 1.0 GHz (R15) | grade, 1.1 GHz (R16) | source |
+| target | limit | release 1.2, 1.0 GHz (R15) | grade, 1.1 GHz (R17) | source |
 |---|---|---|---|---|
-| core clock, setup, both modes | period at SS, 5% OCV | +32.1 ps (func); shift +591.9 ps | +39.4 ps (func); shift +487.3 ps | sign-off |
-| hold, both modes | 0 ps at SS and FF | +28.3 ps SS, +9.8 ps FF | +27.5 ps SS, +9.2 ps FF | sign-off |
+| core clock, setup, both modes | period at SS, 5% OCV | +32.1 ps (func); shift +591.9 ps | +38.6 ps (func); shift +507.3 ps | sign-off |
+| hold, both modes | 0 ps at SS and FF | +28.3 ps SS, +9.8 ps FF | +27.6 ps SS, +9.6 ps FF | sign-off |
 | write throughput | 256 Gb/s | 256.00 Gb/s | 256.00 Gb/s | sign-off bench, `workload` |
 | read throughput | 256 Gb/s | **252.95 Gb/s, open** | **253.96 Gb/s, open** | sign-off bench, `workload` |
 | first-beat latency, lane to lane | 20 core cycles | 20 | 20 on the RTL and on the grade's netlist | sign-off bench; `latency-netlist` |
-| pick and credit decrement | one core cycle | one cycle (36 picks); +108.5 / +33.4 ps | one cycle (36 picks); +107.4 / +41.3 ps, no multicycle | `pick-credit`, `pick-credit-path` |
-| insertion delay, `core_clk` | 350 ps | 330.0 ps SS, 201.7 ps FF | 349.4 ps SS, 212.7 ps FF | `measure` |
-| insertion delay, `lane_clk` / `prot_clk` | 420 ps | 347.2 / 387.8 ps SS | 354.7 / 380.0 ps SS, 213.9 / 230.1 ps FF | `measure` |
-| skew within a domain | 80 ps | 25.7 ps SS (core) | 25.4 ps SS, 17.1 ps FF (core) | `measure` |
-| skew at crossing registers, lane / prot | 80 ps | 34.0 / 78.0 ps SS, 17.1 / 49.0 ps FF | 24.9 / 50.6 ps SS, 12.8 / 31.6 ps FF | `measure` |
+| pick and credit decrement | one core cycle | one cycle (36 picks); +108.5 / +33.4 ps | one cycle (36 picks); +96.9 / +35.4 ps, no multicycle | `pick-credit`, `pick-credit-path` |
+| insertion delay, `core_clk` | 350 ps | 330.0 ps SS, 201.7 ps FF | 316.6 ps SS, 200.5 ps FF (R16: 349.4 SS) | `measure` |
+| insertion delay, `lane_clk` / `prot_clk` | 420 ps | 347.2 / 387.8 ps SS | 325.1 / 351.6 ps SS, 203.6 / 221.6 ps FF | `measure` |
+| skew within a domain | 80 ps | 25.7 ps SS (core) | 22.9 ps SS, 15.3 ps FF (core) | `measure` |
+| skew at crossing registers, lane / prot | 80 ps | 34.0 / 78.0 ps SS, 17.1 / 49.0 ps FF | 27.2 / 54.0 ps SS, 13.1 / 33.1 ps FF | `measure` |
 | crossing bounds | one core period | 1,000 ps | 909 ps | sign-off `sdc` |
-| SLVT share | 28% | 2.58% | 3.99% | `measure` |
-| hold buffers | | 5,013 (release 1.1) | 6,091 | layout logs |
+| SLVT share | 28% | 2.58% | 3.52% | `measure` |
+| hold buffers | | 5,013 (release 1.1) | 5,330 | layout logs |
 | static IR drop | 3% | 0.87% (6.1 mV) | 0.96% (6.7 mV), macro power times 1.1 | sign-off (estimate) |
 | DRC, LVS | no error beyond a stock block's | 0 markers judged; LVS 7 of 7 | 0 markers judged; LVS 7 of 7 | sign-off |
 | line and branch coverage | 90% | 99.9% and 99.2% | 99.9% and 99.2% | sign-off |
 | mutants caught | 85% of 30, 70% of 20 | 90% and 100% | 90% and 100% | sign-off |
 | die area | 51,143.4 um2 | 51,143.4 um2 | 51,143.4 um2 | sign-off |
-| standard cells | 50,000 planned | 95,616 after synthesis, 111,569 routed | 96,072 after synthesis, 113,163 placed | sign-off |
-| utilization, routed | | 59.29% | 59.51% | `measure` |
-| power, workload | | 99.1 mW | 108.7 mW | sign-off (estimate) |
+| standard cells | 50,000 planned | 95,616 after synthesis, 111,569 routed | 96,072 after synthesis, 112,397 routed | sign-off |
+| utilization, routed | | 59.29% | 59.37% | `measure` |
+| power, workload | | 99.1 mW | 108.6 mW | sign-off (estimate) |
 
 Figures that touch a macro rest on its typical-only Liberty and are
 estimates, and so are power and IR drop, which take the macros' power from the
@@ -183,7 +189,9 @@ threads and its own log, and fails if any part fails or leaves no exit status:
   constraints, exceptions, taps), then the ECO's testbench on the patched RTL.
 
 It passed in a clean clone of 8dfe7a5 with an empty HOME in 12 minutes 15
-seconds, with the machine otherwise nearly idle (a few bench runs of seconds each); the function part is the longest.
+seconds, with the machine otherwise nearly idle (a few bench runs of seconds
+each), and in a clean clone of 3a7f67b in 11 minutes 44 seconds on seven
+cores, beside the release run of the grade. The function part is the longest.
 Run one after the other, the same steps took 32 minutes at 19a1b40.
 
 `make signoff` rebuilds everything from a clean checkout, in two chains side by
@@ -192,7 +200,7 @@ the patched RTL, the cone analysis and the ECO stage), the ECO's hand-off
 views, the ECO's whole sign-off and its own checks, with `THREADS=4`. The other
 builds the grade from synthesis to GDS with 8 threads, its views, its whole
 sign-off and its own checks. It fails if any step does, and runs outside CI.
-Run R16 took 109 minutes and exited with status 0.
+Run R17 took 104 minutes and exited with status 0.
 
 Release 1.1 stays buildable from this tree: `make signoff-frozen` builds it to
 GDS and runs its own sign-off (`signoff/huasco_sw.toml`, with its views in
