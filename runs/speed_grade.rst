@@ -175,7 +175,7 @@ cells after synthesis                  95,616            96,072
 The grade closes at its own period in its second run, so no third attempt and
 no useful skew were needed. Its thinnest margin is the ``core_clk`` insertion
 delay at SS, 349.4 ps against 350, which came from the repair's larger tree
-loads and was not worked on. The core/prot crossing skew, whose worst pair
+loads and was not worked on in R16 (see Clock root at SLVT: R17a below). The core/prot crossing skew, whose worst pair
 ended at the HopID table's clock pin in R15, is now 50.6 ps with its worst pair
 inside the clock unit, 29 ps under the target.
 

@@ -26,7 +26,7 @@ a second time from synthesis to GDS at a 909 ps core period, for the same slot
 (same outline, pins, pin order and abstract). Release 1.4 changes only the
 grade's layout: the core clock's port buffer and clock mux are SLVT cells,
 which takes the grade's `core_clk` insertion delay at SS from 349.4 ps (R16)
-to 316.6 ps of 350 (`runs/speed_grade.rst`, section Clock root at SLVT).
+to 316.6 ps of 350 (`runs/speed_grade.rst`, section Clock root at SLVT: R17a).
 Release 1.2 at 1.0 GHz stays as it was and keeps building. Neither is
 **signed off**: in R17 both sign-offs end in SIGNOFF OPEN with one item open
 each, the read throughput goal, as in every release so far. Figures below are
