@@ -3,21 +3,42 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD = build
 THREADS ?= 4
 
-# SPEED GRADE
+# SPEED GRADE AND LOW-POWER LAYOUT
 # GRADE=1g1 builds the 1.1 GHz grade in build/1g1: the patched RTL of the ECO from synthesis to GDS, with the
 # grade's mode constraints (constraints/func_1g1.sdc) and layout settings (flow/grade_1g1.mk).
+# VARIANT=lp builds the low-power layout in build/lp: the ECO's RTL with the clock gates of lp/rtl.patch, from
+# synthesis to GDS with the 1.0 GHz constraints and the layout settings of flow/lp.mk. A grade is the variant
+# of its own name. Only GRADE picks the constraints, and VARIANT the folder, the sources and the settings.
 GRADE ?=
 GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
-ifneq ($(GRADE),)
-BUILD = build/$(GRADE)
+VARIANT ?= $(GRADE)
+VARIANT_SUFFIX = $(if $(VARIANT),_$(VARIANT))
+ifneq ($(VARIANT),)
+BUILD = build/$(VARIANT)
 endif
 FUNC_SDC  = constraints/func$(GRADE_SUFFIX).sdc
 SHIFT_SDC = constraints/shift$(GRADE_SUFFIX).sdc
 
 # SOURCES
-RTL_DIR = $(if $(GRADE),$(BUILD)/eco/src/rtl,rtl)
+# A grade reads the ECO's patched copy in its own folder. The low-power layout reads a copy of its own, to
+# which lp/rtl.patch adds the clock-gate wrapper.
+ifneq ($(GRADE),)
+ifneq ($(VARIANT),$(GRADE))
+$(error VARIANT=$(VARIANT) cannot be built at GRADE=$(GRADE))
+endif
+PATCHED_DIR  = $(BUILD)/eco/src
+PATCHED_COPY = eco-sources
+else ifeq ($(VARIANT),lp)
+PATCHED_DIR  = $(LP_SRC)
+PATCHED_COPY = lp-sources
+ADDED_RTL    = $(LP_ADDED_RTL)
+ADDED_CELLS  = $(LP_ADDED_RTL)
+else ifneq ($(VARIANT),)
+$(error unknown variant $(VARIANT))
+endif
+RTL_DIR = $(if $(PATCHED_DIR),$(PATCHED_DIR)/rtl,rtl)
 RTL_FILES = $(RTL_DIR)/huasco_pkg.sv \
-    $(addprefix $(RTL_DIR)/,$(filter-out huasco_pkg.sv,$(sort $(notdir $(wildcard rtl/*.sv)))))
+    $(addprefix $(RTL_DIR)/,$(filter-out huasco_pkg.sv,$(sort $(notdir $(wildcard rtl/*.sv)) $(ADDED_RTL))))
 MACRO_MODELS = $(sort $(wildcard macros/*.sv))
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
@@ -37,8 +58,9 @@ MACRO_LIBS = $(foreach macro,$(MACROS),$(ASAP7_LIB)/$(macro).lib)
 # PATHS overrides the RTL default for sizing trials only.
 PATHS ?=
 SYNTH_DIR ?= $(BUILD)/synth
-CELL_FILES = flow/cells/clock_buffer.sv flow/cells/clock_mux.sv
-SYNTH_FILES = $(filter-out $(RTL_DIR)/clock_buffer.sv $(RTL_DIR)/clock_mux.sv,$(RTL_FILES)) $(CELL_FILES)
+CLOCK_CELLS = clock_buffer.sv clock_mux.sv $(ADDED_CELLS)
+CELL_FILES = $(addprefix flow/cells/,$(CLOCK_CELLS))
+SYNTH_FILES = $(filter-out $(addprefix $(RTL_DIR)/,$(CLOCK_CELLS)),$(RTL_FILES)) $(CELL_FILES)
 
 # Each run reads a copy of the sources, so that the equivalence check later compares the netlist with
 # exactly the RTL that it was built from.
@@ -60,11 +82,11 @@ include tools/tools.mk
 
 synth: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc
 
-# Synthesis reruns when the content of one of its inputs changes, whatever the dates say. A grade's sources
-# are the ECO's patched copies in its own folder.
+# Synthesis reruns when the content of one of its inputs changes, whatever the dates say. A variant's
+# patched copy is brought up to date first.
 SYNTH_INPUTS = $(RTL_FILES) $(CELL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
 
-$(SYNTH_DIR)/inputs.md5: FORCE $(if $(GRADE),eco-sources)
+$(SYNTH_DIR)/inputs.md5: FORCE $(PATCHED_COPY)
 	mkdir -p $(SYNTH_DIR)
 	cat $(SYNTH_INPUTS) | md5sum > $@.new
 	cmp -s $@.new $@ || mv $@.new $@
@@ -112,28 +134,38 @@ equivalence-broken:
 include flow/gatesim.mk
 -include flow/eco.mk
 -include flow/grade.mk
+-include flow/low_power.mk
 
 # HAND-OFF VIEWS
 .PHONY: views
 views: views-physical views-timing
 
 # SIGN-OFF
-# From a clean checkout, make signoff runs two chains side by side on their own cores. One builds the frozen
-# design to GDS, applies the ECO and signs the ECO off (flow/eco.mk). The other builds the 1.1 GHz grade
-# from synthesis to GDS and signs it off (flow/grade.mk). The frozen design's own sign-off is signoff-frozen:
-# the layout to GDS, the hand-off views, the whole sign-off and the project's own checks on the routed design.
-# Every step after the layout runs even when an earlier one fails, and the target fails if any did.
+# From a clean checkout, make signoff runs three chains side by side. One builds the frozen design to GDS,
+# applies the ECO and signs the ECO off (flow/eco.mk). The second builds the 1.1 GHz grade from synthesis to
+# GDS and signs it off (flow/grade.mk), and the third does the same for the low-power layout
+# (flow/low_power.mk). The frozen design's own sign-off is signoff-frozen: the layout to GDS, the hand-off
+# views, the whole sign-off and the project's own checks on the routed design. Every step after the layout
+# runs even when an earlier one fails, and the target fails if any did.
+#
+# Every chain keeps the thread count that its layout was built with, because the router repeats a layout
+# exactly only at a fixed count. The frozen design and the ECO run 4 threads on cores 0 to 3 and the grade 8
+# on cores 4 to 11 (ECO_CPUS, GRADE_CPUS). The low-power chain runs 8 threads on the last three cores
+# (LP_CPUS), which it shares with the gate-level simulations, so its layout takes longer than the grade's.
+# The sign-off runs themselves are not pinned.
 OWN_CHECKS = check-floorplan measure scan-shift reset-x latency-netlist pick-credit pick-credit-path \
     check-views-physical check-views-timing
 ECO_CPUS = 0-3
 
-.PHONY: signoff signoff-eco-chain signoff-grade-chain signoff-frozen own-checks
-# The chains run as two jobs of the shell rather than of make, since the layout flow's own makefile must run
+.PHONY: signoff signoff-eco-chain signoff-grade-chain signoff-lp-chain signoff-frozen own-checks
+# The chains run as jobs of the shell rather than of make, since the layout flow's own makefile must run
 # serially and a parallel make would hand its sub-makes a job server.
 signoff:
 	$(MAKE) signoff-eco-chain & eco=$$!; \
+	$(MAKE) signoff-lp-chain & lp=$$!; \
 	status=0; $(MAKE) signoff-grade-chain || status=1; \
 	wait $$eco || status=1; \
+	wait $$lp || status=1; \
 	exit $$status
 
 signoff-eco-chain:
@@ -142,6 +174,9 @@ signoff-eco-chain:
 
 signoff-grade-chain:
 	$(MAKE) grade-signoff
+
+signoff-lp-chain:
+	$(MAKE) lp-signoff
 
 signoff-frozen:
 	$(MAKE) final
@@ -163,7 +198,7 @@ model:
 	sh model/run.sh
 
 # CONTINUOUS INTEGRATION
-# Three parts that share no file run side by side as jobs of the shell (see make signoff for why not of
+# Four parts that share no file run side by side as jobs of the shell (see make signoff for why not of
 # make), each with THREADS threads and its output in build/ci/PART.log, which is printed when all have ended.
 # A part passes only when its exit status was written and is 0.
 #  - function: the sign-off's function checks (lock, design, testbench, coverage, mutants).
@@ -172,12 +207,13 @@ model:
 #    on the placed DEF.
 #  - grade: the period table's failure case, the 1.1 GHz grade's placement and its early sign-off, then the
 #    ECO's testbench on the patched RTL.
+#  - lp: the low-power layout's placement and its early sign-off.
 # Each step of a part stops that part when it fails.
 SIGNOFF = signoff run signoff/$(TOP).toml
-CI_PARTS = function layout grade
+CI_PARTS = function layout grade lp
 CI_LOGS = $(BUILD)/ci
 
-.PHONY: ci ci-function ci-layout ci-grade check-tools
+.PHONY: ci ci-function ci-layout ci-grade ci-lp check-tools
 ci: check-tools
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
@@ -216,3 +252,78 @@ ci-grade:
 	$(GRADE_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/grade_early --early build/$(GRADE_NAME)/place/$(TOP)_placed.def
 	$(MAKE) eco-sources
 	$(ECO_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/eco_function --only lock,design,bench
+
+ci-lp:
+	$(MAKE) lp-place LP_THREADS=$(THREADS) LP_CPUS=$(CPUS)
+	$(LP_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/lp_early --early build/$(LP_NAME)/place/$(TOP)_placed.def
+
+# HELP
+.PHONY: help
+help:
+	@echo "Sign-off and continuous integration"
+	@echo "  ci                      function, layout, grade and lp parts side by side, as bash .ci/run calls it"
+	@echo "  signoff                 from a clean checkout: the ECO, grade and low-power chains side by side, with their sign-offs"
+	@echo "  signoff-frozen          release 1.1 to GDS, its views, sign-off and own checks"
+	@echo "  own-checks              the project's own checks on the routed design"
+	@echo "  eco-signoff             the ECO's layout, views, sign-off and own checks"
+	@echo "  grade-signoff           the grade's layout, views, sign-off and own checks"
+	@echo "  lp-signoff              the low-power layout's layout, views, sign-off and own checks"
+	@echo ""
+	@echo "Synthesis and layout"
+	@echo "  synth                   synthesis of the RTL into build/synth"
+	@echo "  lint                    lint of the RTL"
+	@echo "  equivalence             equivalence of NETLIST with the RTL"
+	@echo "  floorplan, place        floorplan, then placement with the scan chains"
+	@echo "  early                   early sign-off on the placed DEF"
+	@echo "  cts, route, finish      clock tree, routing and finish"
+	@echo "  final                   routed DEF, netlist and GDS for the sign-off"
+	@echo "  picture, final-picture  pictures of the placed and routed layout"
+	@echo ""
+	@echo "Hand-off views"
+	@echo "  views                   physical and timing views from the routed layout"
+	@echo "  update-views-physical   copy the abstract and pin order into views/"
+	@echo "  update-views-timing     copy the Liberty views into views/"
+	@echo "  check-views-physical    abstract, pins, GDS, netlist and SPEF against the layout"
+	@echo "  check-views-timing      Liberty and SDC at a scratch top against flat timing"
+	@echo ""
+	@echo "Own checks"
+	@echo "  check-floorplan         outline, macros, pins and chains of the placed DEF"
+	@echo "  measure                 utilization, SLVT share, clock insertion and skew"
+	@echo "  scan-shift              shift through every scan chain on the netlist"
+	@echo "  reset-x                 four-state reset run on the netlist"
+	@echo "  latency-netlist         first-beat latency on the netlist"
+	@echo "  pick-credit             credit decrement at each pick on the netlist"
+	@echo "  pick-credit-path        timing of the pick and credit paths at SS"
+	@echo "  CHECK-broken            failure case of each check above and of equivalence and check-flow"
+	@echo ""
+	@echo "ECO (release 1.2)"
+	@echo "  eco-sources             patched copies of the RTL and testbench in build/eco/src"
+	@echo "  eco-synth, eco-cones    synthesis of the patched RTL, then the changed cones"
+	@echo "  eco-final               the ECO on release 1.1's routed database"
+	@echo "  eco-views               the ECO's hand-off views"
+	@echo "  update-eco-views        copy the ECO's Liberty views into eco/views/"
+	@echo "  eco-own-checks          own checks on the ECO's layout"
+	@echo ""
+	@echo "1.1 GHz grade"
+	@echo "  grade-place             the grade's placement"
+	@echo "  grade-final             the grade from synthesis to GDS in build/1g1"
+	@echo "  grade-views             the grade's hand-off views"
+	@echo "  update-grade-views      copy the grade's Liberty views into views/1g1/"
+	@echo "  grade-own-checks        own checks on the grade's layout"
+	@echo "  grade-picture           picture of the grade's routed layout"
+	@echo "  grade-plan              timing by endpoint class on release 1.2's layout"
+	@echo "  grade-classes           timing by endpoint class on the grade's layout"
+	@echo "  check-periods-broken    the period table must refuse an hclk without a common period"
+	@echo ""
+	@echo "Low-power layout at 1.0 GHz"
+	@echo "  lp-sources              RTL and testbench with the ECO's patches and lp/rtl.patch in build/lp/src"
+	@echo "  lp-place, lp-final      placement, and synthesis to GDS, in build/lp"
+	@echo "  lp-views                the low-power layout's hand-off views"
+	@echo "  update-lp-views         copy its Liberty views into lp/views/"
+	@echo "  lp-own-checks           own checks on the low-power layout"
+	@echo "  lp-picture              picture of its routed layout"
+	@echo ""
+	@echo "Models"
+	@echo "  model                   Murphi models, outside continuous integration"
+	@echo ""
+	@echo "Layout, view and check targets take GRADE=1g1 for the grade and VARIANT=lp for the low-power layout."

@@ -37,6 +37,35 @@ puts "Clock tree: [dict size $leaves] leaf nets on the core tree"
 # stood, clocked a register file with two such pins 20 ps after the latest register. Each
 # macro gets a stronger buffer just outside its clock pins instead, on the net that feeds
 # that leaf.
+proc nearest_leaf {leaves pin_x pin_y} {
+  set best ""
+  set best_distance 0
+  dict for {name place} $leaves {
+    lassign $place x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  foreach iterm [[[ord::get_db_block] findNet $best] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+}
+
+# The place just outside the macro edge nearest to a pin, for a cell of the given master.
+proc macro_edge {macro pin_x pin_y master gap} {
+  set box [$macro getBBox]
+  set edges [list \
+      [expr {$pin_x - [$box xMin]}] [list [expr {[$box xMin] - $gap - [$master getWidth]}] $pin_y] \
+      [expr {[$box xMax] - $pin_x}] [list [expr {[$box xMax] + $gap}] $pin_y] \
+      [expr {$pin_y - [$box yMin]}] [list $pin_x [expr {[$box yMin] - $gap - [$master getHeight]}]] \
+      [expr {[$box yMax] - $pin_y}] [list $pin_x [expr {[$box yMax] + $gap}]]]
+  return [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+}
+
 set macro_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set gap [expr {2 * [$block getDbUnitsPerMicron]}]
 set macros [dict create]
@@ -49,32 +78,11 @@ dict for {inst_name pin_names} $macros {
   set macro [$block findInst $inst_name]
   set first [$macro findITerm [lindex $pin_names 0]]
   lassign [lrange [$first getAvgXY] 1 2] pin_x pin_y
-  set best ""
-  set best_distance 0
-  dict for {name place} $leaves {
-    lassign $place x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $name
-      set best_distance $distance
-    }
-  }
-  foreach iterm [[$block findNet $best] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf [$iterm getInst]
-    }
-  }
-
-  set box [$macro getBBox]
-  set edges [list \
-      [expr {$pin_x - [$box xMin]}] [list [expr {[$box xMin] - $gap - [$macro_master getWidth]}] $pin_y] \
-      [expr {[$box xMax] - $pin_x}] [list [expr {[$box xMax] + $gap}] $pin_y] \
-      [expr {$pin_y - [$box yMin]}] [list $pin_x [expr {[$box yMin] - $gap - [$macro_master getHeight]}]] \
-      [expr {[$box yMax] - $pin_y}] [list $pin_x [expr {[$box yMax] + $gap}]]]
+  set leaf [nearest_leaf $leaves $pin_x $pin_y]
 
   set name "clkbuf_macro_[string map {. _} $inst_name]"
   set buffer [odb::dbInst_create $block $macro_master $name]
-  $buffer setLocation {*}[lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+  $buffer setLocation {*}[macro_edge $macro $pin_x $pin_y $macro_master $gap]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
   set net [odb::dbNet_create $block "${name}_clock"]
@@ -86,6 +94,39 @@ dict for {inst_name pin_names} $macros {
   $buffer setDoNotTouch 1
   puts [format "Clock tree: %s clocked by %s, beside its pins on the input net of %s" $inst_name $name [$leaf getName]]
   dict set feeds [[$leaf findITerm A] getNet] 1
+}
+
+# GATED MACRO CLOCKS
+# A clock gate is its macro's clock driver. It moves to where the macro buffer would stand, with
+# its latch beside it, and its clock pins join the input net of the nearest leaf.
+foreach entry $::macro_clock_gates {
+  lassign $entry inst_name pin_name gate_name latch_name
+  foreach {variable name} [list macro $inst_name gate $gate_name latch $latch_name] {
+    set $variable [$block findInst $name]
+    if {[set $variable] eq "NULL"} {
+      error "Clock tree: no instance $name"
+    }
+  }
+  lassign [lrange [[$macro findITerm $pin_name] getAvgXY] 1 2] pin_x pin_y
+  set leaf [nearest_leaf $leaves $pin_x $pin_y]
+  if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} {
+    error "Clock tree: no leaf buffer found for $inst_name $pin_name at $pin_x $pin_y"
+  }
+  set feed [[$leaf findITerm A] getNet]
+
+  lassign [macro_edge $macro $pin_x $pin_y [$gate getMaster] $gap] gate_x gate_y
+  foreach {cell clock_pin} [list $gate A $latch CLK] {
+    set held [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    $cell setLocation $gate_x $gate_y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm $clock_pin] connect $feed
+    $cell setDoNotTouch $held
+  }
+  [[$gate findITerm Y] getNet] setSigType CLOCK
+  puts [format "Clock tree: %s %s gated by %s, beside its pins on the input net of %s" \
+      $inst_name $pin_name $gate_name [$leaf getName]]
+  dict set feeds $feed 1
 }
 
 # FEEDING BUFFERS

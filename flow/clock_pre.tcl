@@ -8,22 +8,51 @@ set_wire_rc -clock -layer M5
 # The tree builder would put the macros on a tree of their own, clocked well before the
 # registers around them. Their clock pins come off the tree here and join the register
 # tree once it is built.
+# A macro clock pin behind a clock gate stays on the gate, and the gate's clock pins come off
+# the tree in its place.
 set ::macro_clock_pins {}
+set ::macro_clock_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {clk wclk rclk}} {
-      lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
-      $iterm disconnect
+      set gate NULL
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match *_gate.u_gate [[$driver getInst] getName]]} {
+          set gate [$driver getInst]
+        }
+      }
+      if {$gate eq "NULL"} {
+        lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+        $iterm disconnect
+        continue
+      }
+      set latch [$block findInst [regsub {u_gate$} [$gate getName] enable_latch]]
+      if {$latch eq "NULL"} {
+        error "Clock tree: clock gate [$gate getName] has no enable latch"
+      }
+      lappend ::macro_clock_gates [list [$inst getName] [[$iterm getMTerm] getName] [$gate getName] [$latch getName]]
+      foreach {cell clock_pin} [list $gate A $latch CLK] {
+        set held [$cell isDoNotTouch]
+        $cell setDoNotTouch 0
+        [$cell findITerm $clock_pin] disconnect
+        $cell setDoNotTouch $held
+      }
     }
   }
 }
-if {[llength $::macro_clock_pins] != 13} {
-  error "Clock tree: [llength $::macro_clock_pins] macro clock pins found, 13 expected"
+set macro_clocks [expr {[llength $::macro_clock_pins] + [llength $::macro_clock_gates]}]
+if {$macro_clocks != 13} {
+  error "Clock tree: $macro_clocks macro clock pins found, 13 expected"
 }
-puts "Clock tree: [llength $::macro_clock_pins] macro clock pins taken off the tree"
+if {[llength $::macro_clock_gates] == 0} {
+  puts "Clock tree: [llength $::macro_clock_pins] macro clock pins taken off the tree"
+} else {
+  puts "Clock tree: [llength $::macro_clock_pins] macro clock pins and the clock gates of\
+      [llength $::macro_clock_gates] more taken off the tree"
+}
 
 # TREE ROOTS
 # The trees are built on the named outputs of the clock muxes. The divider and its reload

@@ -94,8 +94,10 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 export MACRO_POWER_MW    = fakeram7_256x256 3.0 fakeregfile_128x64 1.0 fakeram7_256x32 0.6
 export IR_DROP_LIMIT_PCT = 1.5
 
-# SPEED GRADE
-# A grade's own settings come last and replace the ones above.
+# SPEED GRADE AND LOW-POWER LAYOUT
+# A grade's or a variant's own settings come last and replace the ones above.
 ifneq ($(GRADE),)
 include $(FLOW_DIR)/grade_$(GRADE).mk
+else ifneq ($(VARIANT),)
+include $(FLOW_DIR)/$(VARIANT).mk
 endif

@@ -22,7 +22,8 @@ include tools/pnr.mk
 # from the start.
 FLOW_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/post_floorplan.tcl \
     flow/macro_access.tcl flow/scan_swap.tcl \
-    flow/scan_stitch.tcl flow/clock_source.tcl $(if $(GRADE),flow/grade_$(GRADE).mk)
+    flow/scan_stitch.tcl flow/clock_source.tcl \
+    $(if $(GRADE),flow/grade_$(GRADE).mk,$(if $(VARIANT),flow/$(VARIANT).mk))
 floorplan: $(PLACE_NETLIST_IN) $(PLACE_SDC_IN)
 	mkdir -p $(PLACE_RESULTS)
 	cmp -s $(PLACE_NETLIST_IN) $(PLACE_RESULTS)/1_2_yosys.v || \

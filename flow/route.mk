@@ -41,7 +41,7 @@ final: finish
 	cp $(PLACE_DIR)/scan_chains.txt $(FINAL_DIR)/scan_chains.txt
 
 # The README's picture is the small copy of the routed layout's.
-ROUTED_PICTURE = doc/images/$(TOP)$(GRADE_SUFFIX)_routed.png
+ROUTED_PICTURE = doc/images/$(TOP)$(VARIANT_SUFFIX)_routed.png
 
 final-picture: $(FINAL_DEF)
 	mkdir -p -m 700 $(PLACE_DIR)/runtime

@@ -59,12 +59,13 @@ if {[llength $refused] > 0} {
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
 
 # CLOCK GATES AND MUXES
-# Repair may resize or rebuild cells that synthesis kept by hand, so the kit clock gates,
-# the buffers that carry the generated clocks and the gates of the clock muxes are held.
+# Repair may resize or rebuild cells that synthesis kept by hand, so the kit clock gates, the
+# buffers that carry the generated clocks and the cells of the clock muxes and gates are held.
 set held 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] \
-      || [regexp {_(mux\.u_mux|mux\.u_select_inverter|buffer\.u_buffer)$} [$inst getName]]} {
+      || [regexp {_(mux\.u_mux|mux\.u_select_inverter|buffer\.u_buffer|gate\.u_gate|gate\.enable_latch)$} \
+          [$inst getName]]} {
     $inst setDoNotTouch 1
     incr held
   }

@@ -18,9 +18,11 @@ view_spef = $(if $(filter ss SS,$(1)),$(VIEW_SPEF_SLOW),$(VIEW_SPEF_FAST))
 VIEW_CORNERS = ss ff
 VIEW_MODES   = func shift
 VIEW_LIBS    = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner)_shift.lib)
-# A speed grade keeps its own Liberty and hand-off SDC in views/GRADE/, beside release 1.1's abstract.
-VIEWS_COMMITTED = views$(if $(GRADE),/$(GRADE))
-HANDOFF_SDC  = $(VIEWS_COMMITTED)/$(TOP)_func.sdc $(VIEWS_COMMITTED)/$(TOP)_shift.sdc
+# A speed grade keeps its own Liberty and hand-off SDC in views/GRADE/, beside release 1.1's abstract. The
+# low-power layout keeps its Liberty in lp/views/ and is handed off with the 1.0 GHz SDC in views/.
+VIEWS_COMMITTED = $(if $(GRADE),views/$(GRADE),$(if $(VARIANT),$(VARIANT)/views,views))
+HANDOFF_DIR  = views$(if $(GRADE),/$(GRADE))
+HANDOFF_SDC  = $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
 
 TIMING_MODEL = FLOW_HOME=$(FLOW_HOME) VIEW_DEF=$(VIEW_DEF) $(PIN) \
     openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit flow/timing_model.tcl
@@ -55,11 +57,11 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(TIMING_MODEL_INPUTS) $(FUNC_SDC) $$(call view_spef,
 # The scratch top reads each committed Liberty with its mode's hand-off SDC, and the flat block is timed
 # against each Liberty at sample ports.
 VIEW_CHECK = VIEW_GRADE=$(GRADE) python3 scripts/check_timing_views.py --threads $(VIEW_THREADS) --cpus "$(CPUS)" \
-    --limits signoff/$(TOP)$(GRADE_SUFFIX).toml
+    --limits signoff/$(TOP)$(VARIANT_SUFFIX).toml
 VIEW_PAIRS = $(foreach corner,SS FF,$(corner):func=$(VIEWS_COMMITTED)/$(TOP)_$(shell echo $(corner) | tr A-Z a-z).lib \
     $(corner):shift=$(VIEWS_COMMITTED)/$(TOP)_$(shell echo $(corner) | tr A-Z a-z)_shift.lib)
 VIEW_LIBERTY = $(addprefix --liberty ,$(VIEW_PAIRS))
-VIEW_SDC = --sdc func=$(VIEWS_COMMITTED)/$(TOP)_func.sdc --sdc shift=$(VIEWS_COMMITTED)/$(TOP)_shift.sdc
+VIEW_SDC = --sdc func=$(HANDOFF_DIR)/$(TOP)_func.sdc --sdc shift=$(HANDOFF_DIR)/$(TOP)_shift.sdc
 # ahb_htrans[0] is never read by the slave, so it has no arc.
 VIEW_SCRATCH = $(VIEW_CHECK) scratch $(VIEW_SDC) --exempt 'ahb_htrans[0]' \
     --lef views/$(TOP).lef --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef

@@ -377,7 +377,7 @@ def check_scan(checks, design, netlist, sizes):
     open_enable = [name for name in scan if "SE" not in design["nets"].get(name, set())]
     checks.report("scan enable", not open_enable,
                   f"SE connected on {len(scan) - len(open_enable)} of {len(scan)} scan flops")
-    held = re.compile(r"^u_clock_unit\.u_\w+_(buffer|mux)\.u_(buffer|mux|select_inverter)$")
+    held = re.compile(r"^(u_clock_unit\.u_\w+_(buffer|mux)\.u_(buffer|mux|select_inverter)|.*_gate\.(u_gate|enable_latch))$")
     placed = sorted(component["master"] for name, component in components.items()
                     if component["master"].startswith("ICG") or held.match(unescape(name)))
     kept = sorted(master for name, master in read_netlist_cells(netlist, sizes)
@@ -389,6 +389,8 @@ def check_scan(checks, design, netlist, sizes):
 CLOCK_MUXES = {"u_clock_unit.u_core_mux.u_mux": "core", "u_clock_unit.u_lane_mux.u_mux": "lane",
                "u_clock_unit.u_prot_mux.u_mux": "prot", "u_clock_unit.u_ahb_mux.u_mux": "ahb"}
 PASS_CELLS = re.compile(r"^(BUF|INV|HB)")
+LOCKUP = re.compile(r"^scan_lockup_")
+CLOCK_GATE_LATCH = re.compile(r".*_gate\.enable_latch$")
 CHAIN_COUNT = 16
 
 
@@ -435,7 +437,7 @@ def chain_successors(design, net):
                 found.append(("PIN", pin))
             elif master.startswith("SDF") and pin == "SI":
                 found.append((instance, pin))
-            elif master.startswith("DLL") and pin == "D":
+            elif master.startswith("DLL") and pin == "D" and LOCKUP.match(unescape(instance)):
                 found.append((instance, pin))
             elif PASS_CELLS.match(master) and pin == "A":
                 output = design["pin_nets"].get((instance, "Y"))
@@ -495,6 +497,11 @@ def check_chains(checks, design):
                     sync_faults.append(f"{unescape(name)} is followed by {following}")
     for name, component in components.items():
         if not component["master"].startswith("DLL"):
+            continue
+        if CLOCK_GATE_LATCH.match(unescape(name)):
+            continue
+        if not LOCKUP.match(unescape(name)):
+            latch_faults.append(f"latch {unescape(name)} is neither a lockup latch nor a clock gate's")
             continue
         latches += 1
         net = design["pin_nets"].get((name, "D"))

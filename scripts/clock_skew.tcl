@@ -52,6 +52,14 @@ read_def $def_file
 source $sdc_file
 set_propagated_clock [all_clocks]
 
+# CLOCK GATES
+# The enable input of a clock gate carries its latch's output, a data arrival launched at the falling
+# edge, so only the clock input's arc counts towards the gated clock's latency.
+set gates [get_cells -quiet *_gate.u_gate]
+foreach gate $gates {
+  set_disable_timing -from B -to Y $gate
+}
+
 # PARASITICS
 # The extractor keeps its result in the database, so it goes to the timer through a SPEF file.
 set spef_file $::env(MEASURE_DIR)/clock_$corner.spef
@@ -130,6 +138,8 @@ foreach pin $all_pins {
   }
 }
 set latches [llength [all_registers -level_sensitive -clock_pins]]
+set gate_latches [llength [get_cells -quiet *_gate.enable_latch]]
+set latches [expr {$latches - $gate_latches}]
 
 # DIVIDER
 # The divider registers are reported alone and left out of core_clk's figures, since the counter
@@ -246,7 +256,7 @@ judge "$corner parasitics" [expr {![llength $open_clock_nets] && $partial == 0}]
   $open_clock_nets] ? " such as [lindex $open_clock_nets 0]" : ""}], $partial partly annotated"
 judge "$corner registers" [expr {$homeless == 0 && $shared == 0}] \
   "[llength $all_pins] edge-triggered, $homeless on none of the four clocks, $shared on more than one;\
-  $latches lockup latches not counted"
+  $latches lockup latches and $gate_latches clock gate latches not counted"
 
 set insertion_limit {core_clk 350 lane_clk 420 prot_clk 420 hclk {}}
 foreach clock $clocks {
