@@ -14,7 +14,10 @@ the second of the rules as built. Rows E1 to E8 come from the review of the
 release 1.1, and was given the requirements and the specification with the
 change only. Rows G1 to G5 come from the review of the 1.1 GHz speed grade
 (*Speed grade at 1.1 GHz*, the run record of the grade), worked at a 909 ps
-core period on the figures of release 1.2.
+core period on the figures of release 1.2. Rows L1 to L4 are the findings P1
+to P4 of the review of the power recovery at 1.0 GHz (*Power recovery*, the
+run record of the low-power layout), and rows L5 to L9 the hazards of its
+clock gates, each with the run that covers it.
 
 Findings
 --------
@@ -387,3 +390,84 @@ Findings
      - Sign-off ``sdc`` and ``slack`` in R16b and R16; ``scan_out[0]`` has
        +152.6 ps at SS in the grade's class report (``make grade-classes``
        on R16b, the router's SPEF), and the port class +88.2 ps
+   * - L1
+     - A lower hold repair margin saves no buffer without giving up the FF
+       hold target: SS decided none of release 1.2's hold buffers, and at FF
+       the worst hold (+9.8 ps) is set by the 10 ps margin itself.
+     - serious
+     - The margin stays at 10 ps. Hold buffers are counted by endpoint class
+       and by the corner and mode that needs them, and are cut only at a cause.
+     - Hold buffers of R15 and of the low-power layout by class
+       (``scripts/hold_classes.tcl``), in the power record.
+   * - L2
+     - 89.0 mW was out of reach of the first plan's levers, with the goal set
+       before the breakdown.
+     - serious
+     - The breakdown of R15 came first. It shows that the macros' clock pins
+       draw 35.0 mW of Liberty clock energy beside the 16.6 mW of the
+       specification, in every cycle, while their enables are high in 8% to
+       32% of the workload's cycles. The main lever is therefore a clock gate
+       on each of the 13 macro clock pins, enabled by the port's existing
+       access enable, with the test enable on ``scan_en``.
+     - Sign-off ``power`` of R18a: 71.73 mW against 99.08 mW in R15.
+   * - L3
+     - Sizing recovery checked at FF would break setup, slew and capacitance
+       at SS, and a resized clock cell would move insertion and crossing skew.
+     - serious
+     - No sizing recovery stage was needed, since the gates meet the goal.
+       If one is added it leaves clock cells out and checks setup in both
+       modes with slew and capacitance at SS, and hold at FF, after each step.
+     - Not run: no recovery stage exists.
+   * - L4
+     - The baselines mixed R14 and R15, and the skew baseline had no FF
+       figure.
+     - minor
+     - Every baseline is R15's (R17 rebuilt its layout byte for byte), with
+       the FF crossing skew and the corner and mode of the worst hold.
+     - The power record's R15 column.
+   * - L5
+     - The kit's integrated clock gate has conditional falling arcs beside
+       its rising arc. In shift mode ``scan_en`` is a constant 1, and the
+       timer then drops the rising arc, so every gated pin would be
+       unclocked in shift.
+     - serious
+     - The wrapper's kit-cell form is a latch open while the clock is low and
+       an AND gate, whose arcs have no condition. The RTL form is the same
+       latch and gate in behaviour.
+     - Timer on a three-cell netlist (integrated gate with ``scan_en`` at 1:
+       "No paths found"; latch and AND: clocked in both modes); sign-off
+       ``clocks`` and ``slack`` of R18a in both modes.
+   * - L6
+     - A gate adds a cell of delay ahead of its leaves, against 330.0 of
+       350 ps of core insertion at SS.
+     - serious
+     - No register is gated. Each gate takes the place of the macro's clock
+       buffer as its clock driver, on the input net of the nearest leaf, so
+       no stage is added. The lane and prot crossing registers stay ungated.
+     - ``make measure`` on R18a: the 13 macro clock pins arrive at 329.2 to
+       340.4 ps at SS, inside the registers' 323.0 to 344.9 ps.
+   * - L7
+     - The gate's latch starts unknown, so a gated clock is unknown until
+       its enable is known.
+     - minor
+     - Each enable must be known in the first cycle after reset. The enables
+       are decodes of the units' requests and valid flags, which the core
+       reset clears.
+     - Four-state reset run on the synthesized netlist of the trial (HopID
+       table gated) and ``reset-x`` on the low-power netlist.
+   * - L8
+     - A mutant that holds a gate's enable high changes only the power, so
+       it can survive the testbench.
+     - minor
+     - Such a survivor is listed with that reason. The draw is not changed.
+     - Sign-off ``mutants`` of the low-power layout.
+   * - L9
+     - A gated macro clock could change a cycle if a macro acted on an edge
+       whose enable was low.
+     - serious
+     - Every macro model and Liberty view acts only in a cycle with its
+       enable high (``ce_in``, ``ren_in``, ``wen_in``), which is the gate's
+       enable, so the gated clock removes only edges on which nothing
+       happens.
+     - Testbench 17 of 17 on the patched RTL with the same figures as release
+       1.2 (read 252.95 Gb/s), sign-off ``rtl`` and ``equiv`` of R18a.
