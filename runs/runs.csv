@@ -37,3 +37,5 @@ R16b,2026-12-24,uncommitted,signoff,39.4,0,9.2,,0,16627,113163,"1.1 GHz grade wi
 R16,2026-12-24,f75fbec,signoff,39.4,0,9.2,,0,16627,113163,"clean-checkout make signoff, both chains side by side, 109 minutes, exit 0: 1.1 GHz grade SIGNOFF OPEN (28 passed, only the read goal open, 253.96 Gb/s), layout byte-identical to R16b; release 1.2 SIGNOFF OPEN with R15's figures on the refined testbench patch; release 1.3"
 R17a,2026-12-25,53cb509,signoff,38.6,0,9.6,,0,16560,112397,"1.1 GHz grade with the core clock port buffer and clock mux at SLVT after the tree (in-tree, layout from the floorplan, 8 threads): core_clk insertion SS 316.6 ps (R16 349.4), FF 200.5; crossing skew SS 27.2/54.0 ps; SLVT 3.52%; 5330 hold buffers; sign-off --only slack,electrical passed; own checks"
 R17,2026-12-25,53cb509,signoff,38.6,0,9.6,,0,16560,112397,"clean-checkout make signoff, both chains side by side, 104 minutes, exit 0: 1.1 GHz grade SIGNOFF OPEN (28 passed, only the read goal open, 253.96 Gb/s), layout byte-identical to R17a; core_clk insertion SS 316.6 ps; power 108.64 mW; release 1.2 SIGNOFF OPEN with R15 figures; release 1.4"
+R18a,2026-12-25,3e3643c,signoff,39.9,0,8.2,,0,16620,113485,"low-power layout: 13 macro clock pins gated by their access enables (latch and AND gate), synthesis to GDS at the 1.0 GHz constraints; same routed DEF 80d87bf8 at 4 and 8 threads; sign-off in a scratch worktree passed every check it reached (slack with +39.9 ps at registers, the gate latches' D pins at 0.0 ps by borrowing) and stopped on a full disk in the timing audits; power 71.73 mW (R15 99.08); 6802 hold buffers (R15 5014); FF hold +8.2 ps at a pool bank's write-data pin"
+R18b,2026-12-25,uncommitted,final,,,10.0,,,,,"low-power layout with the post-route hold margin at 10 ps: worst hold 9.7 ps on the router's wires before the ECO and 10.0 after, 560 cells added; 7293 hold buffers on the router's parasitics; not signed off, since the sign-off's parasitics had given 1.5 ps less than the router's on R18a's worst pin"
