@@ -200,11 +200,12 @@ def main():
                   " but no timed hold path through a buffer from it. "
                   f"{unserved} endpoints in the fanout of a buffer have no timed hold path through it.\n")
 
-    bins = [10, 15, 20, 30, 50, 100]
-    counts = collections.Counter(next((f"< {edge} ps" for edge in bins if item["slack"] < edge), f">= {bins[-1]} ps")
-                                 for item in chosen.values())
-    labels = [f"< {edge} ps" for edge in bins] + [f">= {bins[-1]} ps"]
-    output.append(table("SMALLEST SLACK OF THE REQUIRING ENDPOINT", ["slack"] + labels, [["buffers"] + [counts[x] for x in labels]]))
+    edges = [0, 10, 15, 20, 30, 50, 100]
+    labels = [f"{low} to {high} ps" for low, high in zip(edges, edges[1:])] + [f"{edges[-1]} ps or more"]
+    counts = collections.Counter(labels[sum(1 for edge in edges[1:] if item["slack"] >= edge)] for item in chosen.values())
+    below = sum(1 for item in chosen.values() if item["slack"] < 0)
+    output.append(table("LEAST SLACK OF THE REQUIRING PATH", ["slack"] + labels + ["negative"],
+                        [["buffers"] + [counts[x] - (below if x == labels[0] else 0) for x in labels] + [below]]))
 
     rows = [[session.replace("_", " "), f"{worst[session][0]:.2f}", worst[session][1], worst[session][2],
              f"{worst[session][3]} to {worst[session][4]}"] for session in SESSIONS]

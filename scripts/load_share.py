@@ -14,12 +14,13 @@ ROOT = Path(__file__).resolve().parent.parent
 MONITOR = ROOT / "scripts" / "load_share.sv"
 MACROS = ["fakeram7_256x256", "fakeram7_256x32", "fakeregfile_128x64"]
 
-# The sign-off's options for the testbench, so that the run is the sign-off's workload. At the build's own
-# optimization the largest generated file did not compile within an hour, so it takes the sign-off's -O1.
+# The sign-off's options for the testbench, so that the run is the sign-off's workload. The bench's main
+# process becomes one 17.6 MB C++ file, which had not compiled after 54 minutes at the build's own
+# optimization nor after 27 minutes at the sign-off's -O1, so it is compiled without optimization.
 BUILD_OPTIONS = ["--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
                  "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--cc", "--main", "--exe", "--build",
                  "--x-initial", "unique", "--x-assign", "unique", "--output-groups", "4", "--output-split-cfuncs", "1000",
-                 "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1"]
+                 "-MAKEFLAGS", "OPT_FAST=-O0 OPT_GLOBAL=-O0"]
 
 # Every monitor must report, so that a bind that matched nothing is not taken for a group that never loads.
 EXPECTED = {
