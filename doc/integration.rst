@@ -252,6 +252,68 @@ latencies are about 32 ps shorter at SS than in release 1.3 (R16: 349.4 ps
 were written again. A top that budgets clock latency from the Liberty views
 should take the grade's own figures, not release 1.2's or 1.3's.
 
+Low-power layout at 1.0 GHz
+---------------------------
+
+The low-power layout ``huasco_sw_lp`` has the function and the cycle
+behaviour of release 1.2 and is a drop-in for the same slot. Its outline,
+pins, pin order and abstract are release 1.1's (``views/huasco_sw.lef``,
+``views/huasco_sw_pins.csv``), its SDC is the 1.0 GHz hand-off SDC of
+``views/``, and its Liberty of each corner and mode is in ``lp/views/``.
+Nothing changes at the ports: the clocks, the budgets, the resets and the
+scan ports are those of release 1.2.
+
+Inside, a clock gate drives each of the 13 macro clock pins. The gate is a
+latch open while the clock is low and an AND gate, and it passes the edges of
+the cycles in which the macro port is used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro clock pin
+     - enable
+     - test enable
+   * - ``clk`` of ``u_buffer_manager.u_bank0`` to ``u_bank3``
+     - the bank's chip enable
+     - ``scan_en``
+   * - ``clk`` of ``u_hopid_unit.u_table``
+     - the table's chip enable
+     - ``scan_en``
+   * - ``rclk`` of ``u_link_low``, ``u_link_high``, ``u_head_desc`` and
+       ``u_tail_desc``
+     - the read enable
+     - ``scan_en``
+   * - ``wclk`` of the same four register files
+     - the write enable
+     - ``scan_en``
+
+No register is gated, so every scan flop shifts as before, and with
+``scan_en`` high every macro sees the scan clock as it did. The top sees no
+latch. Inside the block the timer checks each latch's enable path with time
+borrowing, so the worst setup slack that a flat timing run reports at the
+latches' D pins is 0.0 ps with up to 114 ps borrowed. The real margin is the
+gating check after the latch, +300 ps or more at SS (R18a).
+
+Figures of the low-power layout beside release 1.2 (clean run R18 of
+release 1.5, whose layout equals the in-tree run R18c byte for byte):
+
+=================================== ===================== =====================
+figure                              release 1.2 (R15)     low-power (R18)
+=================================== ===================== =====================
+power on the workload               99.08 mW              71.77 mW
+of which the macros                 52.81 mW              25.61 mW
+setup at registers, func, SS        +32.1 ps              +39.9 ps
+hold, FF                            +9.8 ps               +10.0 ps
+hold buffers                        5,014                 7,319
+``core_clk`` insertion, SS / FF     330.0 / 201.7 ps      344.9 / 207.7 ps
+macro clock pins, SS                inside the registers  329.1 to 340.3 ps
+core/lane crossing skew, SS / FF    34.0 / 17.1 ps        35.0 / 20.6 ps
+core/prot crossing skew, SS / FF    78.0 / 49.0 ps        53.3 / 35.1 ps
+=================================== ===================== =====================
+
+Power is an estimate, like release 1.2's, since the macros have typical
+views only and part of their power comes from the specification.
+
 Port budgets
 ------------
 

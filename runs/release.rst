@@ -1,6 +1,144 @@
 Releases
 ========
 
+Release history
+---------------
+
+We have made six releases of Huasco-SW, and none is signed off. Each
+sign-off ended with the read throughput goal open (release 1.0 also with the
+RTL check's register matching), and each release run, whose bars allow no open
+item, ended in SIGNOFF FAIL. No locked limit was found to misstate the
+requirements.
+
+======= ======= === ==========================================================================
+release commit  run change
+======= ======= === ==========================================================================
+1.0     6eb39e9 R13 first release
+1.1     bbceab4 R14 bank preferences in one packed vector, layout and views rebuilt
+1.2     a16da9d R15 ``POOL_PEAK`` (0x034) as a functional ECO on release 1.1's routed database
+1.3     f75fbec R16 1.1 GHz grade ``huasco_sw_1g1`` beside release 1.2
+1.4     53cb509 R17 grade's core clock port buffer and clock mux as SLVT cells
+1.5     61f3f10 R18 low-power layout ``huasco_sw_lp`` with the 13 macro clocks gated
+======= ======= === ==========================================================================
+
+The RTL of every unit is at full size (``PATHS`` = 8), with the nine macros
+behind wrappers and our own macro models. The Murphi models of the credit loop
+and the buffer-manager pipeline run with ``make model``, outside continuous
+integration. The sections below give each release's
+clean-checkout run, its release run and its own checks, newest first.
+
+Targets by release
+------------------
+
+Release 1.2's figures come from run R15 at a16da9d, and R16 and R17 repeated
+them. The grade's come from R17 at 53cb509. Figures that touch a macro rest on
+its typical-only Liberty and are estimates, and so are power and IR drop,
+which take the macros' power from the specification. The grade's IR analysis
+scales that power by 1.1.
+
+=============================== =============================== =================== ================================ ==========================
+target                          limit                           release 1.2 (R15)   grade, release 1.4 (R17)         source
+=============================== =============================== =================== ================================ ==========================
+setup, func                     period at SS, 5% OCV            +32.1 ps            +38.6 ps                         sign-off
+setup, shift                    period at SS, 5% OCV            +591.9 ps           +507.3 ps                        sign-off
+hold, both modes, SS / FF       0 ps                            +28.3 / +9.8 ps     +27.6 / +9.6 ps                  sign-off
+write throughput                256 Gb/s                        256.00 Gb/s         256.00 Gb/s                      bench, ``workload``
+read throughput                 256 Gb/s                        252.95 Gb/s, open   253.96 Gb/s, open                bench, ``workload``
+first-beat latency              20 core cycles                  20                  20 (RTL and netlist)             bench; ``latency-netlist``
+pick and credit decrement       one core cycle                  36 picks, one cycle 36 picks, one cycle              ``pick-credit``
+pick and credit path, SS        single cycle, met               +108.5 / +33.4 ps   +96.9 / +35.4 ps                 ``pick-credit-path``
+``core_clk`` insertion, SS / FF 350 ps                          330.0 / 201.7 ps    316.6 / 200.5 ps (R16: 349.4 SS) ``measure``
+``lane_clk`` insertion, SS / FF 420 ps                          347.2 / 207.9 ps    325.1 / 203.6 ps                 ``measure``
+``prot_clk`` insertion, SS / FF 420 ps                          387.8 / 237.2 ps    351.6 / 221.6 ps                 ``measure``
+``core_clk`` skew, SS / FF      80 ps                           25.7 / 18.7 ps      22.9 / 15.3 ps                   ``measure``
+crossing skew to lane, SS / FF  80 ps                           34.0 / 17.1 ps      27.2 / 13.1 ps                   ``measure``
+crossing skew to prot, SS / FF  80 ps                           78.0 / 49.0 ps      54.0 / 33.1 ps                   ``measure``
+crossing bounds                 one core period                 1,000 ps            909 ps                           sign-off ``sdc``
+SLVT share                      28%                             2.58%               3.52%                            ``measure``
+hold buffers                                                    5,013 (release 1.1) 5,330                            layout logs
+static IR drop                  3%                              0.87% (6.1 mV)      0.96% (6.7 mV)                   sign-off
+power on the workload                                           99.08 mW            108.64 mW                        sign-off
+DRC                             no error beyond a stock block's 0 markers judged    0 markers judged                 sign-off
+LVS                                                             7 of 7              7 of 7                           sign-off
+line / branch coverage          90%                             99.9% / 99.2%       99.9% / 99.2%                    sign-off
+mutants caught                  85% of 30, 70% of 20            90% / 100%          90% / 100%                       sign-off
+die area                        51,143.4 um2                    51,143.4 um2        51,143.4 um2                     sign-off
+cells after synthesis           50,000 planned                  95,616              96,072                           sign-off
+cells routed                                                    111,569             112,397                          sign-off
+utilization, routed                                             59.29%              59.37%                           ``measure``
+=============================== =============================== =================== ================================ ==========================
+
+The pick and credit paths of the grade are single-cycle, with no multicycle
+exception. Release 1.1's and release 1.3's figures stand beside these in the
+before-and-after tables of runs/eco_pool_peak.rst and runs/speed_grade.rst.
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+Both configurations keep release 1.1's abstract and pin order in ``views/``,
+and each sign-off compares its rebuilt abstract and pin order with them. The
+Liberty of each corner and mode is each build's own, committed and compared by
+the same ``rebuilt`` check. The files of mode ``shift`` end in ``_shift``.
+``views/1g1/`` also holds the grade's hand-off SDC of both modes.
+
+========= ============================================== ============================================== ===========================================================================
+view      release 1.2 (1.0 GHz)                          grade (1.1 GHz)                                check
+========= ============================================== ============================================== ===========================================================================
+GDS       ``build/eco/views/huasco_sw.gds``              ``build/1g1/views/huasco_sw.gds``              sign-off ``drc``, ``lvs``; ``check-views-physical``
+LEF       ``views/huasco_sw.lef``                        the same                                       ``check-views-physical`` (pins, outline, obstructions; test top routed)
+Liberty   ``eco/views/huasco_sw_{ss,ff}.lib``            ``views/1g1/huasco_sw_{ss,ff}.lib``            ``check-views-timing`` (scratch top; arcs against flat timing)
+netlist   ``build/eco/views/huasco_sw.v``                ``build/1g1/views/huasco_sw.v``                ``check-views-physical``
+SPEF      ``build/eco/views/huasco_sw_{slow,fast}.spef`` ``build/1g1/views/huasco_sw_{slow,fast}.spef`` ``check-views-physical``
+SDC       ``views/huasco_sw_{func,shift}.sdc``           ``views/1g1/huasco_sw_{func,shift}.sdc``       ``check-views-timing`` (no unconstrained port, budgets equal to the limits)
+pin order ``views/huasco_sw_pins.csv``                   the same                                       ``check-views-physical``
+========= ============================================== ============================================== ===========================================================================
+
+The integration notes say what the router top must do and may assume, what
+``POOL_PEAK`` means for firmware, and what differs at the grade.
+
+Release 1.5
+-----------
+
+Release 1.5 of Huasco-SW is commit 61f3f10, built by run R18. It adds the
+low-power layout ``huasco_sw_lp``: release 1.2's function laid out again at
+1.0 GHz with a clock gate on each of the 13 macro clock pins
+(``runs/power.rst``). Its power on the sign-off's workload is 71.77 mW
+against release 1.2's 99.08 mW and its goal of at most 89.0 mW. Its abstract
+and pin order are release 1.1's, and its Liberty views are in ``lp/views/``.
+Release 1.2 stays the 1.0 GHz hand-off, since neither layout is **signed
+off**: the read goal is open in both.
+
+Clean-checkout run
+^^^^^^^^^^^^^^^^^^
+
+R18 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of 61f3f10,
+run with an empty environment (``env -i`` with ``PATH`` and a fresh ``HOME``)
+and seen to its end, 121 minutes, exit status 1, from the two killed sign-offs.
+
+* ``make final`` rebuilt release 1.1's routed DEF byte for byte (923d29b0),
+  the ECO stage release 1.2's ECO DEF (5bcb9aed), the grade's chain R17's
+  grade DEF (64d87e37), and the low-power chain the in-tree DEF of R18c
+  (f3a1c7f3).
+* The low-power sign-off: SIGNOFF OPEN, 27 checks passing, only ``goals``
+  open (read 252.95 Gb/s), ``rebuilt`` 6 of 6, ``record`` written.
+* The ECO's and the grade's sign-offs were killed by the kernel when the
+  machine ran out of memory, with a release run of the low-power layout
+  beside the three sign-offs. They wrote no report. Their DEFs equal R17's, so
+  R17's sign-offs of them stand.
+* ``make eco-own-checks``, ``make grade-own-checks`` and ``make
+  lp-own-checks``: every check passed in all three.
+
+Release run of the low-power layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/huasco_sw_lp.toml --release`` ran in the tree on the
+build of R18c, whose DEF R18 rebuilt byte for byte, while R18 ran. By the time this record was written,
+20 checks had passed (among them ``rebuilt``, ``equiv``, ``rtl``, ``slack``,
+``power``, ``ir``, ``gatesim`` and ``drc``) and none had failed. ``record``
+must fail in it, since ``runs/signoff.csv`` had no low-power rows when it
+started, and ``goals`` for the read goal, so its verdict can only be SIGNOFF
+FAIL.
+
 Release 1.4
 -----------
 
@@ -67,6 +205,17 @@ bars allow no open item, so the read goal fails it, and the grade is not
 signed off. The release run was not repeated on the ECO, whose layout and
 figures equal R15's.
 
+Continuous integration
+^^^^^^^^^^^^^^^^^^^^^^
+
+From commit 8dfe7a5 ``make ci`` runs three parts side by side (function,
+layout and grade), each with four threads and its own log. ``bash .ci/run``
+passed in a clean clone of 8dfe7a5 with an empty ``HOME`` in 12 minutes
+15 seconds, with the machine otherwise nearly idle (a few bench runs of
+seconds each). In a clean clone of 3a7f67b it passed in 11 minutes 44 seconds
+on seven cores, beside the release run of the grade. The function part is the
+longest.
+
 Release 1.3
 -----------
 
@@ -76,6 +225,14 @@ again from synthesis at a 909 ps core period, for the same slot
 (runs/speed_grade.rst). Release 1.2 is rebuilt unchanged beside it. Neither is
 **signed off**: both sign-offs ended in SIGNOFF OPEN with the read goal as
 their only open item.
+
+The grade reads its periods from one table, ``constraints/periods.sdc``, and
+its layout settings from ``flow/grade_1g1.mk``, and ``make GRADE=1g1 ...``
+builds it in ``build/1g1``. Its SDC defines ``hclk`` at five core periods
+(4.545 ns, tighter than 5.0), because at 5.0 ns the timer found no common
+period with the 909 ps core clock (design review G1). The 1.0 GHz build is not
+changed by this. Its constraints read identically, and R16 and R17 rebuilt
+release 1.1's routed DEF and release 1.2's ECO DEF byte for byte.
 
 Clean-checkout run
 ^^^^^^^^^^^^^^^^^^
@@ -131,6 +288,9 @@ that R16 wrote. The release bars allow no open item, so the read goal fails
 it, and the grade is not signed off. The release run was not repeated on the
 ECO, whose figures equal R15's (release 1.2 above).
 
+Continuous integration (``bash .ci/run``) passed in a clean clone of 19a1b40
+in 32 minutes, with its steps run one after the other.
+
 Release 1.2
 -----------
 
@@ -140,6 +300,21 @@ database of release 1.1 (runs/eco_pool_peak.rst). The block is **not signed
 off**: the ECO's sign-off ended in SIGNOFF OPEN with one open item, the read
 throughput goal, which the ECO does not touch, and release 1.2 is made from
 R15's ECO database.
+
+The ECO takes the cones of the changed and new registers from the patched
+netlist into the database, places only the new cells and routes the changed
+nets again (``signoff/huasco_sw_eco.toml``, with a ``[frozen]`` table on
+release 1.1's DEF). Its frozen figures were 677 cells added, 310 removed, none
+resized or moved, and 2,246 nets rerouted. The RTL and testbench changes are
+patches in ``eco/``, which make applies to copies under ``build/eco/src`` and
+``build/1g1/eco/src``. The picture of the ECO's layout is
+``doc/images/huasco_sw_routed.png``.
+
+The review of ``POOL_PEAK`` has rows E1 to E8. E1 is reconciled in the
+documents. E3, E4 and E8 concern AHB and reset behaviour of release 1.1 and
+stay open, and the SNAPSHOT cases of E1 are not tested, since the testbench is
+frozen. The rules at the snapshot boundary rest on the equivalence and RTL
+proofs, not on a test (E2).
 
 Clean-checkout run
 ^^^^^^^^^^^^^^^^^^
@@ -207,6 +382,10 @@ read throughput goal, and release 1.1 is made from R14's routed database.
 Against release 1.0 it changes the declaration of the bank preferences (one
 packed vector, same function), with which the sign-off's RTL check proves
 every register, and the layout and views rebuilt from that RTL.
+
+Release 1.1 can still be built from the tree. ``make signoff-frozen`` builds it
+to GDS and runs its own sign-off (``signoff/huasco_sw.toml``, with its views in
+``views/``) and its own checks, as run R14 did.
 
 Clean-checkout run
 ^^^^^^^^^^^^^^^^^^

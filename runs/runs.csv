@@ -39,3 +39,5 @@ R17a,2026-12-25,53cb509,signoff,38.6,0,9.6,,0,16560,112397,"1.1 GHz grade with t
 R17,2026-12-25,53cb509,signoff,38.6,0,9.6,,0,16560,112397,"clean-checkout make signoff, both chains side by side, 104 minutes, exit 0: 1.1 GHz grade SIGNOFF OPEN (28 passed, only the read goal open, 253.96 Gb/s), layout byte-identical to R17a; core_clk insertion SS 316.6 ps; power 108.64 mW; release 1.2 SIGNOFF OPEN with R15 figures; release 1.4"
 R18a,2026-12-25,3e3643c,signoff,39.9,0,8.2,,0,16620,113485,"low-power layout: 13 macro clock pins gated by their access enables (latch and AND gate), synthesis to GDS at the 1.0 GHz constraints; same routed DEF 80d87bf8 at 4 and 8 threads; sign-off in a scratch worktree passed every check it reached (slack with +39.9 ps at registers, the gate latches' D pins at 0.0 ps by borrowing) and stopped on a full disk in the timing audits; power 71.73 mW (R15 99.08); 6802 hold buffers (R15 5014); FF hold +8.2 ps at a pool bank's write-data pin"
 R18b,2026-12-25,uncommitted,final,,,10.0,,,,,"low-power layout with the post-route hold margin at 10 ps: worst hold 9.7 ps on the router's wires before the ECO and 10.0 after, 560 cells added; 7293 hold buffers on the router's parasitics; not signed off, since the sign-off's parasitics had given 1.5 ps less than the router's on R18a's worst pin"
+R18c,2026-12-25,61f3f10,signoff,39.9,0,10.0,,0,16651,114002,"low-power layout with the post-route hold margin at 12 ps (DEF f3a1c7f3): +11.3 ps hold on the router's wires, 586 cells added by the ECO; sign-off slack check: hold +10.0 ps at FF (a pool bank's write-data pin), setup +39.9 ps at registers; 7319 hold buffers; make measure passes (core_clk insertion SS 344.9 ps, crossing skew SS 35.0/53.3 ps, FF 20.6/35.1 ps)"
+R18,2026-12-25,61f3f10,signoff,39.9,0,10.0,,0,16651,114002,"clean-checkout make signoff, three chains, 121 minutes, exit 1: all four DEFs rebuilt (three byte-identical to R17, the low-power one to R18c); low-power layout SIGNOFF OPEN (27 passed, only the read goal open, 252.95 Gb/s), power 71.77 mW, IR 0.36%, own checks pass; ECO and grade sign-offs killed by the kernel out of memory beside an in-tree release run, their own checks pass; release 1.5"

@@ -53,3 +53,21 @@ huasco_sw_eco,setup_slack_ns,0.032109
 huasco_sw_eco,synth_cells,95616
 huasco_sw_eco,timed_endpoints,94417
 huasco_sw_eco,wire_length_um,863758
+huasco_sw_lp,bench_first_beat_cycles,20
+huasco_sw_lp,bench_read_gbps,252.95
+huasco_sw_lp,bench_short_read_gbps,255.12
+huasco_sw_lp,bench_short_write_gbps,256
+huasco_sw_lp,bench_write_gbps,256
+huasco_sw_lp,cell_area_um2,16650.5
+huasco_sw_lp,core_area_um2,49191.8
+huasco_sw_lp,die_area_um2,51143.4
+huasco_sw_lp,excepted_endpoints,170
+huasco_sw_lp,exceptions,14
+huasco_sw_lp,hold_slack_ns,0.009994
+huasco_sw_lp,max_delays_ns,1
+huasco_sw_lp,period_ns,1
+huasco_sw_lp,power_mw,71.7672
+huasco_sw_lp,setup_slack_ns,0
+huasco_sw_lp,synth_cells,96033
+huasco_sw_lp,timed_endpoints,94448
+huasco_sw_lp,wire_length_um,856495

@@ -362,6 +362,36 @@ into ``runs/signoff.csv`` and rewrote the ECO's with equal figures.
 The ECO's figures equal R15's, now with the refined testbench patch of commit
 664ca0b, which had not had a clean run before.
 
+R18: release 1.5
+----------------
+
+R18 ran ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+61f3f10, with an empty environment, in 121 minutes and with exit status 1,
+with three chains side by side: release 1.1 to GDS with the ECO, the
+grade, and the new low-power layout (``runs/power.rst``). All four routed DEFs
+were built, the first three byte for byte as in R17. The low-power sign-off
+ended in SIGNOFF OPEN with only the read goal open.
+
+.. code-block:: text
+
+   SIGNOFF OPEN huasco_sw_lp (not signed off): 27 passed; open: goals;
+           not applicable: lock, frozen, antenna, levels, faults, record
+   figures: bench_read_gbps=252.95 power_mw=71.767 period_ns=1
+            setup_slack_ns=0 hold_slack_ns=0.009994
+
+``setup_slack_ns`` is 0 because the clock-gate latches borrow time at their
+D pins. The worst setup at registers is +39.9 ps at SS in ``func``, and the
+gating checks after the latches pass with +300 ps or more.
+
+The ECO's and the grade's sign-offs did not finish. The kernel killed both
+when the machine ran out of memory (47 GB), with an in-tree release run of the
+low-power layout beside the three sign-offs, each of which held about 8 GB.
+They wrote no report, and their rows in ``runs/signoff.csv`` stay R17's. Their
+layouts are R17's byte for byte, so R17's sign-offs of them stand. The fault
+was ours: four sign-offs must not run side by side on this machine. The own
+checks of all three layouts passed, and ``runs/signoff.csv`` got the
+low-power rows by ``--record``.
+
 R17: release 1.4
 ----------------
 
