@@ -33,7 +33,9 @@ macro                           52.81     36.21 Liberty, 16.60 specified
 sequential                      26.73     22,475 flops
 clock                           11.32     tree buffers, inverters and wire
 combinational                   8.22      logic, hold and repair buffers
-internal / switching / leakage  66.77 / 14.49 / 1.22
+internal                        66.77
+switching                       14.49
+leakage                         1.22
 =============================== ========= =====================================
 
 The clock network splits into the tree and the pins it drives. The tree's
