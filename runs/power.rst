@@ -289,7 +289,10 @@ Not done
 
 * No register group is gated. The estimates above (about 11 mW more) stand
   unmeasured.
-* The hold buffers grew from 5,014 (R15) to 6,802 in R18a, most of them in the
-  functional class required at FF func. We have not found the cause. The
-  other three classes changed by less than 30%.
+* The hold buffers grew from 5,014 (R15) to 7,319 (R18). The crossing class
+  required in mode ``shift`` grew most, from 2,596 to 4,305 buffers: lane and
+  prot registers launching into core registers on one scan clock. The core
+  tree's latest register is 15 ps later than in R15 (344.9 against 330.0 ps
+  at SS), which would widen those hold windows, but we have not shown that
+  this is the cause. The target asked for fewer, so this stays open.
 * No sizing recovery, tree resizing or bus-driver stage was tried.
