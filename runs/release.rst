@@ -122,8 +122,8 @@ and seen to its end, 121 minutes, exit status 1, from the two killed sign-offs.
 * The low-power sign-off: SIGNOFF OPEN, 27 checks passing, only ``goals``
   open (read 252.95 Gb/s), ``rebuilt`` 6 of 6, ``record`` written.
 * The ECO's and the grade's sign-offs were killed by the kernel when the
-  machine ran out of memory, with a release run of the low-power layout
-  beside the three sign-offs. They wrote no report. Their DEFs equal R17's, so
+  machine ran out of memory, with a release run of the low-power layout and
+  a CI run beside the three sign-offs. They wrote no report. Their DEFs equal R17's, so
   R17's sign-offs of them stand.
 * ``make eco-own-checks``, ``make grade-own-checks`` and ``make
   lp-own-checks``: every check passed in all three.

@@ -384,11 +384,12 @@ D pins. The worst setup at registers is +39.9 ps at SS in ``func``, and the
 gating checks after the latches pass with +300 ps or more.
 
 The ECO's and the grade's sign-offs did not finish. The kernel killed both
-when the machine ran out of memory (47 GB), with an in-tree release run of the
-low-power layout beside the three sign-offs, each of which held about 8 GB.
+when the machine ran out of memory (47 GB), at about 11:11 and 11:20, with an
+in-tree release run of the low-power layout and a CI run in a clean clone
+beside the three sign-offs, each of which held about 8 GB.
 They wrote no report, and their rows in ``runs/signoff.csv`` stay R17's. Their
 layouts are R17's byte for byte, so R17's sign-offs of them stand. The fault
-was ours: four sign-offs must not run side by side on this machine. The own
+was ours: nothing else may run beside ``make signoff`` on this machine. The own
 checks of all three layouts passed, and ``runs/signoff.csv`` got the
 low-power rows by ``--record``.
 

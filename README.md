@@ -128,8 +128,8 @@ synthesis to GDS with their views, sign-offs and own checks. It runs outside
 CI and took 121 minutes in R18. `make signoff-frozen` builds and signs off
 release 1.1 alone. Layout, view and check targets take `GRADE=1g1` for the
 grade and `VARIANT=lp` for the low-power layout, and `make help` lists the
-main targets. Four sign-offs side by side need more than the machine's 47 GB
-of memory, so run no other sign-off beside `make signoff`.
+main targets. Its three sign-offs take most of the machine's 47 GB of
+memory, so run nothing else beside it.
 
 The project needs the installed `signoff` command, which judges every result.
 Only its SIGNOFF PASS counts as a sign-off. CI also needs make, Python 3, a
