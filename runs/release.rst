@@ -132,12 +132,19 @@ Release run of the low-power layout
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``signoff run signoff/huasco_sw_lp.toml --release`` ran in the tree on the
-build of R18c, whose DEF R18 rebuilt byte for byte, while R18 ran. By the time this record was written,
-20 checks had passed (among them ``rebuilt``, ``equiv``, ``rtl``, ``slack``,
-``power``, ``ir``, ``gatesim`` and ``drc``) and none had failed. ``record``
-must fail in it, since ``runs/signoff.csv`` had no low-power rows when it
-started, and ``goals`` for the read goal, so its verdict can only be SIGNOFF
-FAIL.
+build of R18c, whose DEF R18 rebuilt byte for byte, while R18 ran, at -j 3. It took about two hours
+and ended in SIGNOFF FAIL on ``goals`` alone, the read goal, since the
+release bars allow no listed item. 29 checks passed, ``record`` 20 of 20
+against the low-power rows that R18 had just written to ``runs/signoff.csv``
+(copied into the tree before the check ran).
+
+.. code-block:: text
+
+   FAIL  goals        5 of 6 items passed
+           fail bench_read_gbps: 252.95 (at least 256)
+   PASS  record       20 of 20 items passed
+   SIGNOFF FAIL huasco_sw_lp (not signed off): 29 passed; failed: goals;
+           not applicable: frozen, antenna, levels, faults
 
 Release 1.4
 -----------
