@@ -4,9 +4,9 @@ BUILD = build
 THREADS ?= 4
 
 # SPEED GRADE AND LOW-POWER LAYOUT
-# GRADE=1g1 builds the 1.1 GHz grade in build/1g1: the patched RTL of the ECO from synthesis to GDS, with the
-# grade's mode constraints (constraints/func_1g1.sdc) and layout settings (flow/grade_1g1.mk).
-# VARIANT=lp builds the low-power layout in build/lp: the ECO's RTL with the clock gates of lp/rtl.patch, from
+# GRADE=1g1 builds the 1.1 GHz grade in build/1g1: the RTL from synthesis to GDS, with the grade's mode
+# constraints (constraints/func_1g1.sdc) and layout settings (flow/grade_1g1.mk).
+# VARIANT=lp builds the low-power layout in build/lp: the RTL with the clock gates of lp/rtl.patch, from
 # synthesis to GDS with the 1.0 GHz constraints and the layout settings of flow/lp.mk. A grade is the variant
 # of its own name. Only GRADE picks the constraints, and VARIANT the folder, the sources and the settings.
 GRADE ?=
@@ -20,14 +20,12 @@ FUNC_SDC  = constraints/func$(GRADE_SUFFIX).sdc
 SHIFT_SDC = constraints/shift$(GRADE_SUFFIX).sdc
 
 # SOURCES
-# A grade reads the ECO's patched copy in its own folder. The low-power layout reads a copy of its own, to
-# which lp/rtl.patch adds the clock-gate wrapper.
+# A grade reads rtl/ as it stands. The low-power layout reads a copy of its own, to which lp/rtl.patch adds
+# the clock-gate wrapper.
 ifneq ($(GRADE),)
 ifneq ($(VARIANT),$(GRADE))
 $(error VARIANT=$(VARIANT) cannot be built at GRADE=$(GRADE))
 endif
-PATCHED_DIR  = $(BUILD)/eco/src
-PATCHED_COPY = eco-sources
 else ifeq ($(VARIANT),lp)
 PATCHED_DIR  = $(LP_SRC)
 PATCHED_COPY = lp-sources
@@ -132,7 +130,6 @@ equivalence-broken:
 -include flow/views.mk
 -include flow/timing_views.mk
 include flow/gatesim.mk
--include flow/eco.mk
 -include flow/grade.mk
 -include flow/low_power.mk
 
@@ -141,36 +138,33 @@ include flow/gatesim.mk
 views: views-physical views-timing
 
 # SIGN-OFF
-# From a clean checkout, make signoff runs three chains side by side. One builds the frozen design to GDS,
-# applies the ECO and signs the ECO off (flow/eco.mk). The second builds the 1.1 GHz grade from synthesis to
-# GDS and signs it off (flow/grade.mk), and the third does the same for the low-power layout
-# (flow/low_power.mk). The frozen design's own sign-off is signoff-frozen: the layout to GDS, the hand-off
-# views, the whole sign-off and the project's own checks on the routed design. Every step after the layout
-# runs even when an earlier one fails, and the target fails if any did.
+# From a clean checkout, make signoff runs three chains side by side: the 1.0 GHz layout, the 1.1 GHz grade
+# (flow/grade.mk) and the low-power layout (flow/low_power.mk). Each builds its layout from synthesis to GDS,
+# then its hand-off views, its whole sign-off and the project's own checks on the routed design. Every step
+# after the layout runs even when an earlier one fails, and the chain fails if any did.
 #
 # Every chain keeps the thread count that its layout was built with, because the router repeats a layout
-# exactly only at a fixed count. The frozen design and the ECO run 4 threads on cores 0 to 3 and the grade 8
-# on cores 4 to 11 (ECO_CPUS, GRADE_CPUS). The low-power chain runs 8 threads on the last three cores
-# (LP_CPUS), which it shares with the gate-level simulations, so its layout takes longer than the grade's.
-# The sign-off runs themselves are not pinned.
+# exactly only at a fixed count. The 1.0 GHz layout runs 4 threads on cores 0 to 3 and the grade 8 on cores
+# 4 to 11 (BASE_CPUS, GRADE_CPUS). The low-power chain runs 8 threads on the last three cores (LP_CPUS),
+# which it shares with the gate-level simulations, so its layout takes longer than the grade's. The sign-off
+# runs themselves are not pinned.
 OWN_CHECKS = check-floorplan measure scan-shift reset-x latency-netlist pick-credit pick-credit-path \
     check-views-physical check-views-timing
-ECO_CPUS = 0-3
+BASE_CPUS = 0-3
 
-.PHONY: signoff signoff-eco-chain signoff-grade-chain signoff-lp-chain signoff-frozen own-checks
+.PHONY: signoff signoff-base-chain signoff-grade-chain signoff-lp-chain base-signoff own-checks
 # The chains run as jobs of the shell rather than of make, since the layout flow's own makefile must run
 # serially and a parallel make would hand its sub-makes a job server.
 signoff:
-	$(MAKE) signoff-eco-chain & eco=$$!; \
+	$(MAKE) signoff-base-chain & base=$$!; \
 	$(MAKE) signoff-lp-chain & lp=$$!; \
 	status=0; $(MAKE) signoff-grade-chain || status=1; \
-	wait $$eco || status=1; \
+	wait $$base || status=1; \
 	wait $$lp || status=1; \
 	exit $$status
 
-signoff-eco-chain:
-	$(MAKE) final CPUS=$(ECO_CPUS)
-	$(MAKE) eco-signoff CPUS=$(ECO_CPUS)
+signoff-base-chain:
+	$(MAKE) base-signoff CPUS=$(BASE_CPUS)
 
 signoff-grade-chain:
 	$(MAKE) grade-signoff
@@ -178,7 +172,7 @@ signoff-grade-chain:
 signoff-lp-chain:
 	$(MAKE) lp-signoff
 
-signoff-frozen:
+base-signoff:
 	$(MAKE) final
 	status=0; \
 	$(MAKE) views || status=1; \
@@ -205,8 +199,7 @@ model:
 #  - layout: synthesis, placement with the scan chains, the floorplan and flow checks and their failure
 #    cases, equivalence of the placed netlist with the RTL and of a broken netlist, and the early sign-off
 #    on the placed DEF.
-#  - grade: the period table's failure case, the 1.1 GHz grade's placement and its early sign-off, then the
-#    ECO's testbench on the patched RTL.
+#  - grade: the period table's failure case, the 1.1 GHz grade's placement and its early sign-off.
 #  - lp: the low-power layout's placement and its early sign-off.
 # Each step of a part stops that part when it fails.
 SIGNOFF = signoff run signoff/$(TOP).toml
@@ -250,8 +243,6 @@ ci-grade:
 	$(MAKE) check-periods-broken
 	$(MAKE) grade-place GRADE_THREADS=$(THREADS) GRADE_CPUS=$(CPUS)
 	$(GRADE_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/grade_early --early build/$(GRADE_NAME)/place/$(TOP)_placed.def
-	$(MAKE) eco-sources
-	$(ECO_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/eco_function --only lock,design,bench
 
 ci-lp:
 	$(MAKE) lp-place LP_THREADS=$(THREADS) LP_CPUS=$(CPUS)
@@ -262,10 +253,9 @@ ci-lp:
 help:
 	@echo "Sign-off and continuous integration"
 	@echo "  ci                      function, layout, grade and lp parts side by side, as bash .ci/run calls it"
-	@echo "  signoff                 from a clean checkout: the ECO, grade and low-power chains side by side, with their sign-offs"
-	@echo "  signoff-frozen          release 1.1 to GDS, its views, sign-off and own checks"
+	@echo "  signoff                 from a clean checkout: the 1.0 GHz, grade and low-power chains side by side, with their sign-offs"
+	@echo "  base-signoff            the 1.0 GHz layout to GDS, its views, sign-off and own checks"
 	@echo "  own-checks              the project's own checks on the routed design"
-	@echo "  eco-signoff             the ECO's layout, views, sign-off and own checks"
 	@echo "  grade-signoff           the grade's layout, views, sign-off and own checks"
 	@echo "  lp-signoff              the low-power layout's layout, views, sign-off and own checks"
 	@echo ""
@@ -296,14 +286,6 @@ help:
 	@echo "  pick-credit-path        timing of the pick and credit paths at SS"
 	@echo "  CHECK-broken            failure case of each check above and of equivalence and check-flow"
 	@echo ""
-	@echo "ECO (release 1.2)"
-	@echo "  eco-sources             patched copies of the RTL and testbench in build/eco/src"
-	@echo "  eco-synth, eco-cones    synthesis of the patched RTL, then the changed cones"
-	@echo "  eco-final               the ECO on release 1.1's routed database"
-	@echo "  eco-views               the ECO's hand-off views"
-	@echo "  update-eco-views        copy the ECO's Liberty views into eco/views/"
-	@echo "  eco-own-checks          own checks on the ECO's layout"
-	@echo ""
 	@echo "1.1 GHz grade"
 	@echo "  grade-place             the grade's placement"
 	@echo "  grade-final             the grade from synthesis to GDS in build/1g1"
@@ -311,12 +293,11 @@ help:
 	@echo "  update-grade-views      copy the grade's Liberty views into views/1g1/"
 	@echo "  grade-own-checks        own checks on the grade's layout"
 	@echo "  grade-picture           picture of the grade's routed layout"
-	@echo "  grade-plan              timing by endpoint class on release 1.2's layout"
 	@echo "  grade-classes           timing by endpoint class on the grade's layout"
 	@echo "  check-periods-broken    the period table must refuse an hclk without a common period"
 	@echo ""
 	@echo "Low-power layout at 1.0 GHz"
-	@echo "  lp-sources              RTL and testbench with the ECO's patches and lp/rtl.patch in build/lp/src"
+	@echo "  lp-sources              RTL and testbench with lp/rtl.patch in build/lp/src"
 	@echo "  lp-place, lp-final      placement, and synthesis to GDS, in build/lp"
 	@echo "  lp-views                the low-power layout's hand-off views"
 	@echo "  update-lp-views         copy its Liberty views into lp/views/"

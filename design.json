@@ -80,7 +80,7 @@
       "+test=reset_ahb",
       "+test=reset_both",
       "+test=reset_handshake",
-      "+test=route",
+      "+test=route,pool_peak",
       "+test=incast",
       "+test=credits",
       "+test=phase",

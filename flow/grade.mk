@@ -1,7 +1,6 @@
 # SPEED GRADE
 # The grade's chain calls make again with GRADE set, so that every folder lies under build/1g1 and every step
-# and check reads the grade's constraints. It needs the patched sources only, not the frozen design's layout,
-# so it runs beside the frozen design and the ECO on cores of its own.
+# and check reads the grade's constraints. It runs beside the other chains on cores of its own.
 GRADE_NAME    = 1g1
 GRADE_THREADS = 8
 GRADE_CPUS    = 4-11
@@ -9,12 +8,7 @@ GRADE_MAKE    = $(MAKE) GRADE=$(GRADE_NAME) THREADS=$(GRADE_THREADS) CPUS=$(GRAD
 GRADE_SIGNOFF = signoff run signoff/$(TOP)_$(GRADE_NAME).toml
 
 # OWN CHECKS ON THE GRADE
-# The frozen design's checks on the grade's layout and netlist, with the patched testbench where a check runs it.
-GRADE_SRC = build/$(GRADE_NAME)/eco/src
-GRADE_BENCH_FILES = $(GRADE_SRC)/rtl/huasco_pkg.sv $(addprefix $(GRADE_SRC)/tb/,bench_pkg.sv packet.sv ahb_request.sv \
-    ref_model.sv adapter_source.sv adapter_sink.sv ahb_master.sv huasco_sw_tb.sv)
-GRADE_PICK_FILES = $(GRADE_SRC)/rtl/huasco_pkg.sv $(GRADE_SRC)/tb/bench_pkg.sv $(GRADE_SRC)/tb/gate/pick_credit_tb.sv
-GRADE_CHECK_VARS = BENCH_FILES="$(GRADE_BENCH_FILES)" PICK_FILES="$(GRADE_PICK_FILES)"
+# The 1.0 GHz layout's checks on the grade's layout and netlist.
 
 .PHONY: grade-place grade-final grade-views update-grade-views grade-own-checks grade-signoff grade-picture \
     check-periods-broken
@@ -37,7 +31,7 @@ grade-picture:
 
 grade-own-checks:
 	status=0; \
-	for check in $(OWN_CHECKS); do $(GRADE_MAKE) $$check $(GRADE_CHECK_VARS) || { echo "own check failed: $$check"; status=1; }; done; \
+	for check in $(OWN_CHECKS); do $(GRADE_MAKE) $$check || { echo "own check failed: $$check"; status=1; }; done; \
 	exit $$status
 
 # SIGN-OFF OF THE GRADE
@@ -50,19 +44,14 @@ grade-signoff:
 	exit $$status
 
 # TIMING BY CLASS
-# Endpoints by class at the grade's periods, one corner and mode a session. grade-plan reads release 1.2's
-# routed database, grade-classes the grade's own.
+# Endpoints by class at the grade's periods on the grade's routed database, one corner and mode a session.
 classes_run = for corner in SS FF; do for mode in func shift; do \
     CLASSES_CORNER=$$corner CLASSES_MODE=$$mode CLASSES_ODB=$(1) CLASSES_SPEF=$(2) CLASSES_DIR=$(3) \
     FLOW_HOME=$(FLOW_HOME) $(PIN) $(ROUTER) -no_init -no_splash -threads 4 -exit scripts/timing_classes.tcl \
     > $(3)/$${corner}_$$mode.log 2>&1 || { tail -5 $(3)/$${corner}_$$mode.log; exit 1; }; done; done; \
     cat $(3)/summary.txt
 
-.PHONY: grade-plan grade-classes
-grade-plan:
-	mkdir -p build/$(GRADE_NAME)/plan/classes
-	$(call classes_run,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,build/$(GRADE_NAME)/plan/classes)
-
+.PHONY: grade-classes
 grade-classes:
 	mkdir -p build/$(GRADE_NAME)/classes
 	$(call classes_run,build/$(GRADE_NAME)/place/results/asap7/$(TOP)/base/6_final.odb,build/$(GRADE_NAME)/place/results/asap7/$(TOP)/base/6_final.spef,build/$(GRADE_NAME)/classes)

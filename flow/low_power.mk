@@ -1,6 +1,6 @@
 # LOW-POWER LAYOUT
-# The low-power chain calls make again with VARIANT set, so that every folder lies under build/lp. It needs
-# its own patched sources only, not the frozen design's layout, so it runs beside the other chains.
+# The low-power chain calls make again with VARIANT set, so that every folder lies under build/lp. It runs
+# beside the other chains.
 LP_NAME    = lp
 LP_THREADS = 8
 LP_CPUS    = 12-14
@@ -8,12 +8,12 @@ LP_MAKE    = $(MAKE) VARIANT=$(LP_NAME) THREADS=$(LP_THREADS) CPUS=$(LP_CPUS)
 LP_SIGNOFF = signoff run signoff/$(TOP)_$(LP_NAME).toml
 
 # SOURCES
-# rtl/ and tb/ with the ECO's patches and then the clock gates. The copy is made again whenever the content
+# rtl/ and tb/ with the clock gates. The copy is made again whenever the content
 # of a source or of a patch changes. A missing patch stops it, and so does a clock-gate patch that leaves out
 # the wrapper, which synthesis replaces by flow/cells/clock_gate.sv.
 LP_BUILD     = build/$(LP_NAME)
 LP_SRC       = $(LP_BUILD)/src
-LP_PATCHES   = $(ECO_PATCHES) lp/rtl.patch
+LP_PATCHES   = lp/rtl.patch
 LP_ADDED_RTL = clock_gate.sv
 
 .PHONY: lp-sources lp-place lp-final lp-views update-lp-views lp-own-checks lp-signoff lp-picture
@@ -48,8 +48,8 @@ lp-picture:
 	$(LP_MAKE) final-picture
 
 # OWN CHECKS ON THE LOW-POWER LAYOUT
-# The frozen design's checks on the low-power layout and netlist, with the patched testbench where a check
-# runs it.
+# The 1.0 GHz layout's checks on the low-power layout and netlist, with the patched copy's testbench where a
+# check runs it.
 LP_BENCH_FILES = $(LP_SRC)/rtl/huasco_pkg.sv $(addprefix $(LP_SRC)/tb/,bench_pkg.sv packet.sv ahb_request.sv \
     ref_model.sv adapter_source.sv adapter_sink.sv ahb_master.sv huasco_sw_tb.sv)
 LP_PICK_FILES = $(LP_SRC)/rtl/huasco_pkg.sv $(LP_SRC)/tb/bench_pkg.sv $(LP_SRC)/tb/gate/pick_credit_tb.sv

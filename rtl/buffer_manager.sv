@@ -48,7 +48,8 @@ module buffer_manager
 
   // STATISTICS
   output logic                              cell_written,
-  output logic                              cell_read
+  output logic                              cell_read,
+  output logic [POOL_COUNT_W-1:0]           pool_in_use
 );
 
   localparam int HEAD_W = NCELLS_W + CELL_ADDR_W;   // link and head words
@@ -833,6 +834,25 @@ module buffer_manager
     end else begin
       cell_written <= |cell_take;
       cell_read <= |rd_grant;
+    end
+  end
+
+  // POOL OCCUPANCY
+  // Rows taken and not yet returned, from the free counts of the four banks.
+  // The sum takes two register stages, so pool_in_use gives the occupancy of
+  // the cycle two before.
+  logic [ROW_W+1:0] free_low;   // banks 0 and 1
+  logic [ROW_W+1:0] free_high;  // banks 2 and 3
+
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      free_low <= 10'(2 * ROWS);
+      free_high <= 10'(2 * ROWS);
+      pool_in_use <= '0;
+    end else begin
+      free_low <= 10'(bank_free[0]) + 10'(bank_free[1]);
+      free_high <= 10'(bank_free[2]) + 10'(bank_free[3]);
+      pool_in_use <= POOL_COUNT_W'(POOL_CELLS) - POOL_COUNT_W'(free_low) - POOL_COUNT_W'(free_high);
     end
   end
 

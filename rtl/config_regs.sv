@@ -40,7 +40,8 @@ module config_regs
   input  logic                                cell_read,
   input  logic [ADAPTERS*DROP_REASONS-1:0]    drop_event,
   input  logic [ADAPTERS-1:0]                 pad_event,
-  input  logic [ADAPTERS-1:0]                 trunc_event
+  input  logic [ADAPTERS-1:0]                 trunc_event,
+  input  logic [POOL_COUNT_W-1:0]             pool_in_use
 );
 
   localparam int WORD_W = 32;
@@ -52,6 +53,7 @@ module config_regs
   localparam int STAT_PADDED = 7;
   localparam int STAT_TRUNCATED = 8;
   localparam int STAT_FIRST_WORD = 4;  // CELLS_WRITTEN at 0x010
+  localparam int POOL_PEAK_WORD = 13;  // POOL_PEAK at 0x034
   localparam logic [WORD_W-1:0] WEIGHTS_RESET = 32'h0101_0101;
   localparam logic [CELL_LIMIT_W-1:0] CELL_LIMIT_RESET = 10'd64;
 
@@ -119,6 +121,7 @@ module config_regs
   // The register selects are decoded one cycle ahead, so the read multiplexer
   // and the write enables start from flops.
   logic                hit_snapshot;
+  logic                hit_peak;
   logic                hit_route;
   logic                access_error;
   logic [STATS-1:0]    stat_select;
@@ -128,6 +131,7 @@ module config_regs
   logic                aligned;
   logic                snapshot_next;
   logic                stats_next;
+  logic                peak_next;
   logic                weights_next;
   logic                route_next;
   logic                path_next;
@@ -137,6 +141,7 @@ module config_regs
   assign stats_next = aligned && command_addr[11:6] == 6'h00
                    && command_stat >= 4'(STAT_FIRST_WORD)
                    && command_stat < 4'(STAT_FIRST_WORD + STATS);
+  assign peak_next = aligned && command_addr[11:2] == 10'(POOL_PEAK_WORD);
   assign weights_next = aligned && command_addr[11:5] == 7'h08 && command_weight < 3'(ADAPTERS);
   assign route_next = aligned && command_addr[11:10] == 2'b01 && command_adapter < 3'(ADAPTERS);
   assign path_next = aligned && command_addr[11:10] == 2'b10 && command_adapter < 3'(ADAPTERS)
@@ -145,6 +150,7 @@ module config_regs
   always_ff @(posedge clock) begin
     if (!rst_n) begin
       hit_snapshot <= 1'b0;
+      hit_peak <= 1'b0;
       hit_route <= 1'b0;
       access_error <= 1'b0;
       stat_select <= '0;
@@ -153,9 +159,10 @@ module config_regs
       path_select <= '0;
     end else if (state == DECODE) begin
       hit_snapshot <= snapshot_next;
+      hit_peak <= peak_next;
       hit_route <= route_next;
-      access_error <= !(snapshot_next || stats_next || weights_next || route_next || path_next)
-                   || (stats_next && command_write);
+      access_error <= !(snapshot_next || stats_next || peak_next || weights_next || route_next || path_next)
+                   || ((stats_next || peak_next) && command_write);
       for (int i = 0; i < STATS; i++)
         stat_select[i] <= stats_next && command_stat == 4'(STAT_FIRST_WORD + i);
       for (int a = 0; a < ADAPTERS; a++) begin
@@ -362,6 +369,41 @@ module config_regs
     end
   end
 
+  // POOL PEAK
+  // The occupancy arrives two cycles late, so the snapshot strobe is delayed
+  // two cycles here to stay in step with it. The snapshot cycle ends one
+  // interval and starts the next, so its occupancy goes into the latched peak
+  // and seeds the new one.
+  logic [POOL_COUNT_W-1:0] pool_peak;
+  logic [POOL_COUNT_W-1:0] pool_peak_next;
+  logic [POOL_COUNT_W-1:0] pool_peak_snapshot;
+  logic                    take_delayed;
+  logic                    peak_take;
+
+  assign pool_peak_next = (pool_in_use > pool_peak) ? pool_in_use : pool_peak;
+
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      take_delayed <= 1'b0;
+      peak_take <= 1'b0;
+    end else begin
+      take_delayed <= snapshot_take;
+      peak_take <= take_delayed;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      pool_peak <= '0;
+      pool_peak_snapshot <= '0;
+    end else if (peak_take) begin
+      pool_peak <= pool_in_use;
+      pool_peak_snapshot <= pool_peak_next;
+    end else begin
+      pool_peak <= pool_peak_next;
+    end
+  end
+
   // READ DATA
   logic [WORD_W-1:0] stats_word;
   logic [WORD_W-1:0] weights_word;
@@ -389,7 +431,8 @@ module config_regs
                                     path_credit_limit[a * PATHS + p]}
                                  : '0);
 
-    read_word = stats_word | weights_word | path_word;
+    read_word = stats_word | weights_word | path_word
+              | (hit_peak ? WORD_W'(pool_peak_snapshot) : '0);
   end
 
   // RESPONSE

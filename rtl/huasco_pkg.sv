@@ -15,6 +15,7 @@ package huasco_pkg;
   localparam int ROW_W = 8;
   localparam int CELL_ADDR_W = BANK_W + ROW_W;
   localparam int POOL_CELLS = BANKS * ROWS;
+  localparam int POOL_COUNT_W = 11;  // 0 to POOL_CELLS
   localparam int MAX_PACKET_CELLS = 9;
   localparam int NCELLS_W = 4;
 

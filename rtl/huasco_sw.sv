@@ -418,6 +418,7 @@ module huasco_sw #(
   logic [255:0]               data_rsp;
   logic                       cell_written;
   logic                       cell_read;
+  logic [POOL_COUNT_W-1:0]    pool_in_use;
 
   buffer_manager #(
     .PATHS (PATHS)
@@ -455,7 +456,8 @@ module huasco_sw #(
     .data_rsp_valid  (data_rsp_valid),
     .data_rsp        (data_rsp),
     .cell_written    (cell_written),
-    .cell_read       (cell_read)
+    .cell_read       (cell_read),
+    .pool_in_use     (pool_in_use)
   );
 
   // SCHEDULERS AND EGRESS
@@ -624,7 +626,8 @@ module huasco_sw #(
     .cell_read       (cell_read),
     .drop_event      (drop_event),
     .pad_event       (pad_event),
-    .trunc_event     (trunc_event)
+    .trunc_event     (trunc_event),
+    .pool_in_use     (pool_in_use)
   );
 
 endmodule

@@ -192,6 +192,10 @@ class adapter_sink;
       beats.push_back(data);
     end
 
+    // Beats 2k and 2k + 1 carry cell k, whose row is free before beat 2k leaves.
+    if (beats.size() % 2 == 1)
+      model.cell_sent();
+
     if (beats.size() == beats_expected && !eop)
       fail($sformatf("%s egress beat %0d of %0d has no eop", adapter_name(index), beats.size(),
                      beats_expected));

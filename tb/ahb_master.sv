@@ -98,30 +98,27 @@ module ahb_master (
       while (pending.size() == 0)
         @(request_posted);
       request = pending.pop_front();
-      access(request.write, request.address, request.write_data, request.size, request.read_data,
-             request.status);
-      request.done = 1;
-      -> request_done;
+      access(request);
     end
   end
 
   // TRANSFER
-  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
-                        input logic [2:0] size, output logic [31:0] read_data, output int status);
-    bit ready;
-    bit response;
-    bit error_first;
-    int waits;
+  // A follower's address phase is driven during the data phase of the
+  // transfer before it, so the slave takes it at the edge that ends that one.
+  task automatic access(ahb_request request);
+    ahb_request current;
+    ahb_request next;
+    bit address_done;
+    bit finished;
+    int status;
 
     busy = 1;
-    read_data = '0;
-    status = AHB_TIMEOUT;
     if ($realtime < drive_point - 1ps || $realtime > drive_point + 1ps) begin
       @(posedge hclk);
       #(DRIVE_DELAY);
     end
     if (!hresetn) begin
-      abort_transfer(status);
+      abort_from(request, AHB_ABORTED);
       return;
     end
 
@@ -130,36 +127,69 @@ module ahb_master (
       @(posedge hclk);
       #(DRIVE_DELAY);
       if (!hresetn) begin
-        abort_transfer(status);
+        abort_from(request, AHB_ABORTED);
         return;
       end
     end
 
-    // address phase
+    current = request;
+    address_done = 0;
+    while (current != null) begin
+      current.read_data = '0;
+      current.status = AHB_TIMEOUT;
+      if (!address_done) begin
+        drive_address(current);
+        address_phase(current, finished, status);
+        if (!finished) begin
+          abort_from(current, status);
+          return;
+        end
+        #(DRIVE_DELAY);
+      end
+      data_phase(current, address_done, finished, status);
+      if (!finished) begin
+        abort_from(current, status);
+        return;
+      end
+      next = current.follower;
+      if (next == null)
+        busy = 0;
+      #(DRIVE_DELAY);
+      current.done = 1;
+      -> request_done;
+      current = next;
+    end
+  endtask
+
+  function automatic void drive_address(ahb_request request);
     hsel = 1;
-    haddr = address;
+    haddr = request.address;
     htrans = 2'b10;
-    hwrite = write;
-    hsize = size;
+    hwrite = request.write;
+    hsize = request.size;
+  endfunction
+
+  // ADDRESS PHASE
+  // Returns at the edge that takes the address.
+  task automatic address_phase(ahb_request request, output bit finished, output int status);
+    bit ready;
+    int waits;
+    finished = 0;
+    status = AHB_ABORTED;
     waits = 0;
     forever begin
       #(SAMPLE_DELAY);
-      if (!hresetn) begin
-        abort_transfer(status);
+      if (!hresetn)
         return;
-      end
       ready = hreadyout;
       @(posedge hclk);
-      if (!hresetn) begin
-        abort_transfer(status);
+      if (!hresetn)
         return;
-      end
       if (ready)
         break;
       waits++;
       if (waits > TIMEOUT_CYCLES) begin
-        fail($sformatf("AHB address phase at 0x%03h never accepted", address));
-        abort_transfer(status);
+        fail($sformatf("AHB address phase at 0x%03h never accepted", request.address));
         status = AHB_TIMEOUT;
         return;
       end
@@ -167,68 +197,92 @@ module ahb_master (
     end
     address_edge_time = $realtime;
     -> address_taken;
-    #(DRIVE_DELAY);
+    finished = 1;
+  endtask
 
-    // data phase
+  // DATA PHASE
+  // Starts at a drive point and returns at the edge that ends the transfer.
+  task automatic data_phase(ahb_request request, output bit follower_taken, output bit finished,
+                            output int status);
+    bit ready;
+    bit response;
+    bit error_first;
+    int waits;
+
+    finished = 0;
+    follower_taken = 0;
+    status = AHB_ABORTED;
     hsel = 0;
     htrans = 2'b00;
     hwrite = 0;
-    hwdata = write ? write_data : $urandom;
+    hwdata = request.write ? request.write_data : $urandom;
     waits = 0;
     error_first = 0;
     forever begin
+      if (request.follower != null && waits == request.follower_delay)
+        drive_address(request.follower);
       #(SAMPLE_DELAY);
-      if (!hresetn) begin
-        abort_transfer(status);
+      if (!hresetn)
         return;
-      end
       ready = hreadyout;
       response = hresp;
-      read_data = hrdata;
+      request.read_data = hrdata;
       last_data_time = $realtime;
       if (ready === 1'bx || response === 1'bx)
-        fail($sformatf("AHB response to 0x%03h is unknown", address));
+        fail($sformatf("AHB response to 0x%03h is unknown", request.address));
       if (response && !ready) begin
         if (error_first)
-          fail($sformatf("AHB error response to 0x%03h holds hreadyout low for more than one cycle", address));
+          fail($sformatf("AHB error response to 0x%03h holds hreadyout low for more than one cycle", request.address));
         error_first = 1;
       end else if (response && ready) begin
         if (!error_first)
-          fail($sformatf("AHB error response to 0x%03h without its first cycle", address));
-        status = AHB_ERROR;
+          fail($sformatf("AHB error response to 0x%03h without its first cycle", request.address));
+        request.status = AHB_ERROR;
       end else if (ready) begin
         if (error_first)
-          fail($sformatf("AHB error response to 0x%03h dropped hresp in its second cycle", address));
-        status = AHB_OKAY;
+          fail($sformatf("AHB error response to 0x%03h dropped hresp in its second cycle", request.address));
+        request.status = AHB_OKAY;
       end else if (error_first) begin
-        fail($sformatf("AHB error response to 0x%03h dropped hresp in its second cycle", address));
+        fail($sformatf("AHB error response to 0x%03h dropped hresp in its second cycle", request.address));
         error_first = 0;
       end
       @(posedge hclk);
-      if (!hresetn) begin
-        abort_transfer(status);
+      if (!hresetn)
         return;
-      end
       if (ready)
         break;
       waits++;
       if (waits > TIMEOUT_CYCLES) begin
-        fail($sformatf("AHB transfer to 0x%03h got no response in %0d cycles", address, TIMEOUT_CYCLES));
-        abort_transfer(status);
+        fail($sformatf("AHB transfer to 0x%03h got no response in %0d cycles", request.address, TIMEOUT_CYCLES));
         status = AHB_TIMEOUT;
         return;
       end
       #(DRIVE_DELAY);
     end
     last_wait_cycles = waits;
-    busy = 0;
-    #(DRIVE_DELAY);
+    request.wait_cycles = waits;
+    if (request.follower != null && request.follower_delay <= waits) begin
+      follower_taken = 1;
+      address_edge_time = $realtime;
+      -> address_taken;
+    end
+    finished = 1;
   endtask
 
-  task automatic abort_transfer(output int status);
+  // A transfer cut short ends every follower behind it.
+  task automatic abort_from(ahb_request request, int status);
+    ahb_request rest;
     go_idle();
-    status = AHB_ABORTED;
     busy = 0;
+    request.status = status;
+    request.done = 1;
+    rest = request.follower;
+    while (rest != null) begin
+      rest.status = AHB_ABORTED;
+      rest.done = 1;
+      rest = rest.follower;
+    end
+    -> request_done;
   endtask
 
 endmodule

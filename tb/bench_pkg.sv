@@ -19,6 +19,7 @@ package bench_pkg;
   localparam logic [11:0] REG_DROP_ROUTE = 12'h028;
   localparam logic [11:0] REG_PADDED = 12'h02C;
   localparam logic [11:0] REG_TRUNCATED = 12'h030;
+  localparam logic [11:0] REG_POOL_PEAK = 12'h034;
 
   localparam logic [31:0] ID_VALUE = 32'h4853_5701;
   localparam logic [31:0] WEIGHTS_RESET = 32'h0101_0101;

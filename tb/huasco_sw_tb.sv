@@ -541,6 +541,11 @@ module huasco_sw_tb;
 
   task automatic read_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
     logic [31:0] value;
+    read_check(address, expected, mask, what, value);
+  endtask
+
+  task automatic read_check(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what,
+                            output logic [31:0] value);
     int status;
     ahb_transfer(0, address, 32'h0, 3'd2, value, status);
     if (status != AHB_OKAY)
@@ -596,6 +601,7 @@ module huasco_sw_tb;
   task automatic set_weights(int egress, logic [31:0] word);
     write_ok(weights_address(egress), word);
     model.weights[egress] = word;
+    model.pool_moved();
   endtask
 
   // Source s reaches egress e by HopID e + 1, on path s of that egress.
@@ -680,30 +686,55 @@ module huasco_sw_tb;
   endtask
 
   // STATISTICS
+  task automatic take_snapshot();
+    model.snapshot_issued();
+    write_ok(REG_SNAPSHOT, 32'h0);
+    model.snapshot_done();
+  endtask
+
+  task automatic check_pool_peak(string what);
+    logic [31:0] value;
+    int status;
+    ahb_transfer(0, REG_POOL_PEAK, 32'h0, 3'd2, value, status);
+    if (status != AHB_OKAY)
+      fail($sformatf("AHB read of POOL_PEAK %s: %s", what, status_name(status)));
+    else
+      model.check_pool_peak(value, what);
+  endtask
+
   task automatic snapshot(output logic [31:0] written, output logic [31:0] read_cells,
                           output logic [31:0] core_cycles, output longint bench_cycle);
-    write_ok(REG_SNAPSHOT, 32'h0);
+    take_snapshot();
     bench_cycle = cycle;
     read_ok(REG_CELLS_WRITTEN, written);
     read_ok(REG_CELLS_READ, read_cells);
+    model.snapshot_counts(written, read_cells);
     read_ok(REG_CORE_CYCLES, core_cycles);
+    check_pool_peak("at a snapshot");
   endtask
 
   task automatic check_statistics();
     longint start;
     longint done;
     logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] read_cells;
+    // With every packet out and every source idle, no cell can move.
+    if (sources_idle() && egress_idle())
+      model.pool_settle(0);
     start = cycle;
-    write_ok(REG_SNAPSHOT, 32'h0);
+    take_snapshot();
     done = cycle;
-    read_expect(REG_CELLS_WRITTEN, 32'(model.cells_admitted), '1, "CELLS_WRITTEN");
-    read_expect(REG_CELLS_READ, 32'(model.cells_delivered), '1, "CELLS_READ");
+    read_check(REG_CELLS_WRITTEN, 32'(model.cells_admitted), '1, "CELLS_WRITTEN", written);
+    read_check(REG_CELLS_READ, 32'(model.cells_delivered), '1, "CELLS_READ", read_cells);
+    model.snapshot_counts(written, read_cells);
     read_expect(REG_DROP_HEC, 32'(model.drops[DROP_HEC]), '1, "DROP_HEC");
     read_expect(REG_DROP_HOPID_RANGE, 32'(model.drops[DROP_HOPID_RANGE]), '1, "DROP_HOPID_RANGE");
     read_expect(REG_DROP_ENTRY_INVALID, 32'(model.drops[DROP_ENTRY_INVALID]), '1, "DROP_ENTRY_INVALID");
     read_expect(REG_DROP_ROUTE, 32'(model.drops[DROP_ROUTE]), '1, "DROP_ROUTE");
     read_expect(REG_PADDED, 32'(model.padded_count), '1, "PADDED");
     read_expect(REG_TRUNCATED, 32'(model.truncated_count), '1, "TRUNCATED");
+    check_pool_peak("with the statistics");
     read_ok(REG_CORE_CYCLES, value);
     if (longint'(value) < start - core_release_cycle - 40 || longint'(value) > done - core_release_cycle)
       fail($sformatf("CORE_CYCLES %0d outside %0d to %0d core cycles since the core_rst_n release",
@@ -1311,6 +1342,7 @@ module huasco_sw_tb;
   task automatic test_route();
     int hop_list [$];
     int weight_list [$];
+    logic [31:0] value;
     watchdog_cycles = 60000;
     power_up();
     sink_settings(100, 1, 3);
@@ -1430,8 +1462,12 @@ module huasco_sw_tb;
     expect_error(1, REG_STATUS, 3'd2, "STATUS");
     expect_error(1, REG_CELLS_WRITTEN, 3'd2, "CELLS_WRITTEN");
     expect_error(1, REG_TRUNCATED, 3'd2, "TRUNCATED");
+    read_ok(REG_POOL_PEAK, value);
+    model.check_pool_peak(value, "before a write to it");
+    expect_error(1, REG_POOL_PEAK, 3'd2, "POOL_PEAK");
+    read_expect(REG_POOL_PEAK, value, '1, "POOL_PEAK after a write to it");
     expect_error(0, 12'h00C, 3'd2, "the hole after SNAPSHOT");
-    expect_error(0, 12'h034, 3'd2, "the hole after TRUNCATED");
+    expect_error(0, 12'h038, 3'd2, "the hole after POOL_PEAK");
     expect_error(0, 12'h118, 3'd2, "WEIGHTS of adapter 6");
     expect_error(1, 12'h118, 3'd2, "WEIGHTS of adapter 6");
     expect_error(0, 12'h700, 3'd2, "ROUTE of adapter 6");
@@ -2170,9 +2206,264 @@ module huasco_sw_tb;
     check_configuration();
   endtask
 
+  // TEST: POOL_PEAK
+  function automatic longint beats_accepted_total();
+    longint total;
+    total = 0;
+    for (int a = 0; a < ADAPTERS; a++)
+      total += source[a].beats_accepted;
+    return total;
+  endfunction
+
+  // Once the ingress has been still for a while and no queue that holds
+  // cells has a credit, no cell can move and the occupancy is known.
+  task automatic settle_pool(int occupancy);
+    longint accepted;
+    int still;
+    still = 0;
+    accepted = beats_accepted_total();
+    for (int waited = 0; waited < 8000 && still < 100; waited += 10) begin
+      wait_cycles(10);
+      if (beats_accepted_total() != accepted)
+        still = 0;
+      else
+        still += 10;
+      accepted = beats_accepted_total();
+    end
+    if (still < 100)
+      fail("bench: the ingress never came to rest");
+    if (model.occupancy_high() < occupancy)
+      fail($sformatf("bench: %0d cells settled, but only %0d can have come in", occupancy, model.occupancy_high()));
+    model.pool_settle(occupancy);
+    $display("%t pool settled with %0d cells", $realtime, occupancy);
+  endtask
+
+  // lane0 to lane1 path 0, whose credit limit is 0
+  task automatic hold_cells(int packets);
+    set_path(1, 0, 0, 0, 200);
+    for (int i = 0; i < packets; i++)
+      plan_on(0, 1, 156, 0);
+  endtask
+
+  task automatic release_held();
+    set_path(1, 0, 63, 0, 200);
+    drain(3000);
+    settle_pool(0);
+  endtask
+
+  task automatic snapshot_peak(string what);
+    logic [31:0] written;
+    logic [31:0] read_cells;
+    take_snapshot();
+    read_ok(REG_CELLS_WRITTEN, written);
+    read_ok(REG_CELLS_READ, read_cells);
+    model.snapshot_counts(written, read_cells);
+    $display("%t CELLS_WRITTEN - CELLS_READ: %0d", $realtime, longint'(written) - longint'(read_cells));
+    check_pool_peak(what);
+  endtask
+
+  task automatic pool_peak_error(bit write, string what);
+    logic [31:0] value;
+    int status;
+    string access;
+    access = write ? "write" : "read";
+    ahb_transfer(write, REG_POOL_PEAK, 32'hFFFF_FFFF, 3'd2, value, status);
+    if (status != AHB_ERROR)
+      fail($sformatf("AHB %s of POOL_PEAK %s: %s, expected ERROR", access, what, status_name(status)));
+    else
+      $display("%t POOL_PEAK %s %s: ERROR", $realtime, access, what);
+  endtask
+
+  // The second transfer's address phase goes out the given number of hclk
+  // cycles into the data phase of the SNAPSHOT write, or right after it.
+  task automatic snapshot_then(ahb_request second, int delay, bit pipelined);
+    ahb_request first;
+    first = new(1, REG_SNAPSHOT, 32'h0, 3'd2);
+    if (pipelined) begin
+      first.follower = second;
+      first.follower_delay = delay;
+    end
+    model.snapshot_issued();
+    ahb.submit(first);
+    if (!pipelined)
+      ahb.submit(second);
+    while (!first.done)
+      @(ahb.request_done);
+    model.snapshot_done();
+    if (second.write && second.address == REG_SNAPSHOT)
+      model.snapshot_issued();
+    while (!second.done)
+      @(ahb.request_done);
+    if (second.write && second.address == REG_SNAPSHOT)
+      model.snapshot_done();
+    if (first.status != AHB_OKAY)
+      fail($sformatf("AHB write of SNAPSHOT: %s", status_name(first.status)));
+    if (second.status != AHB_OKAY)
+      fail($sformatf("AHB access to 0x%03h after SNAPSHOT: %s", second.address, status_name(second.status)));
+    if (pipelined && delay >= first.wait_cycles)
+      fail($sformatf("bench: address phase %0d cycles into a SNAPSHOT write with %0d wait states", delay,
+                     first.wait_cycles));
+    else if (pipelined)
+      $display("%t address phase of 0x%03h %0d cycles into a SNAPSHOT write with %0d wait states", $realtime,
+               second.address, delay, first.wait_cycles);
+  endtask
+
+  task automatic test_pool_peak();
+    ahb_request second;
+    int hop_list [$];
+    int weight_list [$];
+    int held;
+    watchdog_cycles = cycle + 40000;
+    power_up();
+    sink_settings(100, 1, 2);
+    set_route(0, 1, 1, 0, 1, 0);
+
+    // a read before any SNAPSHOT
+    hold_cells(12);
+    settle_pool(60);
+    check_pool_peak("before any SNAPSHOT, 60 cells held");
+
+    // peak at the snapshot, then drained
+    snapshot_peak("with 60 cells held");
+    release_held();
+    snapshot_peak("after the drain, interval starting with 60 cells");
+    snapshot_peak("of the next interval, pool empty");
+
+    // peak reached and drained inside one interval
+    hold_cells(18);
+    settle_pool(90);
+    release_held();
+    snapshot_peak("of an interval that rose to 90 cells and drained");
+
+    // snapshots in traffic
+    for (int s = 0; s < ADAPTERS; s++) begin
+      set_route(s, 3, (s + 2) % ADAPTERS, 2, 1, 0);
+      set_route(s, 4, (s + 3) % ADAPTERS, 3, 1, 0);
+    end
+    for (int e = 0; e < ADAPTERS; e++) begin
+      set_path(e, 2, 63, 0, 64);
+      set_path(e, 3, 63, 1, 64);
+    end
+    sink_settings(60, 1, 4);
+    hop_list = '{3, 4};
+    weight_list = '{1, 1};
+    for (int s = 0; s < ADAPTERS; s++) begin
+      source[s].set_hops(hop_list, weight_list);
+      source[s].length_min = 0;
+      source[s].length_max = 255;
+      source[s].gap_percent = 0;
+      source[s].running = 1;
+    end
+    wait_cycles(600);
+    for (int i = 0; i < 3; i++) begin
+      snapshot_peak("in traffic");
+      wait_cycles(300);
+    end
+    drain(6000);
+    sink_settings(100, 1, 2);
+    settle_pool(0);
+    snapshot_peak("after the traffic drained");
+    snapshot_peak("of the next interval, pool empty");
+
+    // pool filled to the last cell by one-cell packets on six queues without credits
+    for (int s = 0; s < ADAPTERS; s++)
+      set_route(s, 2, (s + 1) % ADAPTERS, 1, 1, 0);
+    for (int e = 0; e < ADAPTERS; e++)
+      set_path(e, 1, 0, 0, 512);
+    hop_list = '{2};
+    weight_list = '{1};
+    for (int s = 0; s < ADAPTERS; s++) begin
+      source[s].set_hops(hop_list, weight_list);
+      source[s].length_max = 28;
+      source[s].running = 1;
+    end
+    settle_pool(POOL_CELLS);
+    snapshot_peak("with the pool full");
+    stop_sources();
+    for (int e = 0; e < ADAPTERS; e++)
+      set_path(e, 1, 63, 0, 512);
+    drain(8000);
+    settle_pool(0);
+    snapshot_peak("after the full pool drained, interval starting full");
+
+    // a write to POOL_PEAK, which would read 0 if it took a snapshot
+    pool_peak_error(1, "after the drain");
+    check_pool_peak("after the write, unchanged");
+
+    // two SNAPSHOT writes back to back, the second issued in the wait states of the first
+    second = new(1, REG_SNAPSHOT, 32'h0, 3'd2);
+    snapshot_then(second, 0, 1);
+    check_pool_peak("after two SNAPSHOT writes in a row, pool empty");
+
+    // a read issued in the wait states of a SNAPSHOT write returns the new value
+    held = 0;
+    for (int delay = 0; delay <= 4; delay += 2) begin
+      int packets;
+      packets = 3 + 3 * delay / 2;
+      hold_cells(packets);
+      held += 5 * packets;
+      settle_pool(held);
+      second = new(0, REG_POOL_PEAK, 32'h0, 3'd2);
+      snapshot_then(second, delay, 1);
+      if (second.status == AHB_OKAY)
+        model.check_pool_peak(second.read_data, $sformatf("read %0d cycles into the SNAPSHOT write", delay));
+    end
+
+    // two SNAPSHOT writes one after the other, after a drain
+    release_held();
+    second = new(1, REG_SNAPSHOT, 32'h0, 3'd2);
+    snapshot_then(second, 0, 0);
+    check_pool_peak("after two SNAPSHOT writes one after the other, pool empty");
+
+    // a core reset in mid-interval
+    hold_cells(5);
+    settle_pool(25);
+    snapshot_peak("with 25 cells held");
+    hop_list = '{3, 4};
+    weight_list = '{1, 1};
+    for (int s = 1; s < ADAPTERS; s++) begin
+      source[s].set_hops(hop_list, weight_list);
+      source[s].length_max = 255;
+      source[s].running = 1;
+    end
+    wait_cycles(300);
+    @(drive_event);
+    assert_core_reset();
+    wait_cycles(40);
+    pool_peak_error(0, "during the core reset");
+    while (cycle < reset_assert_cycle + 100)
+      wait_cycles(1);
+    release_core_reset();
+    wait_reset_done();
+    wait_core_ready();
+    check_pool_peak("after the core reset");
+    set_route(0, 1, 1, 0, 1, 0);
+    hold_cells(4);
+    settle_pool(20);
+    check_pool_peak("after the core reset, 20 cells held, no SNAPSHOT yet");
+    pulse_hresetn();
+    check_pool_peak("after hresetn alone, no SNAPSHOT yet");
+    snapshot_peak("of the first interval after the core reset");
+    pulse_hresetn();
+    check_pool_peak("after hresetn alone");
+
+    release_held();
+    check_statistics();
+  endtask
+
+  task automatic pulse_hresetn();
+    @(posedge hclk);
+    #1ns;
+    hresetn = 0;
+    repeat (3) @(posedge hclk);
+    #1ns;
+    hresetn = 1;
+  endtask
+
   // MAIN
   initial begin : main
     int seed;
+    string remaining;
     $timeformat(-9, 3, " ns", 0);
     cycle = 0;
     watchdog_cycles = 100000;
@@ -2218,7 +2509,23 @@ module huasco_sw_tb;
       test_name = "workload";
     $display("%t test %s", $realtime, test_name);
 
-    case (test_name)
+    // A run may name several tests, separated by commas, which run in turn.
+    remaining = test_name;
+    while (remaining.len() > 0) begin
+      int comma;
+      comma = remaining.len();
+      for (int i = remaining.len() - 1; i >= 0; i--)
+        if (remaining.getc(i) == ",")
+          comma = i;
+      run_test(remaining.substr(0, comma - 1));
+      remaining = (comma < remaining.len() - 1) ? remaining.substr(comma + 1, remaining.len() - 1) : "";
+    end
+    $display("%t test %s done after %0d core cycles", $realtime, test_name, cycle);
+    finish_bench();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "short": test_short();
       "latency": test_latency();
@@ -2236,10 +2543,9 @@ module huasco_sw_tb;
       "credits": test_credits();
       "phase": test_phase();
       "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
+      "pool_peak": test_pool_peak();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    $display("%t test %s done after %0d core cycles", $realtime, test_name, cycle);
-    finish_bench();
-  end
+  endtask
 
 endmodule

@@ -12,6 +12,7 @@ class packet;
   int cells;
   logic [127:0] beats [$];       // accepted beats that lie within the Length
   int beats_accepted;
+  int cells_entered;             // cells whose first beat, or whose pad, has come in
   bit complete;
   bit padded;
   bit truncated;
@@ -30,6 +31,7 @@ class packet;
     cells = int'(huasco_pkg::packet_cells(in_header[15:8]));
     tag = (length >= 3) ? int'({first_beat[55:48], first_beat[47:40]}) : -1;
     beats_accepted = 0;
+    cells_entered = 0;
     complete = 0;
     padded = 0;
     truncated = 0;

@@ -30,6 +30,35 @@ class ref_model;
 
   bit trace;
 
+  // POOL OCCUPANCY
+  // The occupancy of a core cycle is internal, so the model keeps bounds on
+  // it. A row cannot be taken before the first beat of its cell (or the eop
+  // that pads it) has come in, and a row is back before the first beat of its
+  // cell goes out, so cells_entered - cells_sent bounds it from above.
+  longint cells_entered;
+  longint cells_sent;
+  int settled;                   // exact occupancy while no cell can move, -1 otherwise
+  int resets;
+
+  // POOL_PEAK
+  int interval_low;              // running peak of the open interval
+  int interval_high;
+  int latched_low;               // value that reads of POOL_PEAK return
+  int latched_high;
+  int window_high;               // occupancy bound since the last SNAPSHOT write was issued
+  int issue_low;
+  int issue_resets;
+  bit issue_settled;
+  int snapshot_occupancy;        // occupancy of the last snapshot cycle when known, -1 otherwise
+
+  // A read returns its row at the edge after its grant and is counted no
+  // earlier, and by the rule for quiet cycles within four cycles, so the
+  // reads granted in the four cycles before a snapshot cycle may be out of
+  // the pool and not yet in CELLS_READ. A write is counted no earlier than
+  // its row is taken, except while it waits for a bank, and only the one
+  // write in the write bus register can wait.
+  localparam int SNAPSHOT_LAG = 5;
+
   // CREDIT COUNTS
   // Picks are seen at the egress port, after the switch made them. The
   // count stays exact while no write or return is clamped in between.
@@ -39,7 +68,9 @@ class ref_model;
     for (int i = 0; i < 256; i++)
       table_word[i] = '0;
     trace = 0;
+    resets = 0;
     core_reset();
+    issue_resets = resets;
   endfunction
 
   // CORE RESET
@@ -65,6 +96,20 @@ class ref_model;
     cells_delivered = 0;
     packets_admitted = 0;
     packets_delivered = 0;
+
+    // The pool is empty and stays so until a beat comes in.
+    cells_entered = 0;
+    cells_sent = 0;
+    settled = 0;
+    resets++;
+    interval_low = 0;
+    interval_high = 0;
+    latched_low = 0;
+    latched_high = 0;
+    window_high = 0;
+    issue_low = 0;
+    issue_settled = 0;
+    snapshot_occupancy = -1;
   endfunction
 
   // REGISTER WRITES
@@ -84,6 +129,7 @@ class ref_model;
     credit_limit[adapter][path] = limit;
     group[adapter][path] = int'(word[9:8]);
     cell_limit[adapter][path] = int'(word[25:16]);
+    pool_moved();
   endfunction
 
   function logic [31:0] route_readback(int index);
@@ -123,6 +169,7 @@ class ref_model;
         current.beats.push_back(beat.data);
         if (current.beats.size() == current.beats_needed)
           current.complete = 1;
+        count_entered(current);
       end else begin
         current.truncated = 1;
       end
@@ -179,6 +226,7 @@ class ref_model;
     pending[key].push_back(current);
     packets_admitted++;
     cells_admitted += longint'(current.cells);
+    count_entered(current);
     if (trace)
       $display("%t model: %s admitted", $realtime, current.describe());
   endfunction
@@ -194,8 +242,25 @@ class ref_model;
         padded_count++;
       if (current.truncated)
         truncated_count++;
+      count_entered(current);
     end
     open_packet[source] = null;
+  endfunction
+
+  // A cell may be written once its first beat is in, or once the packet has
+  // ended and the cell is pad.
+  function void count_entered(packet current);
+    int entered;
+    if (current.drop_reason >= 0)
+      return;
+    entered = current.complete ? current.cells : (current.beats.size() + 1) / 2;
+    if (entered > current.cells)
+      entered = current.cells;
+    if (entered > current.cells_entered) begin
+      cells_entered += longint'(entered - current.cells_entered);
+      current.cells_entered = entered;
+      pool_moved();
+    end
   endfunction
 
   // EGRESS MATCHING
@@ -275,8 +340,119 @@ class ref_model;
 
   // Capped at the limit, so returns while the limit is 0 are lost.
   function void credit_returned(int egress, int path);
-    if (path < PATHS && credits[egress][path] < credit_limit[egress][path])
+    if (path < PATHS && credits[egress][path] < credit_limit[egress][path]) begin
       credits[egress][path]++;
+      pool_moved();
+    end
+  endfunction
+
+  // POOL_PEAK
+  function void cell_sent();
+    cells_sent++;
+    pool_moved();
+  endfunction
+
+  function int occupancy_high();
+    longint held;
+    if (settled >= 0)
+      return settled;
+    held = cells_entered - cells_sent;
+    return (held > longint'(POOL_CELLS)) ? POOL_CELLS : int'(held);
+  endfunction
+
+  function void raise_high(int level);
+    if (level > interval_high)
+      interval_high = level;
+    if (level > window_high)
+      window_high = level;
+  endfunction
+
+  // Any cell that comes in or goes out, and any credit that a pick can use,
+  // ends a settled state.
+  function void pool_moved();
+    settled = -1;
+    issue_settled = 0;
+    raise_high(occupancy_high());
+  endfunction
+
+  // The bench knows that no cell can move, and how many are held.
+  function void pool_settle(int occupancy);
+    settled = occupancy;
+    if (occupancy > interval_low)
+      interval_low = occupancy;
+    raise_high(occupancy);
+  endfunction
+
+  // The snapshot cycle lies between the issue of the SNAPSHOT write and its
+  // response, so the latched peak is bounded by the running peak as it stood
+  // at the issue from below and by every occupancy up to the response from
+  // above. The next interval starts with the occupancy of that cycle.
+  function void snapshot_issued();
+    issue_low = interval_low;
+    issue_resets = resets;
+    issue_settled = (settled >= 0);
+    window_high = occupancy_high();
+  endfunction
+
+  function void snapshot_done();
+    if (resets != issue_resets) begin
+      latched_low = 0;
+      latched_high = POOL_CELLS;
+      snapshot_occupancy = -1;
+      return;
+    end
+    latched_low = issue_low;
+    latched_high = (interval_high > POOL_CELLS) ? POOL_CELLS : interval_high;
+    if (issue_settled) begin
+      snapshot_occupancy = settled;
+      if (settled > latched_low)
+        latched_low = settled;
+      interval_low = settled;
+      interval_high = settled;
+    end else begin
+      snapshot_occupancy = -1;
+      interval_low = 0;
+      interval_high = window_high;
+    end
+  endfunction
+
+  // CELLS_WRITTEN and CELLS_READ as the last SNAPSHOT latched them. In a
+  // settled snapshot cycle the occupancy must equal their difference, and in
+  // any other it is at least the difference less SNAPSHOT_LAG.
+  function void snapshot_counts(logic [31:0] written, logic [31:0] read_cells);
+    longint difference;
+    int lowest;
+    difference = longint'(written) - longint'(read_cells);
+    if (snapshot_occupancy >= 0) begin
+      if (difference != longint'(snapshot_occupancy))
+        fail($sformatf("CELLS_WRITTEN - CELLS_READ is %0d at a snapshot with %0d cells settled in the pool",
+                       difference, snapshot_occupancy));
+      return;
+    end
+    if (difference - SNAPSHOT_LAG <= 0)
+      return;
+    lowest = (difference - SNAPSHOT_LAG > longint'(POOL_CELLS)) ? POOL_CELLS : int'(difference - SNAPSHOT_LAG);
+    if (lowest > latched_low)
+      latched_low = lowest;
+    if (lowest > interval_low)
+      interval_low = lowest;
+  endfunction
+
+  function string pool_peak_expected();
+    if (latched_low == latched_high)
+      return $sformatf("%0d", latched_low);
+    return $sformatf("%0d to %0d", latched_low, latched_high);
+  endfunction
+
+  function void check_pool_peak(logic [31:0] value, string what);
+    int peak;
+    peak = int'(value[10:0]);
+    if (value[31:11] != '0)
+      fail($sformatf("POOL_PEAK %s reads 0x%08h, bits 31:11 are not zero", what, value));
+    else if (peak < latched_low || peak > latched_high)
+      fail($sformatf("POOL_PEAK %s reads %0d, expected %s", what, peak, pool_peak_expected()));
+    else
+      $display("%t POOL_PEAK %s: %0d, expected %s", $realtime, what, peak, pool_peak_expected());
   endfunction
 
   // DIAGNOSIS
