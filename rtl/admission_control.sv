@@ -39,6 +39,7 @@ module admission_control
   logic [ADAPTERS-1:0]  idle;
   logic [ADAPTERS-1:0]  first;
   logic [ADAPTERS-1:0]  complete;
+  logic [ADAPTERS-1:0]  soon;
   logic [ADAPTERS-1:0]  following;
   logic [ADAPTERS-1:0]  candidate;
   logic [ADAPTERS-1:0]  request;
@@ -56,20 +57,32 @@ module admission_control
   logic                 space;
   logic                 commit;
 
+  logic [ADAPTERS-1:0]  waiting;         // refused and not yet admitted
+  logic [QUEUE_W-1:0]   wait_queue [ADAPTERS];
+  logic [NCELLS_W-1:0]  wait_ncells [ADAPTERS];
+  logic [ADAPTERS-1:0]  older [ADAPTERS];    // units whose claims are older
+  logic [ADAPTERS-1:0]  blockers;
+  logic                 queue_claimed;
+  logic [6:0]           rows_claimed;
+
   // CANDIDATE CHOICE
   // A unit whose cell is still held in the write bus register is not
   // checked. Its next packet's tail would otherwise replace the previous
   // cell's address before the held write links to it.
   //
-  // A unit whose current packet is admitted may offer its next packet, but
-  // units with a complete first cell and no admitted packet go first, since
-  // their cells hold up the write port now.
+  // Units with a complete first cell and no admitted packet go first, since
+  // their cells hold up the write port now. Lane units with half a first cell
+  // come next, because their cells complete within a lane edge. Protocol
+  // units and next packets behind a last cell come last.
+  localparam logic [ADAPTERS-1:0] LANE_UNITS = ADAPTERS'((1 << LANE_ADAPTERS) - 1);
+
   assign idle = ~held & ~(check_valid ? check_ingress : '0);
   assign first = (cell_valid | cell_early) & cell_sop & ~admitted & idle;
   assign complete = cell_valid & cell_sop & ~admitted & idle;
+  assign soon = first & ~complete & LANE_UNITS;
   assign following = next_early & admitted & ~admitted_next & idle;
   assign candidate = first | following;
-  assign request = (|complete) ? complete : candidate;
+  assign request = (|complete) ? complete : (|soon) ? soon : candidate;
 
   round_robin_arbiter #(.N(ADAPTERS)) u_choice (
     .clock   (clock),
@@ -132,9 +145,54 @@ module admission_control
     end
   end
 
+  // CLAIMS
+  // A refused packet claims its queue and its cells among the unreserved
+  // rows until it is admitted. Another unit's packet may take neither unless
+  // its own claim is older, so a unit that keeps sending cannot pass a
+  // waiting packet for ever. A unit checked without a claim is the youngest.
+  always_comb begin
+    blockers = waiting & ~check_ingress;
+    for (int i = 0; i < ADAPTERS; i++)
+      if (check_ingress[i] && waiting[i])
+        blockers = waiting & older[i];
+    queue_claimed = 1'b0;
+    rows_claimed = '0;
+    for (int i = 0; i < ADAPTERS; i++) begin
+      if (blockers[i] && wait_queue[i] == check_queue)
+        queue_claimed = 1'b1;
+      if (blockers[i])
+        rows_claimed = rows_claimed + 7'(wait_ncells[i]);
+    end
+  end
+
   assign room = 11'(unread_hit) + 11'(check_ncells) <= 11'(limit_hit);
-  assign space = 11'(check_ncells) + (committed_valid ? 11'(committed_ncells) : 11'd0) <= unreserved;
-  assign commit = check_valid && !open_hit && room && space;
+  assign space = 11'(check_ncells) + 11'(rows_claimed) + (committed_valid ? 11'(committed_ncells) : 11'd0) <= unreserved;
+  assign commit = check_valid && !open_hit && !queue_claimed && room && space;
+
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      waiting <= '0;
+      for (int i = 0; i < ADAPTERS; i++) begin
+        wait_queue[i] <= '0;
+        wait_ncells[i] <= '0;
+        older[i] <= '0;
+      end
+    end else if (check_valid) begin
+      for (int i = 0; i < ADAPTERS; i++) begin
+        if (check_ingress[i]) begin
+          waiting[i] <= !commit;
+          wait_queue[i] <= check_queue;
+          wait_ncells[i] <= check_ncells;
+        end
+        // A new claim is younger than every claim held, including those
+        // that had counted this unit as older in an earlier wait.
+        if (check_ingress[i] && !commit && !waiting[i])
+          older[i] <= waiting & ~check_ingress;
+        else if (!commit && |(check_ingress & ~waiting))
+          older[i] <= older[i] & ~check_ingress;
+      end
+    end
+  end
 
   // RESERVATION
   // A packet's cells leave the count one edge after its admission, so the

@@ -32,7 +32,6 @@ module config_regs
   output logic [NQ*CREDIT_W-1:0]              credit_limit,
   output logic [NQ*GROUP_W-1:0]               group,
   output logic [NQ*CELL_LIMIT_W-1:0]          cell_limit,
-  output logic [NQ-1:0]                       limit_load,
   input  logic [NQ*CREDIT_W-1:0]              credits,
 
   // STATISTICS EVENTS
@@ -277,14 +276,12 @@ module config_regs
 
   always_ff @(posedge clock) begin
     if (!rst_n) begin
-      limit_load <= '0;
       for (int q = 0; q < NQ; q++) begin
         path_credit_limit[q] <= '0;
         path_group[q] <= '0;
         path_cell_limit[q] <= CELL_LIMIT_RESET;
       end
     end else begin
-      limit_load <= path_write;
       for (int q = 0; q < NQ; q++) begin
         if (path_write[q]) begin
           path_credit_limit[q] <= command_wdata[5:0];

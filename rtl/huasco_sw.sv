@@ -467,7 +467,6 @@ module huasco_sw #(
   logic [ADAPTERS-1:0][PATHS*CREDIT_W-1:0] credit_limit;
   logic [ADAPTERS-1:0][PATHS*GROUP_W-1:0]  group;
   logic [ADAPTERS-1:0][31:0]              weights;
-  logic [ADAPTERS-1:0][PATHS-1:0]         limit_load;
   logic [ADAPTERS-1:0][PATHS*CREDIT_W-1:0] credits;
   logic [ADAPTERS-1:0]                    obeat_valid;
   logic [ADAPTERS-1:0][127:0]             obeat_data;
@@ -492,7 +491,6 @@ module huasco_sw #(
       .credit_limit (credit_limit[a]),
       .group        (group[a]),
       .weights      (weights[a]),
-      .limit_load   (limit_load[a]),
       .credits      (credits[a])
     );
 
@@ -620,7 +618,6 @@ module huasco_sw #(
     .credit_limit    (credit_limit),
     .group           (group),
     .weights         (weights),
-    .limit_load      (limit_load),
     .credits         (credits),
     .cell_written    (cell_written),
     .cell_read       (cell_read),

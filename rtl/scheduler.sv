@@ -21,7 +21,6 @@ module scheduler
   input  logic [PATHS*CREDIT_W-1:0]   credit_limit,
   input  logic [PATHS*GROUP_W-1:0]    group,
   input  logic [GROUPS*WEIGHT_W-1:0]  weights,
-  input  logic [PATHS-1:0]            limit_load,
   output logic [PATHS*CREDIT_W-1:0]   credits
 );
 
@@ -152,9 +151,9 @@ module scheduler
   end
 
   // CREDIT COUNTERS
-  // Each path holds the credits it owes (limit minus count), so a limit write
-  // moves the count by the change of limit without a copy of the old limit.
-  // This relies on credit_limit showing the new limit in the limit_load cycle.
+  // Each path holds the credits it owes, so a limit write needs no copy of
+  // the old limit. What is owed is kept across a lowered limit, and the path
+  // waits until returns bring it below the new one.
   logic [PATHS-1:0] picked;
   logic [PATHS-1:0] returned;
 
@@ -175,24 +174,13 @@ module scheduler
     logic [CREDIT_W-1:0] owed;
     logic [CREDIT_W-1:0] limit;
     logic                add;
-    logic [CREDIT_W-1:0] owed_up;
-    logic [CREDIT_W-1:0] owed_down;
-    logic [CREDIT_W-1:0] unpicked_raw;
-    logic [CREDIT_W-1:0] picked_raw;
     logic [CREDIT_W-1:0] unpicked_owed;
     logic [CREDIT_W-1:0] picked_owed;
 
     assign limit = credit_limit[p*CREDIT_W +: CREDIT_W];
     assign add = returned[p] && |owed;
-    assign owed_up = owed + 1'b1;
-    assign owed_down = owed - 1'b1;
-
-    // A return is capped at the limit before a pick, except in a limit write,
-    // where the sum of all three is held between zero and the new limit.
-    assign unpicked_raw = add ? owed_down : owed;
-    assign picked_raw = (limit_load[p] ? returned[p] : add) ? owed : owed_up;
-    assign unpicked_owed = limit_load[p] && unpicked_raw > limit ? limit : unpicked_raw;
-    assign picked_owed = limit_load[p] && picked_raw > limit ? limit : picked_raw;
+    assign unpicked_owed = add ? owed - 1'b1 : owed;
+    assign picked_owed = add ? owed : owed + 1'b1;
 
     always_ff @(posedge clock) begin
       if (!rst_n) begin
@@ -207,7 +195,7 @@ module scheduler
       end
     end
 
-    assign credits[p*CREDIT_W +: CREDIT_W] = limit - owed;
+    assign credits[p*CREDIT_W +: CREDIT_W] = owed < limit ? limit - owed : '0;
   end
 
 endmodule

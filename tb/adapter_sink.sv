@@ -57,6 +57,8 @@ class adapter_sink;
   int received_on [PATH_SLOTS];
   int path_log [$];
   packet last_packet;
+  bit keep_delivered;
+  packet delivered [$];          // in egress order, while keep_delivered is set
 
   function new(int adapter_index, ref_model shared_model);
     index = adapter_index;
@@ -91,6 +93,7 @@ class adapter_sink;
     for (int p = 0; p < PATH_SLOTS; p++)
       received_on[p] = 0;
     last_packet = null;
+    keep_delivered = 0;
   endfunction
 
   function bit advance(logic strobe);
@@ -237,6 +240,8 @@ class adapter_sink;
     received_on[done.path]++;
     path_log.push_back(done.path);
     last_packet = done;
+    if (keep_delivered)
+      delivered.push_back(done);
     if (credit_hold || hold_mask[done.path]) begin
       held_path.push_back(done.path);
     end else begin

@@ -29,6 +29,7 @@ class adapter_source;
   int hop_weights [$];
   int length_min;
   int length_max;
+  int lengths [$];              // drawn from when not empty, in place of the range
   int gap_percent;
   int early_percent;
   int late_percent;
@@ -190,7 +191,10 @@ class adapter_source;
       else if (roll < early_percent + late_percent + cut_percent)
         kind = KIND_SOP_CUT;
     end
-    plan_packet(hopid, $urandom_range(length_max, length_min), kind, bad_hec);
+    if (lengths.size() > 0)
+      plan_packet(hopid, lengths[$urandom_range(lengths.size() - 1)], kind, bad_hec);
+    else
+      plan_packet(hopid, $urandom_range(length_max, length_min), kind, bad_hec);
   endfunction
 
   // CONTROL

@@ -56,6 +56,7 @@ package bench_pkg;
   localparam int KIND_MID_CYCLE = 16;
   localparam int KIND_RESET_QUIET = 24;
   localparam int KIND_HOLD = 32;
+  localparam int KIND_CREDIT = 40;
 
   int error_count = 0;
   int error_limit = 40;

@@ -614,6 +614,24 @@ module huasco_sw_tb;
         set_path(e, p, credit_limit, p % GROUPS, cell_limit);
   endtask
 
+  // Source s reaches egress e by HopID e + 1, on a path drawn for the pair
+  // from all PATHS paths, so that ingress units can share a queue. The draw
+  // uses its own generator and leaves the $urandom stream of the traffic alone.
+  task automatic configure_shared_paths(int credit_limit, int cell_limit);
+    int state;
+    int path;
+    if (!$value$plusargs("seed=%d", state))
+      state = 1;
+    for (int s = 0; s < ADAPTERS; s++)
+      for (int e = 0; e < ADAPTERS; e++) begin
+        path = $dist_uniform(state, 0, PATHS - 1);
+        set_route(s, e + 1, e, path, 1, 0);
+      end
+    for (int e = 0; e < ADAPTERS; e++)
+      for (int p = 0; p < PATHS; p++)
+        set_path(e, p, credit_limit, p % GROUPS, cell_limit);
+  endtask
+
   // Lane egress adapters get 2/9 of the traffic, protocol ones 1/9.
   function automatic void mesh_traffic(int source_index, int length_min, int length_max, int gap_percent);
     int hop_list [$];
@@ -760,7 +778,8 @@ module huasco_sw_tb;
         read_expect(route_address(i / 32, i % 32), model.route_readback(i), '1, $sformatf("ROUTE entry %0d", i));
   endtask
 
-  task automatic measure_throughput(int warm_up, int window, string write_name, string read_name);
+  task automatic measure_throughput(int warm_up, int window, string write_name, string read_name,
+                                    bit write_every_cycle = 1);
     logic [31:0] written [2];
     logic [31:0] read_cells [2];
     logic [31:0] core_cycles [2];
@@ -797,6 +816,12 @@ module huasco_sw_tb;
              written[1] - written[0], read_cells[1] - read_cells[0]);
     $display("FIGURE %s %0d.%02d", write_name, write_hundredths / 100, write_hundredths % 100);
     $display("FIGURE %s %0d.%02d", read_name, read_hundredths / 100, read_hundredths % 100);
+
+    // Where no two ingress units share a queue, the pool must write in every cycle.
+    if (write_every_cycle && longint'(32'(written[1] - written[0])) < cycles_between)
+      fail($sformatf("%s: the pool wrote %0d cells in a window of %0d core cycles, and %0d of them had no write",
+                     write_name, written[1] - written[0], cycles_between,
+                     cycles_between - longint'(32'(written[1] - written[0]))));
   endtask
 
   // POWER-UP
@@ -822,15 +847,23 @@ module huasco_sw_tb;
 
   // TEST: WORKLOAD
   task automatic test_workload();
+    bit shared_paths;
+    shared_paths = $test$plusargs("shared_paths");
     watchdog_cycles = 60000;
     power_up();
     // Deep queues, so that a lane egress running near its port rate does
     // not hold an ingress port through its queue's cell limit.
-    configure_mesh(63, 400);
+    if (shared_paths)
+      configure_shared_paths(63, 400);
+    else
+      configure_mesh(63, 400);
     sink_settings(100, 1, 2);
     for (int s = 0; s < ADAPTERS; s++)
       mesh_traffic(s, 252, 252, 0);
-    measure_throughput(3000, 8000, "write_gbps", "read_gbps");
+
+    // Units that share a queue wait for one another by design, so a cycle
+    // without a pool write is allowed there.
+    measure_throughput(3000, 8000, "write_gbps", "read_gbps", !shared_paths);
     drain(6000);
     check_statistics();
     check_configuration();
@@ -846,6 +879,51 @@ module huasco_sw_tb;
       mesh_traffic(s, 0, 60, 0);
     measure_throughput(2000, 6000, "short_write_gbps", "short_read_gbps");
     drain(6000);
+    check_statistics();
+    check_configuration();
+  endtask
+
+  // TEST: MIXED LENGTHS
+  // HopIDs 0 to 11 lead four each to the lane egress adapters and 12 to 17
+  // two each to the protocol ones, always on the path of the ingress adapter.
+  function automatic int mixed_egress(int hopid);
+    return (hopid < 12) ? hopid / 4 : LANE_ADAPTERS + (hopid - 12) / 2;
+  endfunction
+
+  task automatic test_mixed();
+    int seed;
+    int hop_list [$];
+    int weight_list [$];
+    watchdog_cycles = cycle + 40000;
+
+    // Start at the hclk phase of a run of its own and reseed as the traffic
+    // starts, so that a seed gives the same traffic after another test as alone.
+    while (cycle % 20 != 0)
+      wait_cycles(1);
+    power_up();
+    for (int s = 0; s < ADAPTERS; s++)
+      for (int h = 0; h < 18; h++)
+        set_route(s, h, mixed_egress(h), s, 1, 0);
+    for (int e = 0; e < ADAPTERS; e++)
+      for (int p = 0; p < ADAPTERS; p++)
+        set_path(e, p, 63, p % GROUPS, 1023);
+    sink_settings(100, 1, 2);
+    for (int h = 0; h < 18; h++) begin
+      hop_list.push_back(h);
+      weight_list.push_back(1);
+    end
+    if ($value$plusargs("mixed_seed=%d", seed))
+      void'($urandom(seed));
+    for (int s = 0; s < ADAPTERS; s++) begin
+      source[s].set_hops(hop_list, weight_list);
+      source[s].lengths = '{28, 60, 92, 124, 156, 188, 220, 252};
+      source[s].gap_percent = 0;
+      source[s].running = 1;
+    end
+    measure_throughput(2500, 8000, "mixed_write_gbps", "mixed_read_gbps");
+    drain(8000);
+    for (int s = 0; s < ADAPTERS; s++)
+      source[s].lengths.delete();
     check_statistics();
     check_configuration();
   endtask
@@ -1863,6 +1941,159 @@ module huasco_sw_tb;
     check_configuration();
   endtask
 
+  // TEST: ADMISSION ORDER
+  // A waiting packet is checked within 10 core cycles of its first beat, and
+  // a packet of the other unit no sooner than 4 cycles after its own, so one
+  // taken 16 cycles after the waiting packet is checked after it.
+  localparam int ORDER_MARGIN = 16;
+
+  task automatic order_queue(int cell_limit, int offset);
+    packet waiting;
+    longint start;
+    int queued;
+    int ahead;
+    int after;
+    int late;
+    string what;
+    what = $sformatf("lane2 path 5 with cell limit %0d, lane1 %0d core cycles after lane0", cell_limit, offset);
+    set_path(2, 5, 63, 0, cell_limit);
+    sink[2].delivered.delete();
+    sink[2].keep_delivered = 1;
+    start = source[0].beats_accepted;
+    for (int i = 0; i < 1500; i++)
+      plan_on(0, 31, $urandom_range(12), 0);
+    while (source[0].beats_accepted == start)
+      wait_cycles(1);
+    wait_cycles(offset);
+    start = source[1].beats_accepted;
+    plan_on(1, 31, 20, 0);
+    while (source[1].beats_accepted == start)
+      wait_cycles(1);
+    queued = model.outstanding_on(2, 5) - 1;
+    drain(30000);
+    sink[2].keep_delivered = 0;
+
+    waiting = null;
+    foreach (sink[2].delivered[i])
+      if (sink[2].delivered[i].source == 1)
+        waiting = sink[2].delivered[i];
+    if (waiting == null) begin
+      fail($sformatf("%s: lane1's packet never came out", what));
+      return;
+    end
+    ahead = 0;
+    after = 0;
+    late = 0;
+    foreach (sink[2].delivered[i]) begin
+      if (sink[2].delivered[i] == waiting)
+        break;
+      ahead++;
+      if (sink[2].delivered[i].accept_cycle > waiting.accept_cycle)
+        after++;
+      if (sink[2].delivered[i].accept_cycle >= waiting.accept_cycle + ORDER_MARGIN)
+        late++;
+    end
+    $display("%t %s: lane1's packet out %0d core cycles after its first beat came in with %0d lane0 packets in the switch, behind %0d lane0 packets, %0d of them taken after it",
+             $realtime, what, waiting.first_valid_cycle - waiting.accept_cycle, queued, ahead, after);
+    if (late > 0)
+      fail($sformatf("%s: %0d lane0 packets that came in %0d core cycles or more after lane1's left ahead of it (lane1 in at edge %0d, out at edge %0d)",
+                     what, late, ORDER_MARGIN, waiting.accept_cycle, waiting.first_valid_cycle));
+  endtask
+
+  // Lane0 needs its 9 rows and at most 2 for lane1 packets refused before
+  // it. A row is free before its cell's first beat leaves, but up to 6 cells
+  // in the lane2 egress stage and 5 in the pcie one left the pool before the
+  // count started. Admission to the first beat out takes 16 cycles.
+  localparam int ROWS_AHEAD = 9 + 2 + 6 + 5;
+  localparam int ROWS_LATENCY = 40;
+
+  task automatic order_rows();
+    logic [31:0] written;
+    logic [31:0] read_cells;
+    logic [31:0] core_cycles;
+    longint at_cycle;
+    longint start;
+    longint sent_before;
+    longint reached;
+    packet waiting;
+    int key;
+
+    // dp fills pcie path 5 (queue H) with 1,016 cells and no credits
+    set_route(5, 25, 3, 5, 1, 0);
+    set_path(3, 5, 0, 0, 1023);
+    for (int i = 0; i < 112; i++)
+      plan_on(5, 25, 254, 0);
+    plan_on(5, 25, 251, 0);
+    wait_sources_idle(12000);
+
+    // lane1 fills the rest through lane2 path 1 (queue B)
+    set_route(1, 26, 2, 1, 1, 0);
+    set_path(2, 1, 63, 0, 1023);
+    sink[2].ready_percent = 30;
+    for (int i = 0; i < 1500; i++)
+      plan_on(1, 26, $urandom_range(12), 0);
+    wait_cycles(300);
+    snapshot(written, read_cells, core_cycles, at_cycle);
+    if (written - read_cells < POOL_CELLS - 6)
+      fail($sformatf("bench: only %0d pool cells in use with lane1 waiting for rows", written - read_cells));
+
+    // queue H drains slowly, and lane0 sends nine cells to usb3 path 0 (queue A)
+    set_route(0, 27, 4, 0, 1, 0);
+    set_path(4, 0, 63, 0, 64);
+    sink[3].ready_percent = 2;
+    set_path(3, 5, 63, 0, 1023);
+    start = source[0].beats_accepted;
+    plan_on(0, 27, 254, 0);
+    while (source[0].beats_accepted == start)
+      wait_cycles(1);
+    key = model.queue_key(0, 4, 0);
+    waiting = model.pending[key][model.pending[key].size() - 1];
+    while (cycle < waiting.accept_cycle + ORDER_MARGIN)
+      wait_cycles(1);
+    sent_before = model.cells_sent;
+    reached = -1;
+    while (waiting.first_valid_cycle < 0 && (reached < 0 || cycle <= reached + ROWS_LATENCY) &&
+           cycle < waiting.accept_cycle + 20000) begin
+      wait_cycles(1);
+      if (reached < 0 && model.cells_sent - sent_before >= ROWS_AHEAD)
+        reached = cycle;
+    end
+    if (waiting.first_valid_cycle < 0 || (reached >= 0 && waiting.first_valid_cycle > reached + ROWS_LATENCY))
+      fail($sformatf("lane0's nine-cell packet to usb3 path 0, first beat in at edge %0d, not out %0d core cycles after cell %0d since then left the switch at edge %0d",
+                     waiting.accept_cycle, ROWS_LATENCY, ROWS_AHEAD, reached));
+    else
+      $display("%t lane0's nine-cell packet out %0d core cycles after its first beat came in, %0d cells out since",
+               $realtime, waiting.first_valid_cycle - waiting.accept_cycle, model.cells_sent - sent_before);
+
+    sink[2].ready_percent = 100;
+    sink[3].ready_percent = 100;
+    drain(30000);
+  endtask
+
+  task automatic test_order();
+    watchdog_cycles = cycle + 80000;
+    power_up();
+    sink_settings(100, 1, 3);
+    for (int s = 0; s < ADAPTERS; s++) begin
+      source[s].gap_percent = 0;
+      source[s].paused = 0;
+    end
+
+    // lane1 meets lane0's one-beat packets on queue 21
+    set_route(0, 31, 2, 5, 1, 0);
+    set_route(1, 31, 2, 5, 1, 0);
+    order_queue(64, 200);
+    order_queue(1023, 200);
+
+    // the queue at its cell limit when lane1 comes
+    order_queue(64, 600);
+
+    // lane0's nine cells meet lane1's one-cell packets at a full pool
+    order_rows();
+    check_statistics();
+    check_configuration();
+  endtask
+
   // TEST: CREDITS
   task automatic test_credits();
     longint target;
@@ -1915,7 +2146,7 @@ module huasco_sw_tb;
     for (int e = 0; e < ADAPTERS; e++)
       expect_received(e, 2, 5, "all credits back");
 
-    // PATH writes in traffic move the count by the change of the limit
+    // PATH writes in traffic change the limit and keep the credits owed
     configure_mesh(63, 64);
     for (int s = 0; s < ADAPTERS; s++)
       mesh_traffic(s, 0, 120, 30);
@@ -1943,7 +2174,11 @@ module huasco_sw_tb;
     read_credits(1, 7, 0, "limit lowered from 3 to 1 with 3 outstanding");
     sink[1].release_held(7, 1);
     wait_cycles(400);
-    expect_received(1, 7, 5, "one return under limit 1");
+    expect_received(1, 7, 4, "one of 3 owed returned under limit 1");
+    read_credits(1, 7, 0, "2 owed under limit 1");
+    sink[1].release_held(7, 2);
+    wait_cycles(400);
+    expect_received(1, 7, 5, "all 3 owed returned under limit 1");
     sink[1].discard_held(7);
     sink[1].hold_mask = '0;
     set_path(1, 7, 63, 1, 64);
@@ -2006,10 +2241,74 @@ module huasco_sw_tb;
     set_weights(5, weights_word(3, 1, 1, 0));
     wait_received(5, 7, path7_start + 4, 600, "group 2 once its weight is 1");
     set_weights(5, WEIGHTS_RESET);
+    drain(6000);
 
+    lowered_limit();
     drain(6000);
     check_statistics();
     check_configuration();
+  endtask
+
+  // pcie path 6 has 11 credits out when its limit drops to 2. Every return
+  // then lowers what is owed, and the path is picked again only below 2, so
+  // once the 11 are back exactly 2 packets are out.
+  task automatic lowered_limit();
+    int returned;
+    int waited;
+    set_route(2, 12, 3, 6, 1, 0);
+    set_path(3, 6, 11, 2, 256);
+    sink[3].hold_mask = PATH_SLOTS'(1) << 6;
+    for (int i = 0; i < 41; i++)
+      plan_on(2, 12, $urandom_range(12), 0);
+    wait_sources_idle(2000);
+    wait_cycles(200);
+    expect_received(3, 6, 11, "credit limit 11 with the returns held");
+    set_path(3, 6, 2, 2, 256);
+    read_credits(3, 6, 0, "limit lowered from 11 to 2 with 11 owed");
+
+    // one return every 4 to 12 port edges
+    returned = 0;
+    while (returned < 41) begin
+      wait_cycles(4 * $urandom_range(11, 3));
+      waited = 0;
+      while (sink[3].held_path.size() == 0 && waited < 1000) begin
+        wait_cycles(4);
+        waited += 4;
+      end
+      if (sink[3].held_path.size() == 0) begin
+        fail($sformatf("pcie path 6 under limit 2: %0d packets delivered, nothing to return after %0d returns",
+                       sink[3].received_on[6], returned));
+        break;
+      end
+      sink[3].release_held(6, 1);
+      returned++;
+      if (returned == 11) begin
+        while (!sink[3].returns_done())
+          wait_cycles(1);
+        wait_cycles(200);
+        expect_received(3, 6, 13, "the 11 owed credits back under limit 2");
+        read_credits(3, 6, 0, "2 owed under limit 2");
+      end
+    end
+    while (!sink[3].returns_done())
+      wait_cycles(1);
+    wait_cycles(200);
+    expect_received(3, 6, 41, "41 packets under limit 2");
+    read_credits(3, 6, 2, "limit 2, all returned");
+
+    // the field reads zero until fewer credits are owed than the limit
+    plan_on(2, 12, 0, 0);
+    plan_on(2, 12, 0, 0);
+    wait_received(3, 6, 43, 500, "two packets under limit 2");
+    set_path(3, 6, 1, 2, 256);
+    read_credits(3, 6, 0, "limit lowered from 2 to 1 with 2 owed");
+    sink[3].release_held(6, 1);
+    wait_cycles(100);
+    read_credits(3, 6, 0, "1 owed under limit 1");
+    sink[3].release_held(6, 1);
+    wait_cycles(100);
+    read_credits(3, 6, 1, "nothing owed under limit 1");
+    sink[3].hold_mask = '0;
   endtask
 
   // Paths 0 to 2 form group 0 (weight 3) and 3 to 5 group 1 (weight 1).
@@ -2538,8 +2837,11 @@ module huasco_sw_tb;
         // The sign-off allows twelve runs, so the admission cases follow the incast cases in one run.
         test_incast();
         test_admission();
+        test_order();
       end
       "admission": test_admission();
+      "order": test_order();
+      "mixed": test_mixed();
       "credits": test_credits();
       "phase": test_phase();
       "random": test_random();

@@ -59,10 +59,11 @@ class ref_model;
   // write in the write bus register can wait.
   localparam int SNAPSHOT_LAG = 5;
 
-  // CREDIT COUNTS
-  // Picks are seen at the egress port, after the switch made them. The
-  // count stays exact while no write or return is clamped in between.
-  int credits [ADAPTERS][PATH_SLOTS];
+  // CREDITS OWED
+  // Picks are seen at the egress port, after the switch made them. A PATH
+  // write changes the limit only, so the count stays exact while no write
+  // lowers the limit under a pick in flight.
+  int owed [ADAPTERS][PATH_SLOTS];
 
   function new();
     for (int i = 0; i < 256; i++)
@@ -84,7 +85,7 @@ class ref_model;
         credit_limit[a][p] = 0;
         group[a][p] = 0;
         cell_limit[a][p] = CELL_LIMIT_RESET;
-        credits[a][p] = 0;
+        owed[a][p] = 0;
       end
     end
     pending.delete();
@@ -119,14 +120,7 @@ class ref_model;
   endfunction
 
   function void write_path(int adapter, int path, logic [31:0] word);
-    int limit;
-    limit = int'(word[5:0]);
-    credits[adapter][path] += limit - credit_limit[adapter][path];
-    if (credits[adapter][path] < 0)
-      credits[adapter][path] = 0;
-    if (credits[adapter][path] > limit)
-      credits[adapter][path] = limit;
-    credit_limit[adapter][path] = limit;
+    credit_limit[adapter][path] = int'(word[5:0]);
     group[adapter][path] = int'(word[9:8]);
     cell_limit[adapter][path] = int'(word[25:16]);
     pool_moved();
@@ -137,8 +131,11 @@ class ref_model;
   endfunction
 
   // Credits held now, valid only when no pick is on its way to the port.
+  // The field reads zero while the credits owed reach the limit.
   function int credits_now(int adapter, int path);
-    return credits[adapter][path];
+    if (owed[adapter][path] >= credit_limit[adapter][path])
+      return 0;
+    return credit_limit[adapter][path] - owed[adapter][path];
   endfunction
 
   function logic [31:0] path_readback(int adapter, int path);
@@ -324,24 +321,25 @@ class ref_model;
   endfunction
 
   // CREDITS
+  // The switch picks a path only while it owes fewer credits than the limit.
+  // The pick still counts after an overrun, so that later returns match.
   function void packet_started(int egress, int path);
-    credits[egress][path]--;
-    if (credits[egress][path] < 0) begin
-      fail($sformatf("credit overrun on %s path %0d: a packet started with no credit left (limit %0d)",
-                     adapter_name(egress), path, credit_limit[egress][path]));
-      credits[egress][path] = 0;
-    end
+    if (owed[egress][path] >= credit_limit[egress][path])
+      fail_repeated(KIND_CREDIT + egress,
+                    $sformatf("credit overrun on %s path %0d: a packet started with %0d credits owed (limit %0d)",
+                              adapter_name(egress), path, owed[egress][path], credit_limit[egress][path]));
+    owed[egress][path]++;
   endfunction
 
   // A start counted on the path that the first beat suggested goes back.
   function void start_undone(int egress, int path);
-    credits[egress][path]++;
+    owed[egress][path]--;
   endfunction
 
-  // Capped at the limit, so returns while the limit is 0 are lost.
+  // Ignored while nothing is owed.
   function void credit_returned(int egress, int path);
-    if (path < PATHS && credits[egress][path] < credit_limit[egress][path]) begin
-      credits[egress][path]++;
+    if (path < PATHS && owed[egress][path] > 0) begin
+      owed[egress][path]--;
       pool_moved();
     end
   endfunction
