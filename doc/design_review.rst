@@ -17,7 +17,11 @@ change only. Rows G1 to G5 come from the review of the 1.1 GHz speed grade
 core period on the figures of release 1.2. Rows L1 to L4 are the findings P1
 to P4 of the review of the power recovery at 1.0 GHz (*Power recovery*, the
 run record of the low-power layout), and rows L5 to L9 the hazards of its
-clock gates, each with the run that covers it.
+clock gates, each with the run that covers it. Rows Q1 to Q4 are faults of the
+function of release 1.2 found in RTL simulation at the ports, and rows Q5 to
+Q11 come from the review of their repair (specification, Admission and
+Credits), which was given the requirements and the specification with the
+repair only.
 
 Findings
 --------
@@ -471,3 +475,102 @@ Findings
        happens.
      - Testbench 17 of 17 on the patched RTL with the same figures as release
        1.2 (read 252.95 Gb/s), sign-off ``rtl`` and ``equiv`` of R18a.
+   * - Q1
+     - ``lane0`` sends one-beat packets to a queue without a gap, and a
+       ``lane1`` packet for the same queue comes 200 cycles later. Each time
+       the queue closes, ``lane0``'s next packet passes by the own-queue rule
+       or by being checked first when the queue, its room or the rows come
+       free, so ``lane1`` waits until ``lane0`` stops (9,826 cycles with the
+       queue at its cell limit, 4,294 without).
+     - serious
+     - Claims: a refused packet claims its queue and its rows, and no packet
+       of another unit refused or first checked later is admitted ahead of
+       it. The own-queue rule yields to an older claim.
+     - ``+test=incast`` (order cases, queue limits 64 and 1,023), which fails
+       on release 1.2's RTL.
+   * - Q2
+     - A nine-cell packet waits for pool rows while another unit's one-cell
+       packets take each freed row, for as long as that unit sends (no
+       admission within 4,000 cycles).
+     - serious
+     - The claim on rows: other units are admitted only when the unreserved
+       rows cover their cells plus those of every older claim.
+     - ``+test=incast`` (order case at a full pool).
+   * - Q3
+     - A path with 11 credits outstanding gets a limit of 2. The limit write
+       clamped the count owed to 2, so 11 packets stay outstanding for as
+       long as packets wait.
+     - serious
+     - The scheduler keeps the credits owed across a limit write, and picks
+       only while they are below the limit. The credits field reads zero
+       while more is owed than the limit.
+     - ``+test=credits`` (lowered limit case).
+   * - Q4
+     - Saturated ports with packets of 1 to 8 cells and a path of its own for
+       each ingress unit: two lane units turn to new packets while admission
+       checks protocol units whose first cells are far from complete, and a
+       cycle in about 8,340 has no pool write.
+     - serious
+     - The check order puts lane units with half a first cell ahead of the
+       other incomplete candidates.
+     - ``+test=short,mixed``: a write in every cycle of the window.
+   * - Q5
+     - Claims on rows compared one at a time: with two older claims of nine
+       cells, a one-cell packet needs 10 free rows and the second claimant 18,
+       so one-cell packets pass it.
+     - serious
+     - The rows left must cover the sum of every older claim, as built.
+     - None beyond the order case at a full pool, which has one claimant of
+       nine cells.
+   * - Q6
+     - A claimant whose queue never drains (a path without credits at its cell
+       limit) is checked in every round-robin turn. It takes checks from the
+       other units (0.875 down to 0.79 cells a cycle with one-cell packets),
+       and while it is the only complete candidate no other class is checked,
+       which can add a cycle to a first beat.
+     - minor
+     - None. The retry order is that of release 1.2, and a queue that
+       receives packets with no credits is a fault of the configuration.
+     - None.
+   * - Q7
+     - One-cell packets on queues shared between units: every refusal for an
+       open queue costs a check, so the write rate falls below one a cycle
+       (about 7% of first checks with paths chosen at random at ``PATHS`` 8).
+     - minor
+     - None. Units that share a queue wait for one another (interface, Where
+       requests meet). The write figure of Sustained rates holds for
+       workloads with a path of its own for each unit.
+     - None.
+   * - Q8
+     - An egress adapter resets alone and drops packets whose credits it
+       never returns, so the path owes them for good and a limit write no
+       longer reloads it.
+     - serious
+     - Integration notes, Credit limits: after a reset of the adapter alone it
+       returns one credit for each of its buffers on every path, and returns
+       beyond the credits owed are ignored.
+     - None; the testbench has no reset of an adapter alone.
+   * - Q9
+     - Claims by refusal reason: a packet refused only because of another's
+       claim set no claim, and a packet refused only for rows could be passed
+       on its queue by a later packet.
+     - minor
+     - A claim covers the queue and the rows from the first refusal, whatever
+       its reason, and a refusal caused by a claim makes a younger claim.
+     - ``+test=incast`` (order cases).
+   * - Q10
+     - The interface bound "until the open packet and one more per waiting
+       unit are written" does not hold for a refusal for the cell limit or
+       for rows.
+     - minor
+     - The bound is stated per resource in the specification (Admission), and
+       the interface refers to it.
+     - ``+test=incast`` (order case at the cell limit).
+   * - Q11
+     - A claim keeps its rows while its packet waits only for its queue, so a
+       packet whose queue never drains keeps up to nine rows from every other
+       unit.
+     - minor
+     - None. This is the cost of one claim for both resources, and the
+       specification (Admission) states it.
+     - None.

@@ -62,6 +62,9 @@ top must:
 * deliver the same strobe, in the same core cycle, to the divider of every
   adapter, which must restart exactly as the block's divider does.
 
+A later strobe may be given only while the switch is empty and no ``in_valid``
+or ``credit_valid`` is high. The phases then restart as below.
+
 With the strobe sampled high at core edge E0, the first rising edge common to
 ``lane_clk`` and ``prot_clk`` is at E0+4. Lane edges then follow every two
 core cycles and prot edges every four. A strobe held for W cycles moves the
@@ -149,36 +152,39 @@ applies:
    port (below), its adapter may leave its idle state.
 4. Release both resets. The core logic leaves reset at R+12 (R is the edge at
    which the core synchronizer shows the release), each port at its first port
-   edge after R+12, and ``in_ready`` and ``out_valid`` may rise from the port
-   edge after that. The AHB slave leaves reset at the second ``hclk`` edge
-   after ``hresetn`` rises, and a master starts no earlier than the next cycle.
+   edge after R+12, and ``in_ready`` and ``out_valid`` may be driven high from
+   the port edge after that. The AHB slave leaves reset at the second ``hclk``
+   edge after ``hresetn`` rises, and a master starts no earlier than the next
+   cycle.
 5. Software polls STATUS bit 0 until it reads 1, then writes the ROUTE
    entries, WEIGHTS and PATH registers (credit limits below), and traffic can
    start.
 
-Register accesses take four to eight ``hclk`` wait states, and writes to core
-registers two more than reads. ``ahb_hsize`` must be 2.
+Core register accesses take the wait states given in the interface document
+(AHB-Lite slave), and ``ahb_hsize`` must be 2.
 
 Credit limits
 -------------
 
-After ``core_rst_n`` every path's credit limit and count are zero, so credit
-returns are ignored until software writes the limit. A PATH write moves the
-count by the change of the limit (new minus old), never below zero, and a pick
-or return in the same cycle is counted as well. The first write after a reset
-therefore loads the count with the limit.
+The block counts for each path the credits owed (picks not yet returned) and
+picks the path only while owed is below its limit. A return lowers owed by one
+and is ignored when nothing is owed. After ``core_rst_n`` every limit and
+every owed count is zero, so returns are ignored until credits are owed, and
+the first limit written is the path's count.
 
-Software writes a path's first limit after a reset of either side only when
-the egress adapter has emptied that path's buffers and every credit it owes
-has returned. Otherwise the switch starts with full credits while the adapter
+Software writes a path's first limit after ``core_rst_n`` only when the egress
+adapter has emptied that path's buffers and every credit it owes has
+returned. Otherwise the switch starts with full credits while the adapter
 still holds packets, and overruns it (design review, P3). Later writes may
-come in traffic, and credits already taken stay taken (design review, M1). A
-lowered limit takes effect as credits return, because returns are capped at
-the new limit.
+come in traffic. A write changes the limit only and keeps what is owed
+(design review, M1), so a lowered limit takes effect as credits return.
+
+After a reset of the adapter alone, the adapter returns one credit for each of
+its buffers on every path. Returns beyond the credits owed are ignored, so
+each count goes back to its limit.
 
 ``credit_limit`` is 6 bits (0 to 63). Returns for a path of ``PATHS`` (8) or
-more are ignored. The specification gives no separate sequence for a reset of
-the adapter alone, beyond the rule above.
+more are ignored.
 
 Pool occupancy peak
 -------------------
@@ -186,11 +192,12 @@ Pool occupancy peak
 From release 1.2 the block has ``POOL_PEAK`` (0x034, read-only), the most pool
 cells in use in any core cycle since the previous SNAPSHOT write, latched with
 the other statistics by SNAPSHOT. Firmware reads it after a SNAPSHOT to size
-each path's ``cell_limit`` under load. The value runs from 0 to 1,024, while
-``cell_limit`` holds at most 1,023, so firmware must clamp it. A core reset
-clears it, and it reads zero until the first SNAPSHOT after the reset. Release
-1.1 answered 0x034 with an error response, so firmware that probes the
-register can tell the two releases apart.
+each path's ``cell_limit`` under load. The value runs from 0 to 1,024, and
+firmware clamps it to 9 to 1,023 before writing it, since ``cell_limit`` holds
+at most 1,023 and a queue that receives packets needs at least 9 (interface
+document, PATH). A core reset clears it, and it reads zero until the first
+SNAPSHOT after the reset. Release 1.1 answered 0x034 with an error response,
+so firmware that probes the register can tell the two releases apart.
 
 The register changes nothing at the block's boundary: the ports, the pin
 order, the abstract and the hand-off SDC are those of release 1.1, and only the
@@ -219,8 +226,8 @@ adapter and AHB port budgets                unchanged             unchanged
 
 The grade's SDC defines ``hclk`` at five core periods, so that the timer has a
 common period for the paths between ``hclk`` and the core clocks. ``hclk`` is
-asynchronous to the core, and the block works with any ``hclk`` of 4.545 ns or
-longer. The AHB budgets were met against the shorter period, so they hold at
+asynchronous to the core. The block works with an ``hclk`` period of 4.545 to
+5.0 ns. The AHB budgets were met against the shorter period, so they hold at
 5.0 ns. The top reads the grade's Liberty with the SDC of ``views/1g1/``.
 
 A core reset still meets an AHB access as the specification's Resets section
@@ -414,12 +421,13 @@ synchronizer into its own domain.
                        ``core_rst_n``                            ``hresetn``
 ====================== ========================================= ===================================
 minimum low            8 core cycles (8 ns)                      3 ``hclk`` cycles (15 ns)
-adapter ports          ``in_ready`` and ``out_valid`` low from   unaffected
-                       the port edge after P0 until the core
-                       logic has left reset
+adapter ports          ``in_ready`` and ``out_valid`` driven     unaffected
+                       low at P0+1, the fourth port edge at the
+                       latest, until the core logic has left
+                       reset
 dividers, phases       keep running, phase kept                  unaffected
 pool and queues        packets lost, every queue drained         the core keeps switching
-credits                limits and counts zero                    unaffected
+credits                limits and owed counts zero               unaffected
 HopID table            entry valid bits cleared                  unaffected
 counters, WEIGHTS,     reset values of the interface document    unaffected
 PATH

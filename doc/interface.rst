@@ -53,10 +53,11 @@ an edge.
 * A credit return moves at every edge with ``credit_valid`` high, one credit
   each, and there is no ready. A return for a path of ``PATHS`` or more is
   ignored.
-* After ``core_rst_n`` falls, every ``in_ready`` and ``out_valid`` is low from
-  the fourth rising edge of its port clock on (the exact edge is in the
-  specification, Resets), before the core logic enters reset, and stays low
-  until the core logic has left reset. No transfer moves in between.
+* After ``core_rst_n`` falls, every ``in_ready`` and ``out_valid`` is driven
+  low at the fourth rising edge of its port clock at the latest (the exact edge
+  is in the specification, Resets), before the core logic enters reset. A
+  transfer can still complete at that edge, and none completes after it until
+  the core logic has left reset.
 * The port registers start in an unknown state, so ``in_ready`` and
   ``out_valid`` are undefined from power-up until the first ``core_rst_n``
   assertion has brought them low as above. Until then an adapter must keep
@@ -88,7 +89,9 @@ port               dir   function
 before ``core_rst_n`` is first released. With the strobe sampled high at core
 edge E0, the first aligned rising edge of both divided clocks is at E0+4, and
 ``lane_phase`` and ``prot_phase`` are valid in every core cycle from the one
-that ends at E0+3.
+that ends at E0+3. A later strobe may be given only while the switch is empty
+and no ``in_valid`` or ``credit_valid`` is high. The phases then restart as
+above.
 
 AHB-Lite slave
 --------------
@@ -111,18 +114,19 @@ port                    dir   function
 A transfer starts in an address phase with ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` high. ``hresetn`` is taken through a two-flop synchronizer,
 so the slave leaves reset at the second ``hclk`` edge after ``hresetn`` rises.
-A master starts its first transfer no earlier than the cycle after that edge.
-A write is dropped, and never reaches a register, when ``hresetn`` falls before
-the ``hclk`` edge that samples its ``ahb_hwdata``. A write whose data were
-sampled completes in the core, as does any access that reached the core before
-``hresetn`` fell. Writes to core registers take two ``hclk`` cycles more than
-reads for this. Register accesses take wait states (``ahb_hreadyout``
-low) while the request crosses to the core and back, four to eight ``hclk``
-cycles. An error is the usual two-cycle response (``ahb_hresp`` high with
-``ahb_hreadyout`` low, then both high). The slave answers with an error for an
-``ahb_hsize`` other than 2, an address that is not in the map, a write to a
-read-only register, and any core register while the core is in reset
-(specification, Resets).
+A master starts its first transfer no earlier than the cycle after that edge. A
+write is dropped, and never reaches a register, when ``hresetn`` falls before
+the ``hclk`` edge that samples its ``ahb_hwdata``, the first edge of its data
+phase. A write whose data were sampled completes in the core, as does any
+access that reached the core before ``hresetn`` fell. Core register accesses
+take wait states (``ahb_hreadyout`` low) while the request crosses to the core
+and back. With ``hclk`` at 200 MHz and ``core_clk`` at 1.0 GHz, a core register
+read takes three to six ``hclk`` wait states and a write six or seven, since a
+write is held three cycles for the ``hresetn`` rule. An error is the usual
+two-cycle response (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both
+high). The slave answers with an error for an ``ahb_hsize`` other than 2, an
+address that is not in the map, a write to a read-only register, and any core
+register while the core is in reset (specification, Resets).
 
 Register map
 ------------
@@ -131,8 +135,8 @@ Register map
 address                   name               access function
 ========================= ================== ====== =============================================
 0x000                     ID                 RO     0x48535701
-0x004                     STATUS             RO     bit 0: core out of reset; served on ``hclk``
-0x008                     SNAPSHOT           WO     any write latches all statistics together
+0x004                     STATUS             RO     bit 0 is 1 when the core is out of reset and bits 31:1 read zero, served on ``hclk``
+0x008                     SNAPSHOT           WO     any write latches all statistics together, and a read returns zero and latches nothing
 0x010                     CELLS_WRITTEN      RO     snapshot: cells written into the pool
 0x014                     CELLS_READ         RO     snapshot: cells read from the pool
 0x018                     CORE_CYCLES        RO     snapshot: core cycles since reset
@@ -238,15 +242,21 @@ bits      field        reset  meaning
 5:0       credit_limit 0      link credits of the path
 7:6       --           0
 9:8       group        0      WRR group
-15:10     credits      0      RO: credits now held
+15:10     credits      0      RO: ``credit_limit`` minus the credits owed, zero while owed is at or above the limit
 25:16     cell_limit   64     most cells the queue may hold
 31:26     --           0
 ========= ============ ====== ==============================================
 
-A write moves the credit count by the change of ``credit_limit`` (new limit
-minus old limit), and a count that would fall below zero stays at zero. After
-``core_rst_n`` limit and count are zero, so the first write loads the count
-with the limit.
+The scheduler counts for each path the credits owed (picks not yet returned)
+and picks the path only while owed is below ``credit_limit``. A return lowers
+owed by one and is ignored when nothing is owed. A write changes the limit
+only. What is owed is kept, also when it is above the new limit, so a lowered
+limit takes effect as credits return. After ``core_rst_n`` limit and owed are
+zero, so the first limit written is the path's count.
+
+A packet with more cells than its queue's ``cell_limit`` waits in its ingress
+unit, holding its port, until the limit is raised, so a queue that receives
+packets needs a ``cell_limit`` of at least 9.
 
 Where requests meet
 -------------------
@@ -257,17 +267,22 @@ case                                           outcome
 ROUTE write and a lookup of that entry in one   The table port takes the AHB access in
 cycle                                          that cycle and the lookup waits one cycle,
                                                so the lookup sees the new entry.
-Credit return and a pick of the same path in   Both apply: count + 1 - 1, capped at the
-one cycle                                      limit after the return.
-PATH write and a credit return or pick of that All three apply: count + return - pick +
-path in one cycle                              new limit - old limit, held between zero
-                                               and the new limit.
+Credit return and a pick of the same path in   Both apply: owed + 1 - 1. A return with
+one cycle                                      nothing owed is ignored, so the pick
+                                               alone counts.
+PATH write and a credit return or pick of that All three apply: owed + pick - return, the
+path in one cycle                              return ignored when nothing is owed. The
+                                               write changes the limit only, and the
+                                               count is then read against the new limit.
 Two packets for one queue, from two ingress    The first admitted is written whole first.
-units                                          The other waits in its ingress unit until
-                                               the first's last cell is written. The
-                                               order between two first cells that arrive
-                                               in one cycle is the arbiter's (round
-                                               robin) and is free.
+units                                          The other waits in its ingress unit with a
+                                               claim on the queue, and no packet of
+                                               another unit refused or first checked
+                                               after it is admitted to the queue ahead of
+                                               it (specification, Admission). The order
+                                               between two first cells that arrive in one
+                                               cycle is the admission order's and is
+                                               free.
 A pool read and a pool write in one bank in    Never granted: the write goes to another
 one cycle                                      bank.
 A link, head or tail descriptor read of a word The read returns the new value: the write

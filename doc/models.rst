@@ -77,9 +77,9 @@ Decisions where the specification is silent:
 * With both contexts free, the pick goes to the context whose turn it is, so
   the contexts alternate. Any choice that keeps pick order gives the same
   result.
-* The specification caps a return at the limit. Without an adapter reset such a
-  return can only come from a count that lost a packet, so the model treats it
-  as an error. The constant ``RETURN_AT_LIMIT_FAILS`` turns the check off.
+* The specification ignores a return when nothing is owed. Without an adapter
+  reset such a return can only come from a count that lost a packet, so the
+  model treats it as an error. The constant ``RETURN_AT_LIMIT_FAILS`` turns the check off.
 
 The model leaves out weighted round robin (any eligible path may be picked, so
 every setting with no zero weight is covered), the other five egress units and
@@ -173,7 +173,10 @@ The model leaves out the data latency and the cell FIFO (data is checked at the
 grant), the four-link words and the write mask of the link macros, the two link
 macros, credits and weighted round robin (a withheld pick stands for both), the
 other egress units (a lost head read stands for them), header checks, drops,
-resets and statistics. Liveness as rumur checks it shows that completion can
+resets and statistics. Its admission lets any unit whose first cell can be
+written go first, so the claims and the check order of the specification
+(Admission) are not modelled. Since every order is allowed, the run covers
+them for safety, but it says nothing of their bound on waiting. Liveness as rumur checks it shows that completion can
 always be reached, not that every fair schedule reaches it, so starvation of a
 write by reads in one bank is not excluded by the run.
 
@@ -204,8 +207,8 @@ configuration                        result                             states  
                                      queue overflow
 ==================================== ================================== ======= =====
 
-``credit_loop`` checks the specification's rule, in which a PATH write moves
-the count by the change of the limit. The first version of the specification
+``credit_loop`` checks the specification's rule, in which a PATH write keeps
+the credits owed, so a write of the same limit leaves the count as it was. The first version of the specification
 loaded the count with the limit, and ``credit_loop_load_limit`` keeps that rule
 as a configuration that must fail (finding 1). We also ran the buffer
 pipeline model by hand with three rows per bank. It passed with 972,175 states

@@ -59,7 +59,8 @@ beats (1 to 17) and ``ceil((4 + Length) / 32)`` cells (1 to 9). A cell is two
 beats, the even beat in bits 127:0 and the odd beat in bits 255:128. Bytes of
 the last beat beyond ``4 + Length`` are zero on egress.
 
-The header's Length is authoritative:
+The header's Length is authoritative. A packet is complete at the beat that
+reaches its Length, with or without ``eop``, and its last cell goes on at once.
 
 * A packet whose ``eop`` comes early is padded with zero bytes up to its
   Length, and the pad is counted.
@@ -70,7 +71,7 @@ The header's Length is authoritative:
 * A beat without ``sop`` outside a packet is accepted and discarded, and is not
   counted.
 * A packet that reaches its Length without ``eop`` and is followed by a beat
-  with ``sop`` is complete, and counts as neither padded nor truncated.
+  with ``sop`` counts as neither padded nor truncated.
 * Pads and truncations are counted only for packets that are forwarded.
 
 A packet is dropped whole and counted by reason when:
@@ -83,6 +84,9 @@ reason              case
 ``entry_invalid``   the table entry of ``{adapter, HopID[4:0]}`` is not valid
 ``route``           the entry names an adapter above 5 or a path of ``PATHS`` or more
 =================== ====================================================
+
+A packet that meets several cases is counted once, under the first of them in
+the table.
 
 Units and data flow
 -------------------
@@ -205,30 +209,53 @@ that is not admitted waits in its ingress unit, which then holds its port. The
 reservation lets every admitted packet complete, so an egress context that has
 picked a packet under cut-through always gets all of its cells.
 
-Admission checks one packet a cycle, so two further rules keep the write port
-busy when several units turn to new packets at once.
+A refused packet keeps a claim on its queue and on its cells among the
+unreserved rows, from its first refusal, whatever its reason, until it is
+admitted. A packet of another ingress unit that holds no older claim is then
+refused for that queue, and refused unless the unreserved rows cover its own
+cells plus those of every older claim. A packet refused only because of an
+older claim waits with a claim of its own, younger than that one. A waiting
+packet is therefore admitted ahead of every packet of another unit that is
+first refused, or first checked, after it:
+
+* for the queue, once the packet open when it was first refused, and at most
+  one packet of each unit that was already waiting for that queue, have had
+  their last cells written, and ``unread`` leaves room for its cells;
+* for rows, once enough rows are freed to cover its cells and those of the
+  older claims.
+
+A claim on rows holds while its packet waits only for the queue, so a packet
+whose queue never drains (a path without credits at its cell limit) keeps its
+cells from every other unit until the limit or the credits change.
+``core_rst_n`` clears every claim.
+
+Admission checks one packet a cycle. Among the units to check, a unit with a
+complete first cell goes first, then a lane unit whose first cell is half
+assembled and routed, then the others (protocol units assembling a first cell,
+and next packets behind a last cell), round robin within each. Two further
+rules keep the write port busy when several units turn to new packets at once.
 
 * An ingress unit can have its next packet admitted while the last cell of its
   current packet waits to be written. The unit offers the next packet
   (``next_early``, ``next_queue``, ``next_ncells``) when its cell register
   holds a last cell and the head of its beat store is a routed first beat of
   another queue that is not dropped. Only stored head fields are used, so a
-  first beat routed in this cycle is offered one cycle later. Units with a
-  complete first cell and no admitted packet are checked first. The admitted
+  first beat routed in this cycle is offered one cycle later. The admitted
   next packet (``admitted_next``) becomes the current one at the edge that
   takes the last cell, or at once if the last cell was taken between the
   choice and the commit. Its queue tail is parked (``next_previous``) until
   the last cell ahead of it is written, since that write still links from the
   cell before it.
 * A unit's packet may follow its own packet on the same queue without waiting
-  for ``open`` to clear. In the cycle in which the tail descriptor of the
-  unit's last cell on that queue is written, the check passes the queue. The
-  tail read in that cycle returns the old word, so the tail being written is
-  forwarded (``committed_chained``). ``unread`` already counts the last cell,
-  since it rises at the edge of the cell's write, one edge before the tail
-  write. No other unit can be admitted to the queue in that cycle, because
-  ``open`` is still set for it, and in the next cycle the queue is compared
-  with the packet admitted at the last edge.
+  for ``open`` to clear, unless another unit holds an older claim on that
+  queue. In the cycle in which the tail descriptor of the unit's last cell on
+  that queue is written, the check passes the queue. The tail read in that
+  cycle returns the old word, so the tail being written is forwarded
+  (``committed_chained``). ``unread`` already counts the last cell, since it
+  rises at the edge of the cell's write, one edge before the tail write. No
+  other unit can be admitted to the queue in that cycle, because ``open`` is
+  still set for it, and in the next cycle the queue is compared with the packet
+  admitted at the last edge.
 
 A next packet for the queue of the current packet is not offered, because
 that queue stays ``open`` until the last cell is written. A unit whose cell is
@@ -259,8 +286,10 @@ stays within one a cycle.
 Sustained rates
 ^^^^^^^^^^^^^^^
 
-Under the workload (all six ingress ports saturated, destinations in
-proportion to port rates) the ports offer 1.125 cells a cycle, and the pool
+Under the workload all six ingress ports are saturated with packets of Length
+252 (eight cells), sent to the egress adapters in proportion to their port
+rates. Each ingress unit has a path of its own at each egress adapter, so no
+two units share a queue. The ports offer 1.125 cells a cycle, and the pool
 writes one. Each lane egress adapter then receives 2/9 of a cell a cycle
 against a port that drains 1/4, and each protocol adapter 1/9 against 1/8, so
 every egress port is loaded at 8/9.
@@ -283,46 +312,67 @@ and the reads of a window are its writes less the backlog's growth. A read in
 every cycle of a long window would need the backlog constant to the cell,
 which takes egress storage of the order of each adapter's random walk of
 arrivals (about 100 to 200 cells per adapter for an 8,000-cycle window), far
-beyond the FIFOs. The workload's read figure therefore stays below 256 Gb/s,
-and it varies by several Gb/s from seed to seed.
+beyond the FIFOs. The workload's read figure therefore stays below 256 Gb/s.
 
 A write is lost only in a cycle in which no ingress unit has an admitted
-packet with a cell ready. Before the admission rules for next packets and own
-queues (Admission), this happened when several units turned to new packets
-within a few cycles, since admission checks one packet a cycle.
+packet with a cell ready. The admission rules for next packets, own queues and
+the check order (Admission) keep a write in every cycle while no two units
+share a queue, also with packets of 1 to 8 cells. Units that share a queue wait
+for one another (interface, Where requests meet), so with the path at each
+egress adapter chosen at random the workload writes less.
+
+Figures over the testbench's seeds 1 to 12 (window of 8,000 cycles):
+
+=========================================== ======= ======= =======
+figure (Gb/s)                               lowest  mean    highest
+=========================================== ======= ======= =======
+workload, write                             256.00  256.00  256.00
+workload, read                              250.07  252.42  254.65
+packets of 1 to 8 cells, write              256.00  256.00  256.00
+packets of 1 to 8 cells, read               251.70  253.08  254.74
+workload with paths chosen at random, write 244.77  248.94  252.95
+=========================================== ======= ======= =======
 
 Scheduler
 ---------
 
 Each egress adapter has its own scheduler over its ``PATHS`` paths. A path
-belongs to one of four groups and has a credit counter. A path is eligible when
-its queue is eligible and its credit count is above zero. In each cycle in
-which a context is free and a path is eligible, the scheduler picks exactly
-one path and takes one credit from it. The pick, the credit decrement and the
-queue's ``busy`` flag all take effect at the same clock edge, so the next
-cycle's pick sees them. A credit returned in the same cycle is added in the
-same update.
+belongs to one of four groups and has a count of credits owed (Credits). A
+path is eligible when its queue is eligible and it owes fewer credits than its
+credit limit. In each cycle in which a context is free and a path is eligible,
+the scheduler picks exactly one path, which then owes one credit more. The
+pick, the owed count and the queue's ``busy`` flag all take effect at the same
+clock edge, so the next cycle's pick sees them.
 
 Groups are served by weighted round robin. The scheduler stays on a group for
 up to its weight in picks, while that group has an eligible path, and then
-moves to the next group, in order 0 to 3, that has an eligible path. A group
-of weight 0 is never served. Within a group, paths are served round robin from
-the one after the last picked.
+moves to the next group after it, cyclically (group 3 is followed by group 0),
+that has an eligible path, or to the same group again if no other has one. A
+group of weight 0 is never served. Within a group, paths are served round robin
+from the one after the last picked. After ``core_rst_n`` a turn of group 3 is
+open with no pick made, and the round robin of each group starts at its lowest
+path.
 
 Credits
 ^^^^^^^
 
-A credit return names one path of its egress adapter. The count rises by one
-and never beyond the path's credit limit. A write of the path's configuration
-moves the count by the change of the limit, so the credits outstanding at the
-adapter (limit minus count) are kept, and a count that would go below zero
-stays at zero. A pick and a return in the same cycle as the write are counted
-too. Returns for a path of ``PATHS`` or more are ignored.
+The scheduler keeps for each path the credits owed, the picks not yet
+returned. A path can be picked only while owed is below its ``credit_limit``.
+A credit return names one path of its egress adapter and lowers owed by one.
+A return is ignored when nothing is owed, so returns never raise the credits
+above the limit. Returns for a path of ``PATHS`` or more are ignored too.
 
-After ``core_rst_n`` every limit and count is zero, so returns are ignored
-until software writes the limit, which then loads the count with it. Software
-writes a path's first limit after a reset of either side only when the egress
-adapter has emptied that path's buffers and every credit it owes has
+A PATH write changes the limit only. What is owed is kept, also when it is
+above the new limit, so a lowered limit takes effect as credits return, and
+the path is picked again once owed is below the new limit. A pick, a return
+and a PATH write in one cycle all apply. Owed becomes owed + pick - return,
+with the return ignored when nothing is owed, and is then compared with the
+new limit.
+
+After ``core_rst_n`` every limit and every owed count is zero, so returns are
+ignored until credits are owed, and the first limit written is the path's
+count. Software writes a path's first limit after ``core_rst_n`` only when the
+egress adapter has emptied that path's buffers and every credit it owes has
 returned.
 
 Pipeline and latencies
@@ -406,15 +456,16 @@ the logic behind it is in reset:
 1. ``core_rst_n`` low is seen at the output of the core synchronizer at core
    edge S, two core edges after it falls.
 2. Each port's reset register asserts at the first rising edge of its port
-   clock at or after S+2 (lane S+2 or S+3, prot S+2 to S+5), and at the next
-   port edge every ``in_ready`` and ``out_valid`` is low. No transfer completes
-   from then on.
+   clock at or after S+2 (P0, lane S+2 or S+3, prot S+2 to S+5). Every
+   ``in_ready`` and ``out_valid`` is driven low at the next port edge (P0+1),
+   so a transfer can still complete at that edge and none after it.
 3. The core logic enters reset at S+12. By then every port has dropped
    ``ready`` and ``valid``.
 4. When ``core_rst_n`` rises and the synchronizer shows it at edge R, the core
    logic leaves reset at R+12. Each port's reset register releases at the first
-   edge of its port clock after R+12, and ``in_ready`` and ``out_valid`` may
-   rise from the port edge after that. The flag behind STATUS bit 0 is set
+   edge of its port clock after R+12 (P1). ``in_ready`` and ``out_valid`` may
+   be driven high from the port edge after that (P1+1), so the first transfer
+   completes one port edge later. The flag behind STATUS bit 0 is set
    from S+1 to R+12.
 
 ``ready`` and ``valid`` change only at edges of their own port clock, so an
@@ -423,11 +474,12 @@ adapter that keeps running never samples them mid-change.
 The minimum length of ``core_rst_n`` low is 8 core cycles (8 ns), which covers
 the synchronizer and one prot port edge. A shorter pulse may be missed, or may
 reset only part of the core. After the core logic leaves reset no walk is
-needed, so ingress ports take beats from their first edge after release.
+needed, so the ports take beats from the first transfer that step 4 allows.
 
 ``core_rst_n`` alone keeps the dividers running, and the adapters keep their
-phase. Packets in the pool are lost, and credit counts restart from zero until
-software writes the path limits again. The HopID entry valid bits are cleared.
+phase. Packets in the pool are lost, and every credit limit and owed count is
+zero until software writes the path limits again. The HopID entry valid bits
+are cleared.
 
 AHB accesses meet the core reset through the flag behind STATUS bit 0. The
 core registers start no write from S+1 on, and every access that they complete
