@@ -189,7 +189,7 @@ more are ignored.
 Pool occupancy peak
 -------------------
 
-From release 1.2 the block has ``POOL_PEAK`` (0x034, read-only), the most pool
+The block has ``POOL_PEAK`` (0x034, read-only), the most pool
 cells in use in any core cycle since the previous SNAPSHOT write, latched with
 the other statistics by SNAPSHOT. Firmware reads it after a SNAPSHOT to size
 each path's ``cell_limit`` under load. The value runs from 0 to 1,024, and
@@ -200,20 +200,19 @@ SNAPSHOT after the reset. Release 1.1 answered 0x034 with an error response,
 so firmware that probes the register can tell the two releases apart.
 
 The register changes nothing at the block's boundary: the ports, the pin
-order, the abstract and the hand-off SDC are those of release 1.1, and only the
-Liberty of each corner and mode is new (``eco/views/``).
+order, the abstract and the hand-off SDC are those of release 1.1.
 
 Speed grade at 1.1 GHz
 ----------------------
 
-From release 1.3 the block also comes as a 1.1 GHz grade,
-``huasco_sw_1g1``, with the function of release 1.2. It is a drop-in for the
+The block also comes as a 1.1 GHz grade, ``huasco_sw_1g1``, with the
+function and cycle behaviour of the 1.0 GHz layout. It is a drop-in for the
 same slot: the outline, pins, pin order and abstract are release 1.1's
 (``views/huasco_sw.lef``, ``views/huasco_sw_pins.csv``), and its Liberty and
 hand-off SDC are in ``views/1g1/``. What differs at the boundary:
 
 =========================================== ===================== =====================
-item                                        1.0 GHz (release 1.2) 1.1 GHz grade
+item                                        1.0 GHz               1.1 GHz grade
 =========================================== ===================== =====================
 ``core_clk`` period                         1.0 ns                0.909 ns
 ``lane_clk``, ``prot_clk``                  2.0 ns, 4.0 ns        1.818 ns, 3.636 ns
@@ -263,12 +262,12 @@ Low-power layout at 1.0 GHz
 ---------------------------
 
 The low-power layout ``huasco_sw_lp`` has the function and the cycle
-behaviour of release 1.2 and is a drop-in for the same slot. Its outline,
+behaviour of the 1.0 GHz layout and is a drop-in for the same slot. Its outline,
 pins, pin order and abstract are release 1.1's (``views/huasco_sw.lef``,
 ``views/huasco_sw_pins.csv``), its SDC is the 1.0 GHz hand-off SDC of
 ``views/``, and its Liberty of each corner and mode is in ``lp/views/``.
 Nothing changes at the ports: the clocks, the budgets, the resets and the
-scan ports are those of release 1.2.
+scan ports are those of the 1.0 GHz layout.
 
 Inside, a clock gate drives each of the 13 macro clock pins. The gate is a
 latch open while the clock is low and an AND gate, and it passes the edges of

@@ -321,7 +321,8 @@ share a queue, also with packets of 1 to 8 cells. Units that share a queue wait
 for one another (interface, Where requests meet), so with the path at each
 egress adapter chosen at random the workload writes less.
 
-Figures over the testbench's seeds 1 to 12 (window of 8,000 cycles):
+Figures over the testbench's seeds 1 to 12, each a window of 8,000 cycles
+(run record Workload throughput, After the admission repair):
 
 =========================================== ======= ======= =======
 figure (Gb/s)                               lowest  mean    highest

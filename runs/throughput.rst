@@ -314,3 +314,38 @@ set up the workload end at another core cycle, the window starts elsewhere in
 the random stream (8,181 against 8,165 cycles), and the means over twelve
 seeds differ by 0.16 Gb/s, within the seed-to-seed spread. The read goal of
 the grade is open for release 1.1's cause, egress storage.
+
+After the admission repair
+--------------------------
+
+The RTL and testbench of commit 76b35ac (runs/admission.rst), built with the
+sign-off's Verilator settings and run one at a time at 1.0 ns:
+``+test=workload +seed=N``, the same with ``+shared_paths`` (the path at each
+egress adapter drawn at random for each ingress adapter and HopID, so units
+can share a queue), and ``+test=mixed +mixed_seed=N`` (packets of 1 to 8
+cells, a path of each ingress unit at each egress adapter). Figures in Gb/s:
+
+==== ======== ======== ============= ============= ======== ========
+seed workload workload shared paths  shared paths  mixed    mixed
+     write    read     write         read          write    read
+==== ======== ======== ============= ============= ======== ========
+1    256.00   250.66   244.77        243.49        256.00   254.74
+2    256.00   253.86   245.33        244.61        256.00   253.99
+3    256.00   253.36   247.37        246.02        256.00   253.55
+4    256.00   254.65   252.80        250.07        256.00   254.15
+5    256.00   252.58   252.95        249.38        256.00   251.92
+6    256.00   250.07   252.42        249.85        256.00   251.79
+7    256.00   253.24   247.06        246.34        256.00   252.89
+8    256.00   250.63   249.57        245.84        256.00   251.70
+9    256.00   252.11   245.49        245.49        256.00   253.14
+10   256.00   252.48   249.72        246.71        256.00   252.95
+11   256.00   251.64   249.19        247.09        256.00   251.86
+12   256.00   253.77   250.57        247.91        256.00   254.24
+mean 256.00   252.42   248.94        246.90        256.00   253.08
+==== ======== ======== ============= ============= ======== ========
+
+The sign-off's workload run has no seed and gives 256.00 and 253.08. Every
+workload and mixed window wrote a cell in every cycle. With shared paths the
+pool wrote 7,807 to 8,068 cells in each window of 8,165 cycles, since units
+that share a queue wait for one another; the testbench checks a write in every
+cycle only where no two units share a queue.
