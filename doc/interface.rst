@@ -261,57 +261,60 @@ packets needs a ``cell_limit`` of at least 9.
 Where requests meet
 -------------------
 
-============================================== =========================================
-case                                           outcome
-============================================== =========================================
-ROUTE write and a lookup of that entry in one   The table port takes the AHB access in
-cycle                                          that cycle and the lookup waits one cycle,
-                                               so the lookup sees the new entry.
-Credit return and a pick of the same path in   Both apply: owed + 1 - 1. A return with
-one cycle                                      nothing owed is ignored, so the pick
-                                               alone counts.
-PATH write and a credit return or pick of that All three apply: owed + pick - return, the
-path in one cycle                              return ignored when nothing is owed. The
-                                               write changes the limit only, and the
-                                               count is then read against the new limit.
-Two packets for one queue, from two ingress    The first admitted is written whole first.
-units                                          The other waits in its ingress unit with a
-                                               claim on the queue, and no packet of
-                                               another unit refused or first checked
-                                               after it is admitted to the queue ahead of
-                                               it (specification, Admission). The order
-                                               between two first cells that arrive in one
-                                               cycle is the admission order's and is
-                                               free.
-A pool read and a pool write in one bank in    Never granted: the write goes to another
-one cycle                                      bank.
-A link, head or tail descriptor read of a word The read returns the new value: the write
-written in the same cycle                      is forwarded, or the read is held a cycle.
-AHB access while the core is in reset          Error response. ID and STATUS answer.
-AHB access in flight when ``core_rst_n``       The core's response if it reaches the slave
-asserts                                        before the reset flag, an error otherwise.
-                                               A write ended with an error may have been
-                                               carried out, and the core logic reset then
-                                               clears it.
-AHB request still crossing when a short        Not served. The slave has already ended
-``core_rst_n`` ends, SNAPSHOT included         the access with an error, and the core
-                                               ignores a request still high when its logic
-                                               leaves reset. A SNAPSHOT latches nothing.
-AHB access in flight when ``hresetn`` asserts  The core completes it. A write takes effect;
-                                               the response is discarded.
-SNAPSHOT write in the cycle a counter counts   The snapshot holds the counts up to the
-                                               cycle before; the event counts afterwards.
-SNAPSHOT write in a cycle in which a pool row  POOL_PEAK latches the largest occupancy up
-is taken or returned                           to and including the snapshot cycle, whose
-                                               occupancy already holds the change made at
-                                               the edge that starts it. The next interval
-                                               starts from that occupancy.
-Read of POOL_PEAK issued on AHB while a        AHB transfers are served one at a time in
-SNAPSHOT write is still in its wait states     the order of their address phases, so the
-                                               read returns the value that this SNAPSHOT
-                                               latched.
-Two SNAPSHOT writes in a row on AHB            Each latches its own interval. The second
-                                               interval is at least one core cycle long
-                                               and holds at least the occupancy of the
-                                               first snapshot cycle.
-============================================== =========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - ROUTE write and a lookup of that entry in one cycle
+     - The table port takes the AHB access in that cycle and the lookup waits
+       one cycle, so the lookup sees the new entry.
+   * - Credit return and a pick of the same path in one cycle
+     - Both apply: owed + 1 - 1. A return with nothing owed is ignored, so
+       the pick alone counts.
+   * - PATH write and a credit return or pick of that path in one cycle
+     - All three apply: owed + pick - return, the return ignored when nothing
+       is owed. The write changes the limit only, and the count is then read
+       against the new limit.
+   * - Two packets for one queue, from two ingress units
+     - The first admitted is written whole first. The other waits in its
+       ingress unit with a claim on the queue, and no packet of another unit
+       refused or first checked after it is admitted to the queue ahead of it
+       (specification, Admission). The order between two first cells that
+       arrive in one cycle is the admission order's and is free.
+   * - A pool read and a pool write in one bank in one cycle
+     - Never granted: the write goes to another bank.
+   * - A link, head or tail descriptor read of a word written in the same
+       cycle
+     - The read returns the new value: the write is forwarded, or the read is
+       held a cycle.
+   * - AHB access while the core is in reset
+     - Error response. ID and STATUS answer.
+   * - AHB access in flight when ``core_rst_n`` asserts
+     - The core's response if it reaches the slave before the reset flag, an
+       error otherwise. A write ended with an error may have been carried
+       out, and the core logic reset then clears it.
+   * - AHB request still crossing when a short ``core_rst_n`` ends, SNAPSHOT
+       included
+     - Not served. The slave has already ended the access with an error, and
+       the core ignores a request still high when its logic leaves reset. A
+       SNAPSHOT latches nothing.
+   * - AHB access in flight when ``hresetn`` asserts
+     - The core completes it. A write takes effect; the response is
+       discarded.
+   * - SNAPSHOT write in the cycle a counter counts
+     - The snapshot holds the counts up to the cycle before; the event counts
+       afterwards.
+   * - SNAPSHOT write in a cycle in which a pool row is taken or returned
+     - POOL_PEAK latches the largest occupancy up to and including the
+       snapshot cycle, whose occupancy already holds the change made at the
+       edge that starts it. The next interval starts from that occupancy.
+   * - Read of POOL_PEAK issued on AHB while a SNAPSHOT write is still in its
+       wait states
+     - AHB transfers are served one at a time in the order of their address
+       phases, so the read returns the value that this SNAPSHOT latched.
+   * - Two SNAPSHOT writes in a row on AHB
+     - Each latches its own interval. The second interval is at least one
+       core cycle long and holds at least the occupancy of the first snapshot
+       cycle.
