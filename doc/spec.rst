@@ -382,7 +382,9 @@ Pipeline and latencies
 The first beat of a packet, from an idle lane port to an idle lane egress,
 takes the steps below, counted in core edges from the lane edge that accepts
 beat 0 (a two-beat, one-cell packet). The table was read from a simulation of
-the RTL at the commit that cut the latency to 20.
+the RTL. With one packet in an idle switch the admission claims and the check
+order change no step of it, and the testbench measures the same 20 cycles on
+the RTL of this release.
 
 ==== =======================================================================
 edge step
