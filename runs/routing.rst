@@ -45,3 +45,31 @@ the routed database then took that net's wires away and routed it again with
 the global route of every other net kept: one round left no marker. That
 script is now the flow's stage after detailed routing
 (``flow/route_repair.tcl``), for up to three rounds.
+
+R19b: a marker at a register-file pin that rerouting alone kept
+---------------------------------------------------------------
+
+The grade's layout of the repaired RTL (R19a) left one net with three markers
+after six rounds of the route repair (three after detailed routing, three
+after the timing ECO): an end-of-line and two spacing markers on M4 between the
+net's access to ``wdata_in[53]`` of ``u_link_high`` and the macro's own
+shapes and VDD, at (124.72, 19.40) um. The net's driver sat just outside the
+macro halo, 1.2 um from the pin, and each round routed the net alone into the
+same access. The sign-off's routing check failed on the three markers.
+
+Fix: from its second round the repair reroutes, with the marker's nets, every
+net whose wires come within a micron of a marker (``flow/route_repair.tcl``).
+
+=============================== ========================= =========================
+figure                          grade R19a                grade R19b
+=============================== ========================= =========================
+nets rerouted, rounds 1 / 2     2 / 2                     2 / 49
+markers after the repair        3                         0
+setup, flow's final report      +26.85 ps                 +26.85 ps
+=============================== ========================= =========================
+
+The 1.0 GHz layout also leaves markers on three nets after detailed routing,
+which the repair had cleared in three rounds of rerouting them alone. With the
+new second round it clears them in two, on a different route, so R19's
+1.0 GHz DEF differs from the in-tree R19a build. The low-power layout leaves no
+marker, and its route is unchanged.
