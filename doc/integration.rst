@@ -234,29 +234,26 @@ describes, since the reset flag stays set for 11 core cycles beyond the
 synchronized reset, 10 ns at the grade, against two ``hclk`` cycles of
 9.1 ns at 4.545 ns.
 
-Inside the block (clean run R17 of release 1.4, whose layout equals the
-in-tree run R17a byte for byte):
+Inside the block (clean run R19 of release 1.6):
 
 ============================== ===================== =====================
-figure                         1.0 GHz (R15)         1.1 GHz grade (R17)
+figure                         1.0 GHz (R19)         1.1 GHz grade (R19)
 ============================== ===================== =====================
-setup, func, SS                +32.1 ps              +38.6 ps
-hold, FF                       +9.8 ps               +9.6 ps
-hold buffers                   5,013 (release 1.1)   5,330
-SLVT share                     2.58%                 3.52%
-power on the workload          99.1 mW               108.6 mW
-static IR drop                 0.87%                 0.96% (6.7 mV)
-``core_clk`` insertion, SS     330.0 ps              316.6 ps of 350
-core/prot crossing skew, SS    78.0 ps               54.0 ps
+setup, func, SS                +28.7 ps              +35.5 ps
+hold, FF                       +9.2 ps               +9.2 ps
+hold buffers                   4,979                 5,864
+SLVT share                     2.73%                 2.93%
+power on the workload          99.15 mW              109.08 mW
+static IR drop                 0.88%                 0.96% (6.7 mV)
+``core_clk`` insertion, SS     336.3 ps              309.2 ps of 350
+core/prot crossing skew, SS    63.7 ps               56.2 ps
 ============================== ===================== =====================
 
 Power and IR drop are estimates, since the macros have typical views only and
-their power comes from the specification, scaled by 1.1. From release 1.4
-the grade's core clock port buffer and clock mux are SLVT cells, so its clock
-latencies are about 32 ps shorter at SS than in release 1.3 (R16: 349.4 ps
-``core_clk`` insertion at SS, 0.6 ps under its target), and its Liberty views
-were written again. A top that budgets clock latency from the Liberty views
-should take the grade's own figures, not release 1.2's or 1.3's.
+their power comes from the specification, scaled by 1.1 for the grade. The
+grade's core clock port buffer and clock mux are SLVT cells, so its clock
+latencies are shorter than the 1.0 GHz layout's. A top that budgets clock
+latency from the Liberty views should take each configuration's own views.
 
 Low-power layout at 1.0 GHz
 ---------------------------
@@ -298,26 +295,24 @@ No register is gated, so every scan flop shifts as before, and with
 latch. Inside the block the timer checks each latch's enable path with time
 borrowing, so the worst setup slack that a flat timing run reports at the
 latches' D pins is 0.0 ps with up to 114 ps borrowed. The real margin is the
-gating check after the latch, +300 ps or more at SS (R18a).
+gating check after the latch, +332 ps or more at SS (R19).
 
-Figures of the low-power layout beside release 1.2 (clean run R18 of
-release 1.5, whose layout equals the in-tree run R18c byte for byte):
+Figures of the low-power layout beside the 1.0 GHz layout (clean run R19 of
+release 1.6):
 
 =================================== ===================== =====================
-figure                              release 1.2 (R15)     low-power (R18)
+figure                              1.0 GHz (R19)         low-power (R19)
 =================================== ===================== =====================
-power on the workload               99.08 mW              71.77 mW
-of which the macros                 52.81 mW              25.61 mW
-setup at registers, func, SS        +32.1 ps              +39.9 ps
-hold, FF                            +9.8 ps               +10.0 ps
-hold buffers                        5,014                 7,319
-``core_clk`` insertion, SS / FF     330.0 / 201.7 ps      344.9 / 207.7 ps
-macro clock pins, SS                inside the registers  329.1 to 340.3 ps
-core/lane crossing skew, SS / FF    34.0 / 17.1 ps        35.0 / 20.6 ps
-core/prot crossing skew, SS / FF    78.0 / 49.0 ps        53.3 / 35.1 ps
+power on the workload               99.15 mW              71.90 mW
+hold, FF                            +9.2 ps               +7.6 ps
+hold buffers                        4,979                 6,822
+``core_clk`` insertion, SS / FF     336.3 / 205.9 ps      337.3 / 204.0 ps
+macro clock pins, SS                inside the registers  325.6 to 332.4 ps
+core/lane crossing skew, SS / FF    33.4 / 17.4 ps        36.5 / 21.7 ps
+core/prot crossing skew, SS / FF    63.7 / 36.5 ps        58.9 / 38.4 ps
 =================================== ===================== =====================
 
-Power is an estimate, like release 1.2's, since the macros have typical
+Power is an estimate, like the 1.0 GHz layout's, since the macros have typical
 views only and part of their power comes from the specification.
 
 Port budgets

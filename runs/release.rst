@@ -4,7 +4,7 @@ Releases
 Release history
 ---------------
 
-We have made six releases of Huasco-SW, and none is signed off. Each
+We have made seven releases of Huasco-SW, and none is signed off. Each
 sign-off ended with the read throughput goal open (release 1.0 also with the
 RTL check's register matching), and each release run, whose bars allow no open
 item, ended in SIGNOFF FAIL. No locked limit was found to misstate the
@@ -19,6 +19,7 @@ release commit  run change
 1.3     f75fbec R16 1.1 GHz grade ``huasco_sw_1g1`` beside release 1.2
 1.4     53cb509 R17 grade's core clock port buffer and clock mux as SLVT cells
 1.5     61f3f10 R18 low-power layout ``huasco_sw_lp`` with the 13 macro clocks gated
+1.6     e39facb R19 admission claims, check order and credits owed; all three layouts from ``rtl/``
 ======= ======= === ==========================================================================
 
 The RTL of every unit is at full size (``PATHS`` = 8), with the nine macros
@@ -29,6 +30,9 @@ clean-checkout run, its release run and its own checks, newest first.
 
 Targets by release
 ------------------
+
+The targets of release 1.6 (R19) are in the README's table. The table below
+holds those of releases 1.2 and 1.4.
 
 Release 1.2's figures come from run R15 at a16da9d, and R16 and R17 repeated
 them. The grade's come from R17 at 53cb509. Figures that touch a macro rest on
@@ -95,6 +99,47 @@ pin order ``views/huasco_sw_pins.csv``                   the same               
 
 The integration notes say what the router top must do and may assume, what
 ``POOL_PEAK`` means for firmware, and what differs at the grade.
+
+Release 1.6
+-----------
+
+Release 1.6 of Huasco-SW is commit e39facb, built by run R19. It repairs the
+admission and credit rules of release 1.2 (``runs/admission.rst``) and lays
+out the repaired RTL again in all three configurations, each from synthesis
+to GDS: the 1.0 GHz layout (``signoff/huasco_sw.toml``), the 1.1 GHz grade and
+the low-power layout. The 1.0 GHz hand-off is again a full layout of ``rtl/``,
+so the ECO of release 1.2 is no longer built; its scripts, patches and
+sign-off configuration stay in the tree and run at release-1.5 (61f3f10).
+All three layouts keep release 1.1's outline, pins, pin order and abstract.
+None is **signed off**: the read goal is open in each.
+
+Clean-checkout run
+^^^^^^^^^^^^^^^^^^
+
+R19 is ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` in a fresh clone of
+e39facb, run with an empty environment (``env -i`` with ``PATH`` and a fresh
+``HOME``), started at 22:30 and ended at 01:04 after 154 minutes, exit status 2 (the killed grade sign-off).
+
+* The three chains built their DEFs: 1.0 GHz 22dc9627, grade 17ae11da and
+  low-power 22d54313. The grade's and the low-power DEFs equal the in-tree
+  builds R19b and R19a byte for byte. The 1.0 GHz DEF does not, since the
+  route repair of ead8159 changed its route (``runs/routing.rst``). Its
+  Liberty views differ from the in-tree ones in bytes, yet the sign-off's
+  ``rebuilt`` check found no entry that differs from the views committed in
+  e39facb. Commit b9497e4 holds the files that R19's build wrote.
+* 1.0 GHz sign-off: ``SIGNOFF OPEN huasco_sw``, 27 passed; open: goals; not applicable: lock, frozen, antenna, levels, faults, record.
+* Grade sign-off: the kernel killed R19's grade sign-off for lack of memory
+  while the three sign-offs ran side by side (47 GB). It was run again alone
+  on R19's build, in the same clone and environment, after the low-power
+  sign-off had ended: ``SIGNOFF OPEN huasco_sw_1g1``, 27 passed; open: goals; not applicable: lock, frozen, antenna, levels, faults, record.
+* Low-power sign-off: ``SIGNOFF OPEN huasco_sw_lp``, 27 passed; open: goals; not applicable: lock, frozen, antenna, levels, faults, record.
+* Own checks: every check passed in all three chains (`make own-checks`, `grade-own-checks`, `lp-own-checks`): floorplan, measure, scan shift, four-state reset, first beat on the netlist, pick and credit on the netlist and at SS, and both view checks.
+
+Continuous integration
+^^^^^^^^^^^^^^^^^^^^^^
+
+``bash .ci/run`` with an empty ``HOME`` passed in a clean clone of b929a9b in
+1,231 s (20 min 31 s), beside the layouts of R19.
 
 Release 1.5
 -----------

@@ -41,3 +41,6 @@ R18a,2026-12-25,3e3643c,signoff,39.9,0,8.2,,0,16620,113485,"low-power layout: 13
 R18b,2026-12-25,uncommitted,final,,,10.0,,,,,"low-power layout with the post-route hold margin at 10 ps: worst hold 9.7 ps on the router's wires before the ECO and 10.0 after, 560 cells added; 7293 hold buffers on the router's parasitics; not signed off, since the sign-off's parasitics had given 1.5 ps less than the router's on R18a's worst pin"
 R18c,2026-12-25,61f3f10,signoff,39.9,0,10.0,,0,16651,114002,"low-power layout with the post-route hold margin at 12 ps (DEF f3a1c7f3): +11.3 ps hold on the router's wires, 586 cells added by the ECO; sign-off slack check: hold +10.0 ps at FF (a pool bank's write-data pin), setup +39.9 ps at registers; 7319 hold buffers; make measure passes (core_clk insertion SS 344.9 ps, crossing skew SS 35.0/53.3 ps, FF 20.6/35.1 ps)"
 R18,2026-12-25,61f3f10,signoff,39.9,0,10.0,,0,16651,114002,"clean-checkout make signoff, three chains, 121 minutes, exit 1: all four DEFs rebuilt (three byte-identical to R17, the low-power one to R18c); low-power layout SIGNOFF OPEN (27 passed, only the read goal open, 252.95 Gb/s), power 71.77 mW, IR 0.36%, own checks pass; ECO and grade sign-offs killed by the kernel out of memory beside an in-tree release run, their own checks pass; release 1.5"
+R19a,2026-12-25,76b35ac,signoff,35.5,0,9.2,,3,16522,111487,"repaired RTL (admission claims, check order, credits owed) laid out in-tree in all three configurations; 1.0 GHz +22.1 ps and low-power 0.0 ps (latches borrow) in the flow's final report; the grade's whole sign-off SIGNOFF FAIL on routing, 3 markers on one net at a u_link_high pin, 28 passed (figures are the grade's)"
+R19b,2026-12-25,ead8159,final,26.85,0,,,0,,,"grade with the route repair's second round over the nets within a micron of a marker (49 nets): 0 markers; views written again"
+R19,2026-12-26,e39facb,signoff,28.7,0,9.2,,0,16478,110354,"clean-checkout make signoff of the repaired RTL, three chains, 154 minutes, exit 2: 1.0 GHz SIGNOFF OPEN (27 passed, only the read goal open, 252.95 Gb/s, 99.15 mW); grade sign-off killed out of memory and run again alone on R19's build: SIGNOFF OPEN, 27 passed (+35.5 ps, hold FF +9.2 ps, 109.08 mW); low-power SIGNOFF OPEN, 27 passed (71.90 mW, hold FF +7.6 ps); every own check passed in all three; figures are the 1.0 GHz layout's"

@@ -1,40 +1,44 @@
 name,figure,value
 huasco_sw,bench_first_beat_cycles,20
-huasco_sw,bench_read_gbps,251.18
-huasco_sw,bench_short_read_gbps,255.24
+huasco_sw,bench_mixed_read_gbps,254.15
+huasco_sw,bench_mixed_write_gbps,256
+huasco_sw,bench_read_gbps,252.95
+huasco_sw,bench_short_read_gbps,255
 huasco_sw,bench_short_write_gbps,256
 huasco_sw,bench_write_gbps,256
-huasco_sw,cell_area_um2,16473.8
+huasco_sw,cell_area_um2,16477.9
 huasco_sw,core_area_um2,49191.8
 huasco_sw,die_area_um2,51143.4
 huasco_sw,excepted_endpoints,170
 huasco_sw,exceptions,14
-huasco_sw,hold_slack_ns,0.009735
+huasco_sw,hold_slack_ns,0.009188
 huasco_sw,max_delays_ns,1
 huasco_sw,period_ns,1
-huasco_sw,power_mw,98.953
-huasco_sw,setup_slack_ns,0.038319
-huasco_sw,synth_cells,95258
-huasco_sw,timed_endpoints,94193
-huasco_sw,wire_length_um,852047
+huasco_sw,power_mw,99.153
+huasco_sw,setup_slack_ns,0.028706
+huasco_sw,synth_cells,94524
+huasco_sw,timed_endpoints,94657
+huasco_sw,wire_length_um,842618
 huasco_sw_1g1,bench_first_beat_cycles,20
+huasco_sw_1g1,bench_mixed_read_gbps,252.68
+huasco_sw_1g1,bench_mixed_write_gbps,256
 huasco_sw_1g1,bench_read_gbps,253.96
-huasco_sw_1g1,bench_short_read_gbps,255.46
+huasco_sw_1g1,bench_short_read_gbps,255.25
 huasco_sw_1g1,bench_short_write_gbps,256
 huasco_sw_1g1,bench_write_gbps,256
-huasco_sw_1g1,cell_area_um2,16560
+huasco_sw_1g1,cell_area_um2,16522.5
 huasco_sw_1g1,core_area_um2,49191.8
 huasco_sw_1g1,die_area_um2,51143.4
 huasco_sw_1g1,excepted_endpoints,170
 huasco_sw_1g1,exceptions,14
-huasco_sw_1g1,hold_slack_ns,0.009619
+huasco_sw_1g1,hold_slack_ns,0.009214
 huasco_sw_1g1,max_delays_ns,0.909
 huasco_sw_1g1,period_ns,0.909
-huasco_sw_1g1,power_mw,108.639
-huasco_sw_1g1,setup_slack_ns,0.038614
-huasco_sw_1g1,synth_cells,96072
-huasco_sw_1g1,timed_endpoints,94417
-huasco_sw_1g1,wire_length_um,857398
+huasco_sw_1g1,power_mw,109.075
+huasco_sw_1g1,setup_slack_ns,0.035531
+huasco_sw_1g1,synth_cells,94683
+huasco_sw_1g1,timed_endpoints,94657
+huasco_sw_1g1,wire_length_um,849181
 huasco_sw_eco,bench_first_beat_cycles,20
 huasco_sw_eco,bench_read_gbps,252.95
 huasco_sw_eco,bench_short_read_gbps,255.12
@@ -54,20 +58,22 @@ huasco_sw_eco,synth_cells,95616
 huasco_sw_eco,timed_endpoints,94417
 huasco_sw_eco,wire_length_um,863758
 huasco_sw_lp,bench_first_beat_cycles,20
+huasco_sw_lp,bench_mixed_read_gbps,254.15
+huasco_sw_lp,bench_mixed_write_gbps,256
 huasco_sw_lp,bench_read_gbps,252.95
-huasco_sw_lp,bench_short_read_gbps,255.12
+huasco_sw_lp,bench_short_read_gbps,255
 huasco_sw_lp,bench_short_write_gbps,256
 huasco_sw_lp,bench_write_gbps,256
-huasco_sw_lp,cell_area_um2,16650.5
+huasco_sw_lp,cell_area_um2,16536.7
 huasco_sw_lp,core_area_um2,49191.8
 huasco_sw_lp,die_area_um2,51143.4
 huasco_sw_lp,excepted_endpoints,170
 huasco_sw_lp,exceptions,14
-huasco_sw_lp,hold_slack_ns,0.009994
+huasco_sw_lp,hold_slack_ns,0.007577
 huasco_sw_lp,max_delays_ns,1
 huasco_sw_lp,period_ns,1
-huasco_sw_lp,power_mw,71.7672
+huasco_sw_lp,power_mw,71.896
 huasco_sw_lp,setup_slack_ns,0
-huasco_sw_lp,synth_cells,96033
-huasco_sw_lp,timed_endpoints,94448
-huasco_sw_lp,wire_length_um,856495
+huasco_sw_lp,synth_cells,94115
+huasco_sw_lp,timed_endpoints,94688
+huasco_sw_lp,wire_length_um,851473

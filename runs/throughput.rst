@@ -344,7 +344,10 @@ seed workload workload shared paths  shared paths  mixed    mixed
 mean 256.00   252.42   248.94        246.90        256.00   253.08
 ==== ======== ======== ============= ============= ======== ========
 
-The sign-off's workload run has no seed and gives 256.00 and 253.08. Every
+Our build of the workload run without a seed gives 256.00 and 253.08. The
+sign-off's bench check of R19 gives 256.00 and 252.95 on the same RTL and
+testbench, built with its own Verilator options; we did not trace the
+difference. Every
 workload and mixed window wrote a cell in every cycle. With shared paths the
 pool wrote 7,807 to 8,068 cells in each window of 8,165 cycles, since units
 that share a queue wait for one another; the testbench checks a write in every
