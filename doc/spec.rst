@@ -273,8 +273,11 @@ cells one at a time, and each grant returns the cell's link two cycles later
 and its data some cycles after that. The request for the next cell goes out in
 the cycle in which its link returns, so a context can read a cell every second
 cycle. A request is made only when the cell FIFO has room for the cell. The
-second context does its pick and head read while the first sends, so a new
-packet starts without a gap.
+second context does its pick and head read while the first sends, so a packet
+of another queue starts without a gap. The next packet of the same queue is
+picked only after the last cell of the current one is granted and its head
+written (Pool and queues), so after a short packet it can start some port edges
+late.
 
 Head reads are arbitrated over the six egress units (round robin), since the
 head descriptor has one read port. A context that loses holds its request, its
