@@ -8,12 +8,15 @@ module admission_control
   input  logic                          rst_n,
   input  logic [ADAPTERS-1:0]           cell_valid,
   input  logic [ADAPTERS-1:0]           cell_early,      // a first cell is still being assembled
+  input  logic [ADAPTERS-1:0]           cell_routed,     // a first cell in assembly is routed at this edge
   input  logic [ADAPTERS-1:0]           cell_sop,
   input  logic [ADAPTERS*QUEUE_W-1:0]   cell_queue,
   input  logic [ADAPTERS*NCELLS_W-1:0]  cell_ncells,
   input  logic [ADAPTERS-1:0]           next_early,      // a next packet waits behind the unit's last cell
   input  logic [ADAPTERS*QUEUE_W-1:0]   next_queue,
   input  logic [ADAPTERS*NCELLS_W-1:0]  next_ncells,
+  input  logic [ADAPTERS-1:0]           next_routed,     // a next packet is routed at this edge
+  input  logic [QUEUE_W-1:0]            routed_queue,    // queue of the lookup response
   input  logic [ADAPTERS-1:0]           last_taken,      // a packet's last cell is taken at this edge
   input  logic [ADAPTERS-1:0]           held,            // the unit's cell waits in the write bus register
   input  logic                          closing_valid,   // a packet's tail is written at this edge
@@ -44,6 +47,7 @@ module admission_control
   logic [ADAPTERS-1:0]  candidate;
   logic [ADAPTERS-1:0]  request;
   logic [ADAPTERS-1:0]  choice;
+  logic                 choice_routed;
   logic [QUEUE_W-1:0]   choice_queue;
   logic [NCELLS_W-1:0]  choice_ncells;
   logic [ADAPTERS-1:0]  check_ingress;
@@ -73,14 +77,15 @@ module admission_control
   // Units with a complete first cell and no admitted packet go first, since
   // their cells hold up the write port now. Lane units with half a first cell
   // come next, because their cells complete within a lane edge. Protocol
-  // units and next packets behind a last cell come last.
+  // units and next packets behind a last cell come last. A packet routed at
+  // this edge is a candidate at once, with the queue of the lookup response.
   localparam logic [ADAPTERS-1:0] LANE_UNITS = ADAPTERS'((1 << LANE_ADAPTERS) - 1);
 
   assign idle = ~held & ~(check_valid ? check_ingress : '0);
-  assign first = (cell_valid | cell_early) & cell_sop & ~admitted & idle;
+  assign first = (cell_valid | cell_early | cell_routed) & cell_sop & ~admitted & idle;
   assign complete = cell_valid & cell_sop & ~admitted & idle;
   assign soon = first & ~complete & LANE_UNITS;
-  assign following = next_early & admitted & ~admitted_next & idle;
+  assign following = (next_early | next_routed) & admitted & ~admitted_next & idle;
   assign candidate = first | following;
   assign request = (|complete) ? complete : (|soon) ? soon : candidate;
 
@@ -95,15 +100,20 @@ module admission_control
   always_comb begin
     choice_queue = '0;
     choice_ncells = '0;
+    choice_routed = 1'b0;
     for (int i = 0; i < ADAPTERS; i++) begin
       if (choice[i] && admitted[i]) begin
         choice_queue = choice_queue | next_queue[i*QUEUE_W +: QUEUE_W];
         choice_ncells = choice_ncells | next_ncells[i*NCELLS_W +: NCELLS_W];
+        choice_routed = choice_routed | next_routed[i];
       end else if (choice[i]) begin
         choice_queue = choice_queue | cell_queue[i*QUEUE_W +: QUEUE_W];
         choice_ncells = choice_ncells | cell_ncells[i*NCELLS_W +: NCELLS_W];
+        choice_routed = choice_routed | cell_routed[i];
       end
     end
+    if (choice_routed)
+      choice_queue = routed_queue;
   end
 
   always_ff @(posedge clock) begin

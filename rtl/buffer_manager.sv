@@ -11,6 +11,7 @@ module buffer_manager
   // INGRESS CELLS
   input  logic [ADAPTERS-1:0]               cell_valid,
   input  logic [ADAPTERS-1:0]               cell_early,
+  input  logic [ADAPTERS-1:0]               cell_routed,
   input  logic [ADAPTERS*CELL_W-1:0]        cell_data,
   input  logic [ADAPTERS*QUEUE_W-1:0]       cell_queue,
   input  logic [ADAPTERS-1:0]               cell_sop,
@@ -20,6 +21,8 @@ module buffer_manager
   input  logic [ADAPTERS-1:0]               next_early,
   input  logic [ADAPTERS*QUEUE_W-1:0]       next_queue,
   input  logic [ADAPTERS*NCELLS_W-1:0]      next_ncells,
+  input  logic [ADAPTERS-1:0]               next_routed,
+  input  logic [QUEUE_W-1:0]                routed_queue,
   input  logic [NQ*CELL_LIMIT_W-1:0]        cell_limit,
 
   // PICKS
@@ -214,12 +217,15 @@ module buffer_manager
     .rst_n             (rst_n),
     .cell_valid        (cell_valid),
     .cell_early        (cell_early),
+    .cell_routed       (cell_routed),
     .cell_sop          (cell_sop),
     .cell_queue        (cell_queue),
     .cell_ncells       (cell_ncells),
     .next_early        (next_early),
     .next_queue        (next_queue),
     .next_ncells       (next_ncells),
+    .next_routed       (next_routed),
+    .routed_queue      (routed_queue),
     .last_taken        (cell_take & cell_eop),
     .held              (write_stall ? write_bus_ingress : '0),
     .closing_valid     (tail_write_valid),

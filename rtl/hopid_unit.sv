@@ -31,12 +31,21 @@ module hopid_unit
 
   // ARBITER
   // The register access takes the cycle, and the lookups keep their requests for the next one.
+  //
+  // Lane requests go ahead of protocol requests, because a lane unit's first cell is complete two cycles
+  // after its first beat and a late lookup delays its first write, while a protocol unit's takes four. A
+  // protocol request that lost a cycle joins the lane requests in the round robin, so none is held for ever.
   logic [ADAPTERS-1:0] after_last;   // requesters above the one served last
   logic [ADAPTERS-1:0] upper;
   logic [ADAPTERS-1:0] upper_first;
   logic [ADAPTERS-1:0] any_first;
   logic [ADAPTERS-1:0] pick;
   logic [ADAPTERS-1:0] after_pick;
+  logic [ADAPTERS-1:0] passed;       // protocol requests that lost the last cycle
+  logic [ADAPTERS-1:0] urgent;
+  logic [ADAPTERS-1:0] requests;
+
+  localparam logic [ADAPTERS-1:0] LANE_UNITS = ADAPTERS'((1 << LANE_ADAPTERS) - 1);
 
   function automatic logic [ADAPTERS-1:0] lowest(input logic [ADAPTERS-1:0] bits);
     logic [ADAPTERS-1:0] first;
@@ -50,9 +59,11 @@ module hopid_unit
     return first;
   endfunction
 
-  assign upper = lookup_req & after_last;
+  assign urgent = lookup_req & (LANE_UNITS | passed);
+  assign requests = |urgent ? urgent : lookup_req;
+  assign upper = requests & after_last;
   assign upper_first = lowest(upper);
-  assign any_first = lowest(lookup_req);
+  assign any_first = lowest(requests);
   assign pick = |upper ? upper_first : any_first;
   assign lookup_grant = table_req ? '0 : pick;
   assign table_grant = table_req;
@@ -68,6 +79,13 @@ module hopid_unit
       after_last <= '0;
     else if (|lookup_grant)
       after_last <= after_pick;
+  end
+
+  always_ff @(posedge clock) begin
+    if (!rst_n)
+      passed <= '0;
+    else
+      passed <= lookup_req & ~lookup_grant & ~LANE_UNITS;
   end
 
   // TABLE PORT

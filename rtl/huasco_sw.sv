@@ -299,6 +299,7 @@ module huasco_sw #(
   logic [QUEUE_W-1:0]         lookup_rsp_queue;
   logic [ADAPTERS-1:0]        cell_valid;
   logic [ADAPTERS-1:0]        cell_early;
+  logic [ADAPTERS-1:0]        cell_routed;
   logic [ADAPTERS-1:0][255:0] cell_data;
   logic [ADAPTERS-1:0][6:0]   cell_queue;
   logic [ADAPTERS-1:0]        cell_sop;
@@ -308,6 +309,7 @@ module huasco_sw #(
   logic [ADAPTERS-1:0]        next_early;
   logic [ADAPTERS-1:0][6:0]   next_queue;
   logic [ADAPTERS-1:0][3:0]   next_ncells;
+  logic [ADAPTERS-1:0]        next_routed;
   logic [ADAPTERS-1:0][3:0]   drop_event;
   logic [ADAPTERS-1:0]        pad_event;
   logic [ADAPTERS-1:0]        trunc_event;
@@ -350,6 +352,7 @@ module huasco_sw #(
       .lookup_rsp_queue  (lookup_rsp_queue),
       .cell_valid        (cell_valid[a]),
       .cell_early        (cell_early[a]),
+      .cell_routed       (cell_routed[a]),
       .cell_data         (cell_data[a]),
       .cell_queue        (cell_queue[a]),
       .cell_sop          (cell_sop[a]),
@@ -359,6 +362,7 @@ module huasco_sw #(
       .next_early        (next_early[a]),
       .next_queue        (next_queue[a]),
       .next_ncells       (next_ncells[a]),
+      .next_routed       (next_routed[a]),
       .drop_event        (drop_event[a]),
       .pad_event         (pad_event[a]),
       .trunc_event       (trunc_event[a])
@@ -427,6 +431,7 @@ module huasco_sw #(
     .rst_n           (rst_n),
     .cell_valid      (cell_valid),
     .cell_early      (cell_early),
+    .cell_routed     (cell_routed),
     .cell_data       (cell_data),
     .cell_queue      (cell_queue),
     .cell_sop        (cell_sop),
@@ -436,6 +441,8 @@ module huasco_sw #(
     .next_early      (next_early),
     .next_queue      (next_queue),
     .next_ncells     (next_ncells),
+    .next_routed     (next_routed),
+    .routed_queue    (lookup_rsp_queue),
     .cell_limit      (cell_limit),
     .queue_ready     (queue_ready),
     .pick_valid      (pick_valid),

@@ -29,6 +29,7 @@ module ingress_unit
   // CELLS
   output logic                     cell_valid,
   output logic                     cell_early,     // a routed first cell is being assembled
+  output logic                     cell_routed,    // the first cell in assembly is routed at this edge
   output logic [CELL_W-1:0]        cell_data,
   output logic [QUEUE_W-1:0]       cell_queue,
   output logic                     cell_sop,
@@ -38,6 +39,7 @@ module ingress_unit
   output logic                     next_early,     // the next packet's routed first beat waits behind a last cell
   output logic [QUEUE_W-1:0]       next_queue,
   output logic [NCELLS_W-1:0]      next_ncells,
+  output logic                     next_routed,    // the next packet's first beat is routed at this edge
 
   // STATISTICS
   output logic [DROP_REASONS-1:0]  drop_event,
@@ -392,13 +394,19 @@ module ingress_unit
   assign leave = cell_valid && cell_take;
 
   // NEXT PACKET
-  // Only stored head fields are used, to keep this cycle's lookup response off the admission path.
   // A next packet for the queue of the current one is not offered, since that queue stays open until
   // the last cell is written and every check would be refused.
   assign next_early = cell_valid && cell_eop && head_valid && head_stored.sop && head_stored.resolved
                       && !head_stored.drop && head_stored.path_queue != cell_queue;
   assign next_queue = head_stored.path_queue;
   assign next_ncells = NCELLS_W'(head_stored.last_beat[4:1]) + 1'b1;
+
+  // ROUTED AT THIS EDGE
+  // A first cell or next packet is offered in the cycle of its lookup response, one cycle ahead of the
+  // stored flags above. The queue is the response's own, which the admission takes from the lookup.
+  assign cell_routed = response_here && !response_drop && cell_sop && (cell_full || cell_half);
+  assign next_routed = cell_valid && cell_eop && head_valid && head_stored.sop && !head_stored.resolved
+                       && |(fifo_response & head_select) && !response_drop && lookup_rsp_queue != cell_queue;
 
   // ASSEMBLY
   // Both outcomes are worked out ahead, so the late cell_take only picks one of them.
