@@ -185,6 +185,19 @@ own-checks:
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; done; \
 	exit $$status
 
+# MIXED-LENGTH SEEDS
+# The mixed test over many seeds, several windows each, from one Verilator build in build/mixed_seeds. One
+# run goes on each core of MIXED_CPUS at a time. MIXED_RTL can name a copy of the RTL folder.
+MIXED_RTL     ?= rtl
+MIXED_SEEDS   ?= 1-40
+MIXED_WINDOWS ?= 12
+MIXED_CPUS    ?= 8-13
+
+.PHONY: mixed-seeds
+mixed-seeds:
+	python3 scripts/mixed_seeds.py --rtl $(MIXED_RTL) --seeds $(MIXED_SEEDS) --windows $(MIXED_WINDOWS) \
+	    --cpus $(MIXED_CPUS) --out build/mixed_seeds
+
 # MODELS
 # The Murphi models run outside continuous integration.
 .PHONY: model
@@ -303,6 +316,9 @@ help:
 	@echo "  update-lp-views         copy its Liberty views into lp/views/"
 	@echo "  lp-own-checks           own checks on the low-power layout"
 	@echo "  lp-picture              picture of its routed layout"
+	@echo ""
+	@echo "Testbench"
+	@echo "  mixed-seeds             mixed test over MIXED_SEEDS with MIXED_WINDOWS windows each, on MIXED_CPUS"
 	@echo ""
 	@echo "Models"
 	@echo "  model                   Murphi models, outside continuous integration"

@@ -778,8 +778,12 @@ module huasco_sw_tb;
         read_expect(route_address(i / 32, i % 32), model.route_readback(i), '1, $sformatf("ROUTE entry %0d", i));
   endtask
 
+  longint measured_write;             // hundredths of Gb/s, of the last window
+  longint measured_read;
+
+  // A labelled window prints its figures on a line of its own and leaves the FIGURE lines to the test.
   task automatic measure_throughput(int warm_up, int window, string write_name, string read_name,
-                                    bit write_every_cycle = 1);
+                                    bit write_every_cycle = 1, string label = "");
     logic [31:0] written [2];
     logic [31:0] read_cells [2];
     logic [31:0] core_cycles [2];
@@ -789,7 +793,9 @@ module huasco_sw_tb;
     longint cycles_between;
     longint beats_in [ADAPTERS];
     longint beats_out [ADAPTERS];
+    string prefix;
 
+    prefix = (label == "") ? "" : {label, ": "};
     wait_cycles(warm_up);
     snapshot(written[0], read_cells[0], core_cycles[0], bench_cycle[0]);
     for (int a = 0; a < ADAPTERS; a++) begin
@@ -804,23 +810,32 @@ module huasco_sw_tb;
                bench_cycle[1] - bench_cycle[0]);
     cycles_between = longint'(32'(core_cycles[1] - core_cycles[0]));
     if (cycles_between < bench_cycle[1] - bench_cycle[0] - 60 || cycles_between > bench_cycle[1] - bench_cycle[0] + 60)
-      fail($sformatf("CORE_CYCLES advanced %0d between snapshots that were %0d core cycles apart", cycles_between,
-                     bench_cycle[1] - bench_cycle[0]));
+      fail($sformatf("%sCORE_CYCLES advanced %0d between snapshots that were %0d core cycles apart", prefix,
+                     cycles_between, bench_cycle[1] - bench_cycle[0]));
     if (cycles_between <= 0) begin
-      fail("no core cycles between snapshots");
+      fail({prefix, "no core cycles between snapshots"});
+      measured_write = 0;
+      measured_read = 0;
       return;
     end
     write_hundredths = 25600 * longint'(32'(written[1] - written[0])) / cycles_between;
     read_hundredths = 25600 * longint'(32'(read_cells[1] - read_cells[0])) / cycles_between;
-    $display("%t window of %0d core cycles: %0d cells written, %0d cells read", $realtime, cycles_between,
+    measured_write = write_hundredths;
+    measured_read = read_hundredths;
+    $display("%t %swindow of %0d core cycles: %0d cells written, %0d cells read", $realtime, prefix, cycles_between,
              written[1] - written[0], read_cells[1] - read_cells[0]);
-    $display("FIGURE %s %0d.%02d", write_name, write_hundredths / 100, write_hundredths % 100);
-    $display("FIGURE %s %0d.%02d", read_name, read_hundredths / 100, read_hundredths % 100);
+    if (label == "") begin
+      $display("FIGURE %s %0d.%02d", write_name, write_hundredths / 100, write_hundredths % 100);
+      $display("FIGURE %s %0d.%02d", read_name, read_hundredths / 100, read_hundredths % 100);
+    end else begin
+      $display("%t %s%s %0d.%02d %s %0d.%02d", $realtime, prefix, write_name, write_hundredths / 100,
+               write_hundredths % 100, read_name, read_hundredths / 100, read_hundredths % 100);
+    end
 
     // Where no two ingress units share a queue, the pool must write in every cycle.
     if (write_every_cycle && longint'(32'(written[1] - written[0])) < cycles_between)
-      fail($sformatf("%s: the pool wrote %0d cells in a window of %0d core cycles, and %0d of them had no write",
-                     write_name, written[1] - written[0], cycles_between,
+      fail($sformatf("%s%s: the pool wrote %0d cells in a window of %0d core cycles, and %0d of them had no write",
+                     prefix, write_name, written[1] - written[0], cycles_between,
                      cycles_between - longint'(32'(written[1] - written[0]))));
   endtask
 
@@ -892,39 +907,68 @@ module huasco_sw_tb;
 
   task automatic test_mixed();
     int seed;
+    int windows;
+    int group_state;
     int hop_list [$];
     int weight_list [$];
-    watchdog_cycles = cycle + 40000;
+    longint lowest_write;
+    longint lowest_read;
+    string label;
+
+    if (!$value$plusargs("mixed_seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("mixed_windows=%d", windows) || windows < 1)
+      windows = 1;
+    group_state = seed;
+    lowest_write = -1;
+    lowest_read = -1;
 
     // Start at the hclk phase of a run of its own and reseed as the traffic
     // starts, so that a seed gives the same traffic after another test as alone.
     while (cycle % 20 != 0)
       wait_cycles(1);
+    watchdog_cycles = cycle + 20000;
     power_up();
     for (int s = 0; s < ADAPTERS; s++)
       for (int h = 0; h < 18; h++)
         set_route(s, h, mixed_egress(h), s, 1, 0);
-    for (int e = 0; e < ADAPTERS; e++)
-      for (int p = 0; p < ADAPTERS; p++)
-        set_path(e, p, 63, p % GROUPS, 1023);
     sink_settings(100, 1, 2);
     for (int h = 0; h < 18; h++) begin
       hop_list.push_back(h);
       weight_list.push_back(1);
     end
-    if ($value$plusargs("mixed_seed=%d", seed))
-      void'($urandom(seed));
-    for (int s = 0; s < ADAPTERS; s++) begin
-      source[s].set_hops(hop_list, weight_list);
-      source[s].lengths = '{28, 60, 92, 124, 156, 188, 220, 252};
-      source[s].gap_percent = 0;
-      source[s].running = 1;
+
+    // WINDOWS
+    // Each window draws new groups on a drained switch. The draw has a
+    // generator of its own, so the traffic stream is the same for any draw.
+    for (int w = 1; w <= windows; w++) begin
+      watchdog_cycles = cycle + 30000;
+      label = $sformatf("mixed window %0d of %0d", w, windows);
+      $display("%t %s starts", $realtime, label);
+      for (int e = 0; e < ADAPTERS; e++)
+        for (int p = 0; p < ADAPTERS; p++)
+          set_path(e, p, 63, $dist_uniform(group_state, 0, GROUPS - 1), 1023);
+      if (w == 1)
+        void'($urandom(seed));
+      for (int s = 0; s < ADAPTERS; s++) begin
+        source[s].set_hops(hop_list, weight_list);
+        source[s].lengths = '{28, 60, 92, 124, 156, 188, 220, 252};
+        source[s].gap_percent = 0;
+        source[s].running = 1;
+      end
+      measure_throughput(2500, 8000, "mixed_write_gbps", "mixed_read_gbps", 1, label);
+      if (lowest_write < 0 || measured_write < lowest_write)
+        lowest_write = measured_write;
+      if (lowest_read < 0 || measured_read < lowest_read)
+        lowest_read = measured_read;
+      drain(8000);
+      check_statistics();
     end
-    measure_throughput(2500, 8000, "mixed_write_gbps", "mixed_read_gbps");
-    drain(8000);
+
     for (int s = 0; s < ADAPTERS; s++)
       source[s].lengths.delete();
-    check_statistics();
+    $display("FIGURE mixed_write_gbps %0d.%02d", lowest_write / 100, lowest_write % 100);
+    $display("FIGURE mixed_read_gbps %0d.%02d", lowest_read / 100, lowest_read % 100);
     check_configuration();
   endtask
 
