@@ -75,7 +75,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=short,mixed +mixed_seed=4",
+      "+test=short,mixed +mixed_seed=1 +mixed_windows=10",
       "+test=latency",
       "+test=reset_core",
       "+test=reset_ahb",
