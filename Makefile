@@ -138,22 +138,22 @@ include flow/gatesim.mk
 views: views-physical views-timing
 
 # SIGN-OFF
-# From a clean checkout, make signoff runs three chains side by side: the 1.0 GHz layout, the 1.1 GHz grade
-# (flow/grade.mk) and the low-power layout (flow/low_power.mk). Each builds its layout from synthesis to GDS,
-# then its hand-off views, its whole sign-off and the project's own checks on the routed design. Every step
-# after the layout runs even when an earlier one fails, and the chain fails if any did.
+# From a clean checkout, make signoff builds three layouts side by side: the 1.0 GHz layout, the 1.1 GHz
+# grade (flow/grade.mk) and the low-power layout (flow/low_power.mk), each from synthesis to GDS with its
+# hand-off views. The three whole sign-offs then run one after another, each followed by the project's own
+# checks on its routed design, because two sign-offs side by side can take more memory than the machine has
+# (run R19). Every step after a layout runs even when an earlier one fails, and make signoff fails if any did.
 #
-# Every chain keeps the thread count that its layout was built with, because the router repeats a layout
-# exactly only at a fixed count. The 1.0 GHz layout runs 4 threads on cores 0 to 3 and the grade 8 on cores
-# 4 to 11 (BASE_CPUS, GRADE_CPUS). The low-power chain runs 8 threads on the last three cores (LP_CPUS),
-# which it shares with the gate-level simulations, so its layout takes longer than the grade's. The sign-off
-# runs themselves are not pinned.
+# Every layout keeps the thread count that it was built with, because the router repeats a layout exactly
+# only at a fixed count. The 1.0 GHz layout runs 4 threads on cores 0 to 3 and the grade 8 on cores 4 to 11
+# (BASE_CPUS, GRADE_CPUS). The low-power layout runs 8 threads on the last three cores (LP_CPUS), so it
+# takes longer than the grade's. The sign-off runs themselves are not pinned.
 OWN_CHECKS = check-floorplan measure scan-shift reset-x latency-netlist pick-credit pick-credit-path \
     check-views-physical check-views-timing
 BASE_CPUS = 0-3
 
-.PHONY: signoff signoff-base-chain signoff-grade-chain signoff-lp-chain base-signoff own-checks
-# The chains run as jobs of the shell rather than of make, since the layout flow's own makefile must run
+.PHONY: signoff signoff-base-chain signoff-grade-chain signoff-lp-chain base-signoff base-build base-check own-checks
+# The layouts run as jobs of the shell rather than of make, since the layout flow's own makefile must run
 # serially and a parallel make would hand its sub-makes a job server.
 signoff:
 	$(MAKE) signoff-base-chain & base=$$!; \
@@ -161,21 +161,33 @@ signoff:
 	status=0; $(MAKE) signoff-grade-chain || status=1; \
 	wait $$base || status=1; \
 	wait $$lp || status=1; \
+	$(MAKE) base-check CPUS=$(BASE_CPUS) || status=1; \
+	$(MAKE) grade-check || status=1; \
+	$(MAKE) lp-check || status=1; \
 	exit $$status
 
 signoff-base-chain:
-	$(MAKE) base-signoff CPUS=$(BASE_CPUS)
+	$(MAKE) base-build CPUS=$(BASE_CPUS)
 
 signoff-grade-chain:
-	$(MAKE) grade-signoff
+	$(MAKE) grade-build
 
 signoff-lp-chain:
-	$(MAKE) lp-signoff
+	$(MAKE) lp-build
 
 base-signoff:
 	$(MAKE) final
 	status=0; \
 	$(MAKE) views || status=1; \
+	$(MAKE) base-check || status=1; \
+	exit $$status
+
+base-build:
+	$(MAKE) final
+	$(MAKE) views
+
+base-check:
+	status=0; \
 	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -10,7 +10,7 @@ GRADE_SIGNOFF = signoff run signoff/$(TOP)_$(GRADE_NAME).toml
 # OWN CHECKS ON THE GRADE
 # The 1.0 GHz layout's checks on the grade's layout and netlist.
 
-.PHONY: grade-place grade-final grade-views update-grade-views grade-own-checks grade-signoff grade-picture \
+.PHONY: grade-place grade-final grade-views update-grade-views grade-own-checks grade-signoff grade-build grade-check grade-picture \
     check-periods-broken
 
 grade-place:
@@ -39,6 +39,15 @@ grade-signoff:
 	$(MAKE) grade-final
 	status=0; \
 	$(MAKE) grade-views || status=1; \
+	$(MAKE) grade-check || status=1; \
+	exit $$status
+
+grade-build:
+	$(MAKE) grade-final
+	$(MAKE) grade-views
+
+grade-check:
+	status=0; \
 	$(GRADE_SIGNOFF) -j $(GRADE_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) grade-own-checks || status=1; \
 	exit $$status

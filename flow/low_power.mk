@@ -16,7 +16,7 @@ LP_SRC       = $(LP_BUILD)/src
 LP_PATCHES   = lp/rtl.patch
 LP_ADDED_RTL = clock_gate.sv
 
-.PHONY: lp-sources lp-place lp-final lp-views update-lp-views lp-own-checks lp-signoff lp-picture
+.PHONY: lp-sources lp-place lp-final lp-views update-lp-views lp-own-checks lp-signoff lp-build lp-check lp-picture
 
 lp-sources: FORCE
 	for patch in $(LP_PATCHES); do test -f $$patch || { echo "missing $$patch"; exit 1; }; done
@@ -65,6 +65,15 @@ lp-signoff:
 	$(MAKE) lp-final
 	status=0; \
 	$(MAKE) lp-views || status=1; \
+	$(MAKE) lp-check || status=1; \
+	exit $$status
+
+lp-build:
+	$(MAKE) lp-final
+	$(MAKE) lp-views
+
+lp-check:
+	status=0; \
 	$(LP_SIGNOFF) -j $(LP_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) lp-own-checks || status=1; \
 	exit $$status
