@@ -21,7 +21,10 @@ clock gates, each with the run that covers it. Rows Q1 to Q4 are faults of the
 function of release 1.2 found in RTL simulation at the ports, and rows Q5 to
 Q11 come from the review of their repair (specification, Admission and
 Credits), which was given the requirements and the specification with the
-repair only.
+repair only. Row Q12 is the lost write that remained after that repair, row
+Q15 what its repair leaves, and rows Q13 and Q14 come from the review of that
+repair (lookup-time admission, specification Admission), which was given the
+project's documents and the change only.
 
 Findings
 --------
@@ -574,3 +577,44 @@ Findings
      - None. This is the cost of one claim for both resources, and the
        specification (Admission) states it.
      - None.
+
+   * - Q12
+     - Saturated ports with packets of 1 to 8 cells, a path of its own for
+       each ingress unit and groups drawn at random: a routed first cell is
+       offered to the admission one cycle after its lookup response, and
+       protocol lookups can take the table ahead of lane units whose first
+       cells are complete. 14 of 480 windows of 8,000 cycles lose one write.
+     - serious
+     - A first cell or next packet is a candidate in the cycle of its lookup
+       response, with the response's queue, and lane lookups go first (a
+       protocol request that lost a cycle joins them).
+     - ``make mixed-seeds``: 1 of 960 windows loses a write (Q15).
+   * - Q13
+     - A first cell that is complete when its lookup response arrives is
+       ranked with the half cells, not with the complete ones, in its
+       response cycle, so a lane unit with a half cell can be checked first
+       and the complete cell written a cycle later.
+     - minor
+     - None in this release. It is no later than before the repair, and no
+       lost write was traced to it.
+     - None.
+   * - Q14
+     - The wait of a protocol lookup is bounded only by the round robin that
+       a request joins after losing a cycle. No test holds the lane units'
+       lookups busy in every cycle (one-beat packets on all three lane
+       ports), so a mutant that removes that rule may survive.
+     - minor
+     - None in this release.
+     - None.
+   * - Q15
+     - Four units start packets within four cycles (seed 1, window 10 of the
+       mixed test): the last lane unit's lookup comes two cycles late, its
+       first cell is checked as it completes, and no admitted unit holds a
+       cell in that cycle, so one write is lost.
+     - serious
+     - None in this release. With one lookup and one check a cycle, four
+       packet starts within four cycles leave the last unit late, and no rule
+       that removes the case was found. The specification (Sustained rates)
+       states it.
+     - ``+test=short,mixed +mixed_seed=1 +mixed_windows=10`` fails
+       (``signoff/pending``).

@@ -232,18 +232,29 @@ cells from every other unit until the limit or the credits change.
 Admission checks one packet a cycle. Among the units to check, a unit with a
 complete first cell goes first, then a lane unit whose first cell is half
 assembled and routed, then the others (protocol units assembling a first cell,
-and next packets behind a last cell), round robin within each. Two further
-rules keep the write port busy when several units turn to new packets at once.
+and next packets behind a last cell), round robin within each. A first cell or
+next packet is a candidate from the cycle of its lookup response, with the
+queue of that response (``cell_routed``, ``next_routed``), so an uncontended
+first cell is checked in the cycle before it completes and written as it
+completes.
+
+The HopID unit serves the lane units' lookups ahead of the protocol units'. A
+protocol request that has waited a cycle joins the lane requests in the round
+robin, so no request waits for ever. A lane unit's first cell completes two
+cycles after its first beat and a protocol unit's four, so a late lookup
+delays the first write of a lane unit but seldom that of a protocol unit.
+
+Two further rules keep the write port busy when several units turn to new
+packets at once.
 
 * An ingress unit can have its next packet admitted while the last cell of its
   current packet waits to be written. The unit offers the next packet
   (``next_early``, ``next_queue``, ``next_ncells``) when its cell register
   holds a last cell and the head of its beat store is a routed first beat of
-  another queue that is not dropped. Only stored head fields are used, so a
-  first beat routed in this cycle is offered one cycle later. The admitted
-  next packet (``admitted_next``) becomes the current one at the edge that
-  takes the last cell, or at once if the last cell was taken between the
-  choice and the commit. Its queue tail is parked (``next_previous``) until
+  another queue that is not dropped, also in the cycle in which that beat's
+  lookup response arrives. The admitted next packet (``admitted_next``)
+  becomes the current one at the edge that takes the last cell, or at once if
+  the last cell was taken between the choice and the commit. Its queue tail is parked (``next_previous``) until
   the last cell ahead of it is written, since that write still links from the
   cell before it.
 * A unit's packet may follow its own packet on the same queue without waiting
@@ -318,24 +329,34 @@ arrivals (about 100 to 200 cells per adapter for an 8,000-cycle window), far
 beyond the FIFOs. The workload's read figure therefore stays below 256 Gb/s.
 
 A write is lost only in a cycle in which no ingress unit has an admitted
-packet with a cell ready. The admission rules for next packets, own queues and
-the check order (Admission) keep a write in every cycle while no two units
-share a queue, also with packets of 1 to 8 cells. Units that share a queue wait
-for one another (interface, Where requests meet), so with the path at each
-egress adapter chosen at random the workload writes less.
+packet with a cell ready. The admission rules for next packets, own queues,
+routed packets and the check order, and the lookup order (Admission), keep a
+write in every cycle of the workload while no two units share a queue. With
+packets of 1 to 8 cells a write can still be lost when four or more units
+start packets within a few cycles. The table serves one lookup a cycle and
+admission checks one packet a cycle, so the last of those units is checked
+only as its first cell completes, and no write is granted if the admitted
+units hold no cell in that cycle. Units that share a queue wait for one
+another (interface, Where requests meet), so with the path at each egress
+adapter chosen at random the workload writes less.
 
-Figures over the testbench's seeds 1 to 12, each a window of 8,000 cycles
-(run record Workload throughput, After the admission repair):
+Figures from the testbench built with the sign-off's Verilator options, the
+workload over its seeds 1 to 12 with a window of 8,000 cycles each, and the
+mixed test over seeds 1 to 80 with 12 windows each (run record Admission order,
+credits owed and the write rate, section Lookup-time admission):
 
-=========================================== ======= ======= =======
-figure (Gb/s)                               lowest  mean    highest
-=========================================== ======= ======= =======
-workload, write                             256.00  256.00  256.00
-workload, read                              250.07  252.42  254.65
-packets of 1 to 8 cells, write              256.00  256.00  256.00
-packets of 1 to 8 cells, read               251.70  253.08  254.74
-workload with paths chosen at random, write 244.77  248.94  252.95
-=========================================== ======= ======= =======
+============================================= ======= ======= =======
+figure (Gb/s)                                 lowest  mean    highest
+============================================= ======= ======= =======
+workload, write                               256.00  256.00  256.00
+workload, read                                250.07  252.42  254.65
+packets of 1 to 8 cells, write (960 windows)  255.96  256.00  256.00
+packets of 1 to 8 cells, read (960 windows)   248.50  252.94  255.37
+workload with paths chosen at random, write   241.01  248.83  253.86
+============================================= ======= ======= =======
+
+One window of the 960 with packets of 1 to 8 cells lost a write (seed 1,
+window 10).
 
 Scheduler
 ---------
@@ -386,29 +407,31 @@ The first beat of a packet, from an idle lane port to an idle lane egress,
 takes the steps below, counted in core edges from the lane edge that accepts
 beat 0 (a two-beat, one-cell packet). The table was read from a simulation of
 the RTL. With one packet in an idle switch the admission claims and the check
-order change no step of it, and the testbench measures the same 20 cycles on
-the RTL of this release.
+order change no step of it.
 
 ==== =======================================================================
 edge step
 ==== =======================================================================
 0    lane port register takes beat 0
 1    core crossing register takes beat 0, lookup granted at once
-3    lookup response, header rewritten; beat 1 in the core
-4    routed first cell flagged to the buffer manager, admission starts
-6    write grant (cell taken into the write bus register)
-8    queue ready, scheduler pick and credit decrement
-9    head descriptor read granted
-11   head descriptor returned
-12   read grant
-17   read data at the egress unit, offered to the port at once
-18   lane port register takes beat 0 (``out_valid`` high)
+3    lookup response, header rewritten, routed first cell offered to the
+     admission; beat 1 in the core
+4    admission check and tail descriptor read
+5    write grant (cell taken into the write bus register)
+7    queue ready, scheduler pick and credit decrement
+8    head descriptor read granted
+10   head descriptor returned
+11   read grant
+16   read data at the egress unit
+18   lane port register takes beat 0 at the next lane edge (``out_valid`` high)
 20   the adapter samples ``out_valid`` with ``sop``
 ==== =======================================================================
 
-That is 20 core cycles against the limit of 20, with no margin. The
-testbench measures it for a one-cell and a nine-cell packet (``+test=latency``).
-The pick and its credit decrement complete in one core cycle (edge 8).
+That is 20 core cycles against the limit of 20. The read data wait one cycle
+for the lane edge at 18, so one core cycle of the path is spare, but the port
+sees no margin. The testbench measures it for a one-cell and a nine-cell
+packet (``+test=latency``). The pick and its credit decrement complete in one
+core cycle (edge 7).
 
 Clocks
 ------

@@ -92,6 +92,7 @@ port                        dir   function
 ``lookup_rsp_queue[6:0]``   in    queue number
 ``cell_valid``              out   a complete cell is offered
 ``cell_early``              out   a routed first cell is being assembled, so admission may start
+``cell_routed``             out   comb: the first cell in the cell register gets its lookup response now
 ``cell_data[255:0]``        out
 ``cell_queue[6:0]``         out
 ``cell_sop``                out   first cell of its packet
@@ -101,6 +102,7 @@ port                        dir   function
 ``next_early``              out   the next packet's routed first beat waits behind a last cell
 ``next_queue[6:0]``         out   its queue
 ``next_ncells[3:0]``        out   its cells
+``next_routed``             out   comb: as ``next_early``, for a first beat whose lookup response arrives now
 ``drop_event[3:0]``         out   pulse, one bit per drop reason
 ``pad_event``               out   pulse
 ``trunc_event``             out   pulse
@@ -114,7 +116,7 @@ port                        dir   function
 =========================== ===== ===========================================
 ``lookup_req[5:0]``         in
 ``lookup_hopid[29:0]``      in    five bits per adapter
-``lookup_grant[5:0]``       out   comb, at most one a cycle, none while the table serves AHB
+``lookup_grant[5:0]``       out   comb, at most one a cycle, none while the table serves AHB; lane requests and protocol requests that waited a cycle first
 ``lookup_rsp_valid[5:0]``   out   one-hot, at grant + 2
 ``lookup_rsp_drop``         out   shared
 ``lookup_rsp_reason[1:0]``  out   shared
@@ -137,6 +139,7 @@ port                        dir   function
 =========================== ===== ===========================================
 ``cell_valid[5:0]``         in    from the ingress units
 ``cell_early[5:0]``         in
+``cell_routed[5:0]``        in
 ``cell_data[1535:0]``       in
 ``cell_queue[41:0]``        in
 ``cell_sop[5:0]``           in
@@ -146,6 +149,8 @@ port                        dir   function
 ``next_early[5:0]``         in
 ``next_queue[41:0]``        in
 ``next_ncells[23:0]``       in
+``next_routed[5:0]``        in
+``routed_queue[6:0]``       in    ``lookup_rsp_queue`` of the HopID unit
 ``cell_limit[NQ*10-1:0]``   in    from ``config_regs``
 ``queue_ready[NQ-1:0]``     out   register loaded from the flags after the edge: ``waiting > 0``, not ``busy``, not ``head_pending``
 ``pick_valid[5:0]``         in    comb from the schedulers, applied at this edge

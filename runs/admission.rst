@@ -4,6 +4,8 @@ Admission order, credits owed and the write rate
 Four faults of release 1.2's function were seen in RTL simulation at the
 ports, each with inputs that the interface document allows. The repair is in
 commit 76b35ac, and the three layouts were laid out again from it (run R19).
+The write rate with packets of 1 to 8 cells needed a second repair, in
+commit 14739fa (section Lookup-time admission below, runs R20).
 
 Faults
 ------
@@ -100,3 +102,87 @@ The review of the repair (design review, rows Q5 to Q11) left these open:
 * A claim keeps its rows while its packet waits for its queue (Q11).
 * The testbench has no reset of an adapter alone (Q8), and no case with two
   claims on rows at once (Q5).
+
+Lookup-time admission
+---------------------
+
+Release 1.6 still lost a pool write now and then with packets of 1 to 8
+cells, each ingress unit on a path of its own, every port saturated and
+groups drawn at random. In one-window runs of the mixed test on development
+builds (seeds 1 to 540), 15 windows had one cycle without a write (255.96
+Gb/s). In the sweep's build (``make mixed-seeds``, seeds 1 to 40 with 12
+windows each) it was 14 of 480 windows.
+
+A lane unit's first cell completes in the cycle after its lookup response,
+when the lookup is granted as its first beat is captured. Release 1.6 offered
+the routed first cell, or a routed next packet behind a last cell, to the
+admission only one cycle after the response, from the stored flags, so the
+cell was checked as it completed and written a cycle later. When two or more
+units turned to new packets within a cycle or two, the admitted units could
+run out of cells in that cycle.
+
+The ingress unit now also offers the packet in the response cycle
+(``cell_routed``, ``next_routed``), with the queue of the response
+(``routed_queue``). With that alone, 5 of 1,000 one-window runs (seeds 61 to
+1,060) still lost a write. In the traced one (seed 133), the lookups of
+``pcie`` and ``usb3`` took the table in the two cycles before those of
+``lane0`` and ``lane1``, whose first cells were then complete before they
+were routed. A protocol unit's first cell completes four cycles after its
+first beat, a lane unit's two, so the HopID unit now serves lane requests
+first, and a protocol request that has lost a cycle joins them in the round
+robin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build and windows
+     - release 1.6
+     - response-cycle offer
+     - and lane-first lookups
+   * - development build, one window per seed
+     - 15 of 540 lost a write
+     - 5 of 1,000 (seeds 61 to 1,060)
+     - 0 of 1,000 (seeds 1 to 1,000)
+   * - sweep build, seeds 1 to 40 x 12 windows
+     - 14 of 480
+     - not run
+     - 1 of 480 (seed 1 window 10); 1 of 960 over seeds 1 to 80
+   * - sign-off's bench check, seed 1 x 10 windows
+     - window 10 lost a write
+     - not run
+     - window 10 lost a write
+   * - mixed read, development build, mean
+     - 253.04 Gb/s (540 windows)
+     - 253.05 Gb/s
+     - 253.03 Gb/s
+
+The workload over seeds 1 to 12 (``+test=workload +seed=N``, sweep build)
+gives the same figures on every seed as release 1.6: write 256.00, read
+250.07 to 254.65 (mean 252.42), and 252.95 without a seed, as in the
+sign-off. With paths chosen at random (``+shared_paths``) it writes 241.01 to
+253.86 Gb/s (mean 248.83), against 244.77 to 252.95 (248.94) before, since
+the lookup order moves the traffic of units that share a queue.
+
+The first beat, lane to lane, stays at 20 cycles: the write grant moves one
+cycle earlier (edge 5), and the read data then wait a cycle for the lane edge
+at the egress port.
+
+What is still lost
+^^^^^^^^^^^^^^^^^^
+
+Seed 1, window 10, fails in the sign-off's build and in the sweep's. Traced in
+the sweep's build with the cycle numbers of that run: ``pcie``, ``lane0``,
+``lane1`` and ``lane2`` had the last cells of their packets taken at 129,772,
+129,775, 129,776 and 129,777, and the lookups of their next packets were
+granted at 129,774, 129,775, 129,776 and 129,773 (``pcie`` after a cycle's
+wait). Each was offered in its response cycle and checked in the next.
+``lane0`` was checked at 129,778, the cycle in which its first cell completed.
+In that cycle ``lane2`` and ``pcie`` were admitted with their first cells
+incomplete, ``usb3`` and ``dp`` had no cell, and ``lane1`` was not yet
+checked, so no write was granted. With one lookup and one check a cycle, four
+packet starts within four cycles leave the last of them a cycle or two late,
+and the write is lost when no admitted unit holds a cell at that moment.
+
+The bench's sign-off entry (seed 1, ten windows) is listed as a miss in
+``signoff/pending``, with the netlist runs and the mutant draw that need
+every run to pass.
