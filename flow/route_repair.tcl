@@ -6,7 +6,10 @@ set report $::env(REPORTS_DIR)/5_route_drc.rpt
 # with the global route kept for every other net. A few rounds are allowed.
 # From the second round the nets whose wires pass within a micron of a marker
 # are routed again too, since a marker at a macro pin can stay while the wires
-# around it leave the pin one way in.
+# around it leave the pin one way in. The pin access points are then computed
+# again, because those of the first pass were chosen around the wires that the
+# repair removes. Without that, the markers at a register file's pins in run
+# R20a grew from 6 to 16 over three rounds.
 proc read_markers {report} {
   set markers {}
   set names {}
@@ -78,6 +81,9 @@ for {set round 1} {$round <= 3} {incr round} {
     set names [lsort -unique [concat $names [nets_near $block $markers 1.0]]]
   }
   puts "Route repair: round $round, [llength $names] nets in or near markers: [lrange $names 0 9]"
+  if {$round > 1} {
+    pin_access
+  }
   global_route -start_incremental
   foreach name $names {
     set net [$block findNet $name]

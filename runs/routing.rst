@@ -73,3 +73,35 @@ which the repair had cleared in three rounds of rerouting them alone. With the
 new second round it clears them in two, on a different route, so R19's
 1.0 GHz DEF differs from the in-tree R19a build. The low-power layout leaves no
 marker, and its route is unchanged.
+
+R20b: pin access points computed again in the repair rounds
+------------------------------------------------------------
+
+The grade's layout of the RTL with lookup-time admission (R20a) stopped in
+the routing stage. Detailed routing left 16 markers on three nets at the pins
+of ``u_link_high``, ``u_link_low`` and ``u_tail_desc`` (two link write-data
+bits that drive four pins of each link RAM, and a tie cell at a tail RAM pin).
+The repair's rounds went from 6 markers to 12 and then 16, and its last round
+left a short between a tail RAM read-data net and VDD, on which the extraction
+after the repair stopped (``RCX-0577``). The markers were end-of-line and
+spacing markers on M4 between the nets' pin accesses, the macro's own shapes and
+VSS, at x = 124.7 um.
+
+The same repair run in a fresh session on a copy of the database saved after
+detailed routing cleared every marker in three rounds, while the same rounds
+in the session that had routed the design did not. The router keeps the pin
+access points that it chose in its first pass, around wires that the repair
+then removes. The repair now computes the access points again
+(``pin_access``) before each round from the second on.
+
+=============================== ========================= =========================
+figure                          grade R20a                grade R20b
+=============================== ========================= =========================
+markers after detailed routing  16 on 3 nets              16 on 3 nets
+markers after rounds 1 / 2 / 3  6 / 12 / 16               6 / 6 / 0
+routing stage                   stopped (short, RCX-0577) passed
+=============================== ========================= =========================
+
+The 1.0 GHz and low-power layouts of the same RTL left no marker after
+detailed routing, so the repair never runs a round on them and their routes
+do not change.

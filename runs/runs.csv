@@ -44,3 +44,5 @@ R18,2026-12-25,61f3f10,signoff,39.9,0,10.0,,0,16651,114002,"clean-checkout make 
 R19a,2026-12-25,76b35ac,signoff,35.5,0,9.2,,3,16522,111487,"repaired RTL (admission claims, check order, credits owed) laid out in-tree in all three configurations; 1.0 GHz +22.1 ps and low-power 0.0 ps (latches borrow) in the flow's final report; the grade's whole sign-off SIGNOFF FAIL on routing, 3 markers on one net at a u_link_high pin, 28 passed (figures are the grade's)"
 R19b,2026-12-25,ead8159,final,26.85,0,,,0,,,"grade with the route repair's second round over the nets within a micron of a marker (49 nets): 0 markers; views written again"
 R19,2026-12-26,e39facb,signoff,28.7,0,9.2,,0,16478,110354,"clean-checkout make signoff of the repaired RTL, three chains, 154 minutes, exit 2: 1.0 GHz SIGNOFF OPEN (27 passed, only the read goal open, 252.95 Gb/s, 99.15 mW); grade sign-off killed out of memory and run again alone on R19's build: SIGNOFF OPEN, 27 passed (+35.5 ps, hold FF +9.2 ps, 109.08 mW); low-power SIGNOFF OPEN, 27 passed (71.90 mW, hold FF +7.6 ps); every own check passed in all three; figures are the 1.0 GHz layout's"
+R20a,2026-12-26,14739fa,route,,,,,16,,,"RTL with lookup-time admission laid out in-tree in all three configurations; 1.0 GHz and low-power routed with no marker; the grade stopped in the routing stage: 16 markers on three nets at register-file pins, the repair's rounds left 6, 12 and 16 and a short on which extraction stopped (runs/routing.rst)"
+R20b,2026-12-26,14739fa+,final,16.84,0,,,0,,,"grade with the pin access points computed again before each repair round from the second: markers 6, 6, 0; flow's final report +16.84 ps"
