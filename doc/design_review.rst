@@ -613,8 +613,9 @@ Findings
        cell in that cycle, so one write is lost.
      - serious
      - None in this release. With one lookup and one check a cycle, four
-       packet starts within four cycles leave the last unit late, and no rule
-       that removes the case was found. The specification (Sustained rates)
-       states it.
+       packet starts within four cycles leave the last unit late. A copy with
+       protocol lookups joining after two lost cycles and Q13's ranking wrote
+       in every cycle of 2,400 windows, but it is not reviewed or laid out.
+       The specification (Sustained rates) states the case.
      - ``+test=short,mixed +mixed_seed=1 +mixed_windows=10`` fails
        (``signoff/pending``).

@@ -186,3 +186,13 @@ and the write is lost when no admitted unit holds a cell at that moment.
 The bench's sign-off entry (seed 1, ten windows) is listed as a miss in
 ``signoff/pending``, with the netlist runs and the mutant draw that need
 every run to pass.
+
+A copy of the RTL with two further changes was run in the sweep's build but
+not laid out: a protocol lookup joins the lane requests only after losing two
+cycles (a protocol unit's first cell completes four cycles after its first
+beat), and a first cell that is complete when its lookup response arrives
+counts as complete in that cycle (design review Q13). It wrote in every cycle
+of 2,400 windows (seeds 1 to 200 with 12 windows each), seed 1 window 10
+included, with a mean mixed read of 252.97 Gb/s, and all twelve runs of the
+sign-off's list passed on it. It was not reviewed, synthesized or timed, and
+the three layouts were not redone from it in this run.
