@@ -588,7 +588,8 @@ Findings
      - A first cell or next packet is a candidate in the cycle of its lookup
        response, with the response's queue, and lane lookups go first (a
        protocol request that lost a cycle joins them).
-     - ``make mixed-seeds``: 1 of 960 windows loses a write (Q15).
+     - ``make mixed-seeds``: 2 of 2,400 windows (seeds 1 to 200) lose a
+       write (Q15).
    * - Q13
      - A first cell that is complete when its lookup response arrives is
        ranked with the half cells, not with the complete ones, in its

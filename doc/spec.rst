@@ -342,7 +342,7 @@ adapter chosen at random the workload writes less.
 
 Figures from the testbench built with the sign-off's Verilator options, the
 workload over its seeds 1 to 12 with a window of 8,000 cycles each, and the
-mixed test over seeds 1 to 80 with 12 windows each (run record Admission order,
+mixed test over seeds 1 to 200 with 12 windows each (run record Admission order,
 credits owed and the write rate, section Lookup-time admission):
 
 ============================================= ======= ======= =======
@@ -350,13 +350,13 @@ figure (Gb/s)                                 lowest  mean    highest
 ============================================= ======= ======= =======
 workload, write                               256.00  256.00  256.00
 workload, read                                250.07  252.42  254.65
-packets of 1 to 8 cells, write (960 windows)  255.96  256.00  256.00
-packets of 1 to 8 cells, read (960 windows)   248.50  252.94  255.37
+packets of 1 to 8 cells, write               255.96  256.00  256.00
+packets of 1 to 8 cells, read                248.25  252.97  255.74
 workload with paths chosen at random, write   241.01  248.83  253.86
 ============================================= ======= ======= =======
 
-One window of the 960 with packets of 1 to 8 cells lost a write (seed 1,
-window 10).
+Two windows of the 2,400 with packets of 1 to 8 cells lost a write (seed 1
+window 10 and seed 123 window 12).
 
 Scheduler
 ---------

@@ -146,7 +146,7 @@ robin.
    * - sweep build, seeds 1 to 40 x 12 windows
      - 14 of 480
      - not run
-     - 1 of 480 (seed 1 window 10); 1 of 960 over seeds 1 to 80
+     - 1 of 480 (seed 1 window 10); 2 of 2,400 over seeds 1 to 200 (also seed 123 window 12)
    * - sign-off's bench check, seed 1 x 10 windows
      - window 10 lost a write
      - not run
@@ -193,6 +193,7 @@ cycles (a protocol unit's first cell completes four cycles after its first
 beat), and a first cell that is complete when its lookup response arrives
 counts as complete in that cycle (design review Q13). It wrote in every cycle
 of 2,400 windows (seeds 1 to 200 with 12 windows each), seed 1 window 10
-included, with a mean mixed read of 252.97 Gb/s, and all twelve runs of the
+included, against 2 of the same 2,400 on commit 14739fa, with a mean mixed
+read of 252.97 Gb/s (252.98 on 14739fa), and all twelve runs of the
 sign-off's list passed on it. It was not reviewed, synthesized or timed, and
 the three layouts were not redone from it in this run.
