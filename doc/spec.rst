@@ -350,8 +350,8 @@ figure (Gb/s)                                 lowest  mean    highest
 ============================================= ======= ======= =======
 workload, write                               256.00  256.00  256.00
 workload, read                                250.07  252.42  254.65
-packets of 1 to 8 cells, write               255.96  256.00  256.00
-packets of 1 to 8 cells, read                248.25  252.97  255.74
+packets of 1 to 8 cells, write                255.96  256.00  256.00
+packets of 1 to 8 cells, read                 248.25  252.97  255.74
 workload with paths chosen at random, write   241.01  248.83  253.86
 ============================================= ======= ======= =======
 
