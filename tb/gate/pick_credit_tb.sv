@@ -455,12 +455,24 @@ module pick_credit_tb;
 
     // PICKS AMONG RETURNS
     // lane1 returns a credit at every lane edge, so picks meet returns of their own and other paths.
+    // The returns reach the core in every second cycle. Group 3 is held at weight 0 while its queues
+    // fill and then released by a WEIGHTS write, twice, the second write one hclk cycle (five core
+    // cycles) later, so that the picks of one of the two releases fall in cycles with a return.
     wait_core(2 * RETURN_DELAY);
     credit_stream[LANE1] = 1;
-    for (int round = 0; round < 4; round++)
-      for (int p = 0; p < GROUP_PATHS; p++)
-        queue_packet(LANE0, p);
-    wait_delivered(LANE1, 6 * GROUP_PATHS);
+    for (int release_number = 0; release_number < 2; release_number++) begin
+      write_register(weights_address(LANE1), weights_word(1, 1, 1, 0));
+      for (int round = 0; round < 2; round++)
+        for (int p = 0; p < GROUP_PATHS; p++)
+          queue_packet(LANE0, p);
+      while (source_beats[LANE0].size() > 0)
+        wait_core(1);
+      wait_core(60);
+      if (release_number == 1)
+        @(posedge hclk);
+      write_register(weights_address(LANE1), weights_word(1, 1, 1, 2));
+      wait_delivered(LANE1, (4 + 2 * release_number) * GROUP_PATHS);
+    end
     wait_core(20);
     credit_stream[LANE1] = 0;
     wait_core(2 * RETURN_DELAY + 20);
