@@ -7,15 +7,16 @@ with open(source) as netlist:
     text = netlist.read()
 
 # INVERT ONE OUTPUT
-# The first inverter that drives a top-level output becomes a buffer, so that output is inverted in
-# every state.
+# An inverter that drives a port's ready output becomes a buffer, so that output is inverted in every
+# state, reset included. A data output would not do: its register holds no reset value, and the
+# difference shows only once a packet has crossed the switch, deeper than the check searches.
 instance = re.compile(r"^(\s*)INV(x\w+?)_ASAP7_75t_(\w+)(\s+\S+\s*\(([^;]*?)\);)", re.M | re.S)
 for match in instance.finditer(text):
-    output = re.search(r"\.Y\(\s*([A-Za-z]\w*(\[\d+\])?)\s*\)", match[5])
+    output = re.search(r"\.Y\(\s*([A-Za-z]\w*_in_ready)\s*\)", match[5])
     if output:
         break
 else:
-    sys.exit(f"{source}: no inverter drives an output")
+    sys.exit(f"{source}: no inverter drives a ready output")
 
 start, end = match.span()
 text = text[:start] + f"{match[1]}BUFx2_ASAP7_75t_{match[3]}{match[4]}" + text[end:]
