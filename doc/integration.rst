@@ -234,20 +234,21 @@ describes, since the reset flag stays set for 11 core cycles beyond the
 synchronized reset, 10 ns at the grade, against two ``hclk`` cycles of
 9.1 ns at 4.545 ns.
 
-Inside the block (clean run R19 of release 1.6):
+Inside the block (runs R20; the grade's layout R20b is not signed off, so its
+sign-off figures are not given):
 
-============================== ===================== =====================
-figure                         1.0 GHz (R19)         1.1 GHz grade (R19)
-============================== ===================== =====================
-setup, func, SS                +28.7 ps              +35.5 ps
-hold, FF                       +9.2 ps               +9.2 ps
-hold buffers                   4,979                 5,864
-SLVT share                     2.73%                 2.93%
-power on the workload          99.15 mW              109.08 mW
-static IR drop                 0.88%                 0.96% (6.7 mV)
-``core_clk`` insertion, SS     336.3 ps              309.2 ps of 350
-core/prot crossing skew, SS    63.7 ps               56.2 ps
-============================== ===================== =====================
+============================== ===================== ==========================
+figure                         1.0 GHz (R20)         1.1 GHz grade (R20b)
+============================== ===================== ==========================
+setup, func, SS                +73.3 ps              +16.8 ps, flow's report
+hold, FF                       +9.8 ps               not signed off
+hold buffers                   6,206                 6,353
+SLVT share                     4.15%                 4.08%
+power on the workload          99.46 mW              not signed off
+static IR drop                 0.87%                 not signed off
+``core_clk`` insertion, SS     344.5 ps              312.9 ps of 350
+core/prot crossing skew, SS    64.5 ps               58.2 ps
+============================== ===================== ==========================
 
 Power and IR drop are estimates, since the macros have typical views only and
 their power comes from the specification, scaled by 1.1 for the grade. The
@@ -295,21 +296,21 @@ No register is gated, so every scan flop shifts as before, and with
 latch. Inside the block the timer checks each latch's enable path with time
 borrowing, so the worst setup slack that a flat timing run reports at the
 latches' D pins is 0.0 ps with up to 114 ps borrowed. The real margin is the
-gating check after the latch, +332 ps or more at SS (R19).
+gating check after the latch, +332 ps or more at SS in R19's layout; this
+margin was not extracted from R20's.
 
-Figures of the low-power layout beside the 1.0 GHz layout (clean run R19 of
-release 1.6):
+Figures of the low-power layout beside the 1.0 GHz layout (runs R20):
 
 =================================== ===================== =====================
-figure                              1.0 GHz (R19)         low-power (R19)
+figure                              1.0 GHz (R20)         low-power (R20)
 =================================== ===================== =====================
-power on the workload               99.15 mW              71.90 mW
-hold, FF                            +9.2 ps               +7.6 ps
-hold buffers                        4,979                 6,822
-``core_clk`` insertion, SS / FF     336.3 / 205.9 ps      337.3 / 204.0 ps
-macro clock pins, SS                inside the registers  325.6 to 332.4 ps
-core/lane crossing skew, SS / FF    33.4 / 17.4 ps        36.5 / 21.7 ps
-core/prot crossing skew, SS / FF    63.7 / 36.5 ps        58.9 / 38.4 ps
+power on the workload               99.46 mW              72.14 mW
+hold, FF                            +9.8 ps               +9.0 ps
+hold buffers                        6,206                 6,614
+``core_clk`` insertion, SS / FF     344.5 / 209.5 ps      340.8 / 206.4 ps
+macro clock pins, SS                inside the registers  324.4 to 336.5 ps
+core/lane crossing skew, SS / FF    27.6 / 14.5 ps        33.8 / 21.5 ps
+core/prot crossing skew, SS / FF    64.5 / 42.5 ps        59.1 / 36.0 ps
 =================================== ===================== =====================
 
 Power is an estimate, like the 1.0 GHz layout's, since the macros have typical

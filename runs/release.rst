@@ -31,7 +31,8 @@ clean-checkout run, its release run and its own checks, newest first.
 Targets by release
 ------------------
 
-The targets of release 1.6 (R19) are in the README's table. The table below
+The targets of runs R20 are in the README's table, and those of release 1.6
+(R19) in the README of e7d71b9. The table below
 holds those of releases 1.2 and 1.4.
 
 Release 1.2's figures come from run R15 at a16da9d, and R16 and R17 repeated
@@ -99,6 +100,55 @@ pin order ``views/huasco_sw_pins.csv``                   the same               
 
 The integration notes say what the router top must do and may assume, what
 ``POOL_PEAK`` means for firmware, and what differs at the grade.
+
+After release 1.6: runs R20
+---------------------------
+
+Runs R20 lay out the RTL of commit 14739fa (lookup-time admission,
+``runs/admission.rst``) in the working tree in all three configurations, each
+from synthesis to GDS, and sign them off one at a time with ``-j 12
+--record``. They are not a release and not a clean-checkout run. The grade's
+first layout (R20a) stopped in the routing stage, and R20b laid it out again
+with the route repair of b099571 (``runs/routing.rst``). The 1.0 GHz and
+low-power layouts left no marker after detailed routing, so that repair does
+not change them.
+
+* DEFs: 1.0 GHz 7062fd54, grade 08000c67, low-power b1d31bbb.
+* Low-power sign-off, 67 minutes: ``SIGNOFF FAIL huasco_sw_lp``, 24 passed;
+  failed: bench, coverage; open: mutants, gatesim, goals. Both failures came
+  from ``signoff/pending``: the bench row's key lacked the sign-off's ``run/``
+  prefix, and coverage, which needs every run to pass, had no row. With both
+  rows corrected (5dc2643 and the commit after it), ``--only bench,coverage``
+  gave ``SIGNOFF PARTIAL`` with both open.
+* 1.0 GHz sign-off, 60 minutes: ``SIGNOFF OPEN huasco_sw``, 24 passed; open:
+  bench, coverage, mutants, gatesim, goals.
+* Grade: the layout, views and own checks of R20b. Its whole sign-off was not
+  run, since the sign-offs run one at a time and the round ended first.
+* Own checks: every check passed in all three after 851f97b. Before it, the
+  pick-and-credit check failed in all three with no pick in the cycle of a
+  credit return, because its single release of group 3 left every pick between
+  returns.
+
+.. code-block:: text
+
+   OPEN  bench        16 of 17 items passed
+   OPEN  coverage     1 of 2 items passed
+   OPEN  mutants      0 of 1 items passed
+   OPEN  gatesim      22 of 24 items passed
+   OPEN  goals        5 of 6 items passed
+   SIGNOFF OPEN huasco_sw (not signed off): 24 passed; open: bench, coverage,
+           mutants, gatesim, goals; not applicable: frozen, antenna, levels,
+           faults, record
+
+Continuous integration
+^^^^^^^^^^^^^^^^^^^^^^
+
+``bash .ci/run`` at 5dc2643 failed in two parts: the function part on coverage
+(no pending row yet), and the layout part, whose equivalence failure case
+ended inconclusive after 20 minutes on an inverted data output. After the
+pending row and 821a63b (a ready output inverted instead), it passed in a
+clean clone of 0192cb1 with an empty ``HOME`` in 1,648 s (27 min 28 s), beside
+the 1.0 GHz sign-off.
 
 Release 1.6
 -----------

@@ -46,3 +46,6 @@ R19b,2026-12-25,ead8159,final,26.85,0,,,0,,,"grade with the route repair's secon
 R19,2026-12-26,e39facb,signoff,28.7,0,9.2,,0,16478,110354,"clean-checkout make signoff of the repaired RTL, three chains, 154 minutes, exit 2: 1.0 GHz SIGNOFF OPEN (27 passed, only the read goal open, 252.95 Gb/s, 99.15 mW); grade sign-off killed out of memory and run again alone on R19's build: SIGNOFF OPEN, 27 passed (+35.5 ps, hold FF +9.2 ps, 109.08 mW); low-power SIGNOFF OPEN, 27 passed (71.90 mW, hold FF +7.6 ps); every own check passed in all three; figures are the 1.0 GHz layout's"
 R20a,2026-12-26,14739fa,route,,,,,16,,,"RTL with lookup-time admission laid out in-tree in all three configurations; 1.0 GHz and low-power routed with no marker; the grade stopped in the routing stage: 16 markers on three nets at register-file pins, the repair's rounds left 6, 12 and 16 and a short on which extraction stopped (runs/routing.rst)"
 R20b,2026-12-26,14739fa+,final,16.84,0,,,0,,,"grade with the pin access points computed again before each repair round from the second: markers 6, 6, 0; flow's final report +16.84 ps"
+R20lp,2026-12-26,14739fa,signoff,0.0,0,9.0,,0,16545,111782,"low-power layout of 14739fa (DEF b1d31bbb), whole sign-off -j 12 --record, 67 minutes: SIGNOFF FAIL on bench and coverage only, since the pending row's key for the mixed run lacked the prefix run/ and coverage had no row; open mutants, gatesim, goals; with the rows corrected, --only bench,coverage: both open; power 72.14 mW, IR 0.39%, FF hold +9.0 ps; 6614 hold buffers; own checks pass (pick-credit after 851f97b)"
+R20g,2026-12-26,14739fa,final,16.84,0,,,0,,,"grade R20b (DEF 08000c67): views written and committed, own checks pass (pick-credit after 851f97b); SS core_clk insertion 312.9 ps, crossing skew 18.3 / 58.2 ps; 6353 hold buffers; whole sign-off not run in this session"
+R20,2026-12-26,14739fa,signoff,73.3,0,9.8,,0,16528,112232,"1.0 GHz layout of 14739fa (DEF 7062fd54), whole sign-off -j 12 --record, 60 minutes: SIGNOFF OPEN, 24 passed; open: the mixed run's lost write (bench, gatesim, coverage, mutants) and the read goal; power 99.46 mW, IR 0.87%, setup +73.3 / +583.4 ps, hold +27.4 / +9.8 ps; 6206 hold buffers, SLVT 4.15%; own checks pass (SS core_clk insertion 344.5 ps, crossing skew 27.6 / 64.5 ps); figures are the 1.0 GHz layout's"

@@ -1,24 +1,20 @@
 name,figure,value
 huasco_sw,bench_first_beat_cycles,20
-huasco_sw,bench_mixed_read_gbps,254.15
-huasco_sw,bench_mixed_write_gbps,256
 huasco_sw,bench_read_gbps,252.95
-huasco_sw,bench_short_read_gbps,255
-huasco_sw,bench_short_write_gbps,256
 huasco_sw,bench_write_gbps,256
-huasco_sw,cell_area_um2,16477.9
+huasco_sw,cell_area_um2,16527.7
 huasco_sw,core_area_um2,49191.8
 huasco_sw,die_area_um2,51143.4
 huasco_sw,excepted_endpoints,170
 huasco_sw,exceptions,14
-huasco_sw,hold_slack_ns,0.009188
+huasco_sw,hold_slack_ns,0.009823
 huasco_sw,max_delays_ns,1
 huasco_sw,period_ns,1
-huasco_sw,power_mw,99.153
-huasco_sw,setup_slack_ns,0.028706
-huasco_sw,synth_cells,94524
-huasco_sw,timed_endpoints,94657
-huasco_sw,wire_length_um,842618
+huasco_sw,power_mw,99.4613
+huasco_sw,setup_slack_ns,0.073319
+huasco_sw,synth_cells,94368
+huasco_sw,timed_endpoints,94669
+huasco_sw,wire_length_um,842407
 huasco_sw_1g1,bench_first_beat_cycles,20
 huasco_sw_1g1,bench_mixed_read_gbps,252.68
 huasco_sw_1g1,bench_mixed_write_gbps,256
@@ -58,22 +54,18 @@ huasco_sw_eco,synth_cells,95616
 huasco_sw_eco,timed_endpoints,94417
 huasco_sw_eco,wire_length_um,863758
 huasco_sw_lp,bench_first_beat_cycles,20
-huasco_sw_lp,bench_mixed_read_gbps,254.15
-huasco_sw_lp,bench_mixed_write_gbps,256
 huasco_sw_lp,bench_read_gbps,252.95
-huasco_sw_lp,bench_short_read_gbps,255
-huasco_sw_lp,bench_short_write_gbps,256
 huasco_sw_lp,bench_write_gbps,256
-huasco_sw_lp,cell_area_um2,16536.7
+huasco_sw_lp,cell_area_um2,16544.7
 huasco_sw_lp,core_area_um2,49191.8
 huasco_sw_lp,die_area_um2,51143.4
 huasco_sw_lp,excepted_endpoints,170
 huasco_sw_lp,exceptions,14
-huasco_sw_lp,hold_slack_ns,0.007577
+huasco_sw_lp,hold_slack_ns,0.009049
 huasco_sw_lp,max_delays_ns,1
 huasco_sw_lp,period_ns,1
-huasco_sw_lp,power_mw,71.896
+huasco_sw_lp,power_mw,72.1422
 huasco_sw_lp,setup_slack_ns,0
-huasco_sw_lp,synth_cells,94115
-huasco_sw_lp,timed_endpoints,94688
-huasco_sw_lp,wire_length_um,851473
+huasco_sw_lp,synth_cells,94463
+huasco_sw_lp,timed_endpoints,94700
+huasco_sw_lp,wire_length_um,846191
