@@ -9,6 +9,7 @@ module admission_control
   input  logic [ADAPTERS-1:0]           cell_valid,
   input  logic [ADAPTERS-1:0]           cell_early,      // a first cell is still being assembled
   input  logic [ADAPTERS-1:0]           cell_routed,     // a first cell in assembly is routed at this edge
+  input  logic [ADAPTERS-1:0]           cell_routed_full, // and complete at this edge
   input  logic [ADAPTERS-1:0]           cell_sop,
   input  logic [ADAPTERS*QUEUE_W-1:0]   cell_queue,
   input  logic [ADAPTERS*NCELLS_W-1:0]  cell_ncells,
@@ -78,12 +79,13 @@ module admission_control
   // their cells hold up the write port now. Lane units with half a first cell
   // come next, because their cells complete within a lane edge. Protocol
   // units and next packets behind a last cell come last. A packet routed at
-  // this edge is a candidate at once, with the queue of the lookup response.
+  // this edge is a candidate at once, with the queue of the lookup response,
+  // and ranks as complete when its first cell is already complete.
   localparam logic [ADAPTERS-1:0] LANE_UNITS = ADAPTERS'((1 << LANE_ADAPTERS) - 1);
 
   assign idle = ~held & ~(check_valid ? check_ingress : '0);
   assign first = (cell_valid | cell_early | cell_routed) & cell_sop & ~admitted & idle;
-  assign complete = cell_valid & cell_sop & ~admitted & idle;
+  assign complete = (cell_valid | cell_routed_full) & cell_sop & ~admitted & idle;
   assign soon = first & ~complete & LANE_UNITS;
   assign following = (next_early | next_routed) & admitted & ~admitted_next & idle;
   assign candidate = first | following;

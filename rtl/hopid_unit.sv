@@ -34,7 +34,8 @@ module hopid_unit
   //
   // Lane requests go ahead of protocol requests, because a lane unit's first cell is complete two cycles
   // after its first beat and a late lookup delays its first write, while a protocol unit's takes four. A
-  // protocol request that lost a cycle joins the lane requests in the round robin, so none is held for ever.
+  // protocol request that lost two cycles joins the lane requests in the round robin, so none is held for
+  // ever. Joining after one lost cycle took lookups from lane units that had just turned to new packets.
   logic [ADAPTERS-1:0] after_last;   // requesters above the one served last
   logic [ADAPTERS-1:0] upper;
   logic [ADAPTERS-1:0] upper_first;
@@ -42,6 +43,7 @@ module hopid_unit
   logic [ADAPTERS-1:0] pick;
   logic [ADAPTERS-1:0] after_pick;
   logic [ADAPTERS-1:0] passed;       // protocol requests that lost the last cycle
+  logic [ADAPTERS-1:0] passed_twice; // and the cycle before, until served
   logic [ADAPTERS-1:0] urgent;
   logic [ADAPTERS-1:0] requests;
 
@@ -59,7 +61,7 @@ module hopid_unit
     return first;
   endfunction
 
-  assign urgent = lookup_req & (LANE_UNITS | passed);
+  assign urgent = lookup_req & (LANE_UNITS | passed_twice);
   assign requests = |urgent ? urgent : lookup_req;
   assign upper = requests & after_last;
   assign upper_first = lowest(upper);
@@ -82,10 +84,13 @@ module hopid_unit
   end
 
   always_ff @(posedge clock) begin
-    if (!rst_n)
+    if (!rst_n) begin
       passed <= '0;
-    else
+      passed_twice <= '0;
+    end else begin
       passed <= lookup_req & ~lookup_grant & ~LANE_UNITS;
+      passed_twice <= lookup_req & ~lookup_grant & (passed | passed_twice);
+    end
   end
 
   // TABLE PORT

@@ -300,6 +300,7 @@ module huasco_sw #(
   logic [ADAPTERS-1:0]        cell_valid;
   logic [ADAPTERS-1:0]        cell_early;
   logic [ADAPTERS-1:0]        cell_routed;
+  logic [ADAPTERS-1:0]        cell_routed_full;
   logic [ADAPTERS-1:0][255:0] cell_data;
   logic [ADAPTERS-1:0][6:0]   cell_queue;
   logic [ADAPTERS-1:0]        cell_sop;
@@ -353,6 +354,7 @@ module huasco_sw #(
       .cell_valid        (cell_valid[a]),
       .cell_early        (cell_early[a]),
       .cell_routed       (cell_routed[a]),
+      .cell_routed_full  (cell_routed_full[a]),
       .cell_data         (cell_data[a]),
       .cell_queue        (cell_queue[a]),
       .cell_sop          (cell_sop[a]),
@@ -432,6 +434,7 @@ module huasco_sw #(
     .cell_valid      (cell_valid),
     .cell_early      (cell_early),
     .cell_routed     (cell_routed),
+    .cell_routed_full (cell_routed_full),
     .cell_data       (cell_data),
     .cell_queue      (cell_queue),
     .cell_sop        (cell_sop),

@@ -30,6 +30,7 @@ module ingress_unit
   output logic                     cell_valid,
   output logic                     cell_early,     // a routed first cell is being assembled
   output logic                     cell_routed,    // the first cell in assembly is routed at this edge
+  output logic                     cell_routed_full, // and complete at this edge
   output logic [CELL_W-1:0]        cell_data,
   output logic [QUEUE_W-1:0]       cell_queue,
   output logic                     cell_sop,
@@ -405,6 +406,7 @@ module ingress_unit
   // A first cell or next packet is offered in the cycle of its lookup response, one cycle ahead of the
   // stored flags above. The queue is the response's own, which the admission takes from the lookup.
   assign cell_routed = response_here && !response_drop && cell_sop && (cell_full || cell_half);
+  assign cell_routed_full = response_here && !response_drop && cell_sop && cell_full;
   assign next_routed = cell_valid && cell_eop && head_valid && head_stored.sop && !head_stored.resolved
                        && |(fifo_response & head_select) && !response_drop && lookup_rsp_queue != cell_queue;
 
