@@ -53,3 +53,56 @@ foreach inst [$block getInsts] {
   }
   puts "Macro access: [$inst getName] moved by $moved sites"
 }
+
+# VIAS AT THE PIN EDGE
+# Between the pin edge and a macro's M4 obstruction lies a strip in which only the
+# macro's M4 supply rails are drawn (the register files have one, 0.1 um wide). An M5 track in that strip lets the router reach
+# a pin through a V4 via whose M4 wire runs onto the supply rail in line with the pin
+# (grade run R21a: a short with VSS at a register file's wdata_in[51]). V4 is blocked
+# over that strip, so the pins are reached from the side or from M3.
+set v4 [[ord::get_db_tech] findLayer V4]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set obstruction_low ""
+  set obstruction_high ""
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] ne "M4"} {
+      continue
+    }
+    if {$obstruction_low eq "" || [$box xMin] < $obstruction_low} {
+      set obstruction_low [$box xMin]
+    }
+    if {$obstruction_high eq "" || [$box xMax] > $obstruction_high} {
+      set obstruction_high [$box xMax]
+    }
+  }
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      break
+    }
+  }
+  set pin_center [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+  set pins_west [expr {$pin_center < ([$outline xMin] + [$outline xMax]) / 2}]
+  set mirrored [expr {[$inst getOrient] in {MY R180}}]
+  if {$pins_west != $mirrored} {
+    set strip $obstruction_low
+  } else {
+    set strip [expr {[$master getWidth] - $obstruction_high}]
+  }
+  if {$strip <= 0} {
+    continue
+  }
+  if {$pins_west} {
+    set x1 [$outline xMin]
+    set x2 [expr {[$outline xMin] + $strip}]
+  } else {
+    set x1 [expr {[$outline xMax] - $strip}]
+    set x2 [$outline xMax]
+  }
+  odb::dbObstruction_create $block $v4 $x1 [$outline yMin] $x2 [$outline yMax]
+  puts "Macro access: V4 blocked over [expr {$strip / 1000.0}] um at the pin edge of [$inst getName]"
+}
