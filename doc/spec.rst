@@ -236,13 +236,18 @@ and next packets behind a last cell), round robin within each. A first cell or
 next packet is a candidate from the cycle of its lookup response, with the
 queue of that response (``cell_routed``, ``next_routed``), so an uncontended
 first cell is checked in the cycle before it completes and written as it
-completes.
+completes. A first cell that is already complete in its response cycle ranks
+with the complete cells in that cycle (``cell_routed_full``).
 
 The HopID unit serves the lane units' lookups ahead of the protocol units'. A
-protocol request that has waited a cycle joins the lane requests in the round
+protocol request that has lost two cycles joins the lane requests in the round
 robin, so no request waits for ever. A lane unit's first cell completes two
 cycles after its first beat and a protocol unit's four, so a late lookup
-delays the first write of a lane unit but seldom that of a protocol unit.
+delays the first write of a lane unit but seldom that of a protocol unit. With
+every lane unit asking in every cycle (one-beat packets on all three lane
+ports), a protocol request loses at most seven cycles (two before it joins,
+then at most five grants to the other units of the round robin), plus one for
+each AHB access to the table in that time.
 
 Two further rules keep the write port busy when several units turn to new
 packets at once.

@@ -93,6 +93,7 @@ port                        dir   function
 ``cell_valid``              out   a complete cell is offered
 ``cell_early``              out   a routed first cell is being assembled, so admission may start
 ``cell_routed``             out   comb: the first cell in the cell register gets its lookup response now
+``cell_routed_full``        out   comb: as ``cell_routed``, with the first cell already complete
 ``cell_data[255:0]``        out
 ``cell_queue[6:0]``         out
 ``cell_sop``                out   first cell of its packet
@@ -116,7 +117,7 @@ port                        dir   function
 =========================== ===== ===========================================
 ``lookup_req[5:0]``         in
 ``lookup_hopid[29:0]``      in    five bits per adapter
-``lookup_grant[5:0]``       out   comb, at most one a cycle, none while the table serves AHB; lane requests and protocol requests that waited a cycle first
+``lookup_grant[5:0]``       out   comb, at most one a cycle, none while the table serves AHB; lane requests and protocol requests that lost two cycles first
 ``lookup_rsp_valid[5:0]``   out   one-hot, at grant + 2
 ``lookup_rsp_drop``         out   shared
 ``lookup_rsp_reason[1:0]``  out   shared
@@ -140,6 +141,7 @@ port                        dir   function
 ``cell_valid[5:0]``         in    from the ingress units
 ``cell_early[5:0]``         in
 ``cell_routed[5:0]``        in
+``cell_routed_full[5:0]``   in
 ``cell_data[1535:0]``       in
 ``cell_queue[41:0]``        in
 ``cell_sop[5:0]``           in
