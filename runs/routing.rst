@@ -105,3 +105,41 @@ routing stage                   stopped (short, RCX-0577) passed
 The 1.0 GHz and low-power layouts of the same RTL left no marker after
 detailed routing, so the repair never runs a round on them and their routes
 do not change.
+
+R21b: no V4 via at a register file's pin edge
+---------------------------------------------
+
+The grade's layout of commit e1ed0e1 (R21a) stopped in the routing stage like
+R20a, at the same place. Detailed routing left three markers on one net, the
+hold buffer output that drives ``wdata_in[51]`` of ``u_link_high`` and three
+more pins of each link RAM, and the repair's three rounds left a short with
+VSS, on which extraction stopped::
+
+    violation type: Short
+        srcs: net:VSS net:net16060
+        bbox = (124.6800, 19.1040) - (124.7160, 19.1280) on Layer M4
+    [ERROR RCX-0577] 1 faults of the layout; no parasitics are kept.
+
+The pin is a 24 nm square on M4 at the macro's west edge (x = 124.632 um).
+The register file's M4 obstruction starts 0.1 um inside its edge, and the
+strip in between holds only the macro's VSS rails, one of which lies in line
+with this pin 24 nm past its end. The M5 track at x = 124.716 um falls in that
+strip, and the router reached the pin through a V4 via there, whose M4 wire
+overlapped the rail. The macro placement step already keeps M5 tracks off the
+pin column (run R1), but not off the strip beside it. Computing the pin
+access points again (R20b) had only moved the failure.
+
+The floorplan now puts a V4 obstruction over that strip in each register file
+(0.1 um by the macro's height). The pool banks and the HopID table have their
+M4 obstruction up to the edge and get none.
+
+=============================== ========================= =========================
+figure                          grade R21a                grade R21b
+=============================== ========================= =========================
+markers after detailed routing  3 on 1 net                0
+repair rounds                   3, 1 net left             none
+routing stage                   stopped (short, RCX-0577) passed
+=============================== ========================= =========================
+
+The 1.0 GHz and low-power layouts of R21b also end detailed routing without a
+marker.
