@@ -336,32 +336,27 @@ beyond the FIFOs. The workload's read figure therefore stays below 256 Gb/s.
 A write is lost only in a cycle in which no ingress unit has an admitted
 packet with a cell ready. The admission rules for next packets, own queues,
 routed packets and the check order, and the lookup order (Admission), keep a
-write in every cycle of the workload while no two units share a queue. With
-packets of 1 to 8 cells a write can still be lost when four or more units
-start packets within a few cycles. The table serves one lookup a cycle and
-admission checks one packet a cycle, so the last of those units is checked
-only as its first cell completes, and no write is granted if the admitted
-units hold no cell in that cycle. Units that share a queue wait for one
-another (interface, Where requests meet), so with the path at each egress
-adapter chosen at random the workload writes less.
+write in every cycle while no two units share a queue, with the workload and
+with packets of 1 to 8 cells. This rests on simulation, not on a proof that
+covers every order in which units can start packets. Units that share a queue
+wait for one another (interface, Where requests meet), so with the path at
+each egress adapter chosen at random the workload writes less.
 
 Figures from the testbench built with the sign-off's Verilator options, the
 workload over its seeds 1 to 12 with a window of 8,000 cycles each, and the
 mixed test over seeds 1 to 200 with 12 windows each (run record Admission order,
-credits owed and the write rate, section Lookup-time admission):
+credits owed and the write rate, section Lookup order and complete routed
+cells):
 
 ============================================= ======= ======= =======
 figure (Gb/s)                                 lowest  mean    highest
 ============================================= ======= ======= =======
 workload, write                               256.00  256.00  256.00
 workload, read                                250.07  252.42  254.65
-packets of 1 to 8 cells, write                255.96  256.00  256.00
-packets of 1 to 8 cells, read                 248.25  252.97  255.74
-workload with paths chosen at random, write   241.01  248.83  253.86
+packets of 1 to 8 cells, write                256.00  256.00  256.00
+packets of 1 to 8 cells, read                 247.94  252.97  255.59
+workload with paths chosen at random, write   241.01  248.85  253.86
 ============================================= ======= ======= =======
-
-Two windows of the 2,400 with packets of 1 to 8 cells lost a write (seed 1
-window 10 and seed 123 window 12).
 
 Scheduler
 ---------
