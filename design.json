@@ -83,7 +83,7 @@
       "+test=route,pool_peak",
       "+test=incast",
       "+test=credits",
-      "+test=phase",
+      "+test=phase,lookup_busy",
       "+test=random +seed=1"
     ]
   },

@@ -41,6 +41,7 @@ class adapter_source;
   int tag;
   bit last_cut;
   longint beats_accepted;
+  longint packets_accepted;      // first beats taken
   longint packets_planned;
 
   function new(int adapter_index, ref_model shared_model);
@@ -68,6 +69,7 @@ class adapter_source;
     tag = 0;
     last_cut = 0;
     beats_accepted = 0;
+    packets_accepted = 0;
     packets_planned = 0;
   endfunction
 
@@ -91,6 +93,8 @@ class adapter_source;
     if (valid && ready) begin
       model.ingress_beat(index, beat, cycle);
       beats_accepted++;
+      if (beat.sop)
+        packets_accepted++;
       valid = 0;
     end
 

@@ -2138,6 +2138,138 @@ module huasco_sw_tb;
     check_configuration();
   endtask
 
+  // TEST: LOOKUPS UNDER ONE-BEAT LANE PACKETS
+  // The lane ports offer 1.5 lookups a core cycle, so a protocol unit gets
+  // the table only by joining the lane requests after two lost cycles. The
+  // limits are derived in the testbench notes (Readings of the documents).
+  localparam int LOOKUP_BUSY_CYCLES = 4000;
+  localparam int LOOKUP_DROP_HOPID = 20;        // no entry written
+  localparam int PROTOCOL_STALL_LIMIT = 200;
+  localparam int PROTOCOL_LATENCY_LIMIT = 1000;
+
+  task automatic test_lookup_busy();
+    int hop_list [$];
+    int weight_list [$];
+    longint last_take [ADAPTERS];
+    longint beats_before [ADAPTERS];
+    longint packets_before [ADAPTERS];
+    longint longest_stall [ADAPTERS];
+    longint longest_latency [ADAPTERS];
+    int late [ADAPTERS];
+    int measured [ADAPTERS];
+    bit stalled [ADAPTERS];
+    longint start;
+    longint lane_packets;
+
+    watchdog_cycles = cycle + 40000;
+    power_up();
+    configure_mesh(63, 400);
+    sink_settings(100, 1, 2);
+    for (int a = 0; a < ADAPTERS; a++) begin
+      sink[a].delivered.delete();
+      sink[a].keep_delivered = 1;
+      source[a].lengths.delete();
+      source[a].early_percent = 0;
+      source[a].late_percent = 0;
+      source[a].cut_percent = 0;
+      source[a].bad_hec_percent = 0;
+      source[a].range_percent = 0;
+      source[a].paused = 0;
+    end
+
+    // Half of the lane packets name an entry that is not valid. They take a
+    // lookup but no pool row, so the table stays busy while the pool and the
+    // egress ports keep up with the forwarded half.
+    for (int e = 0; e < ADAPTERS; e++) begin
+      hop_list.push_back(e + 1);
+      weight_list.push_back((e < LANE_ADAPTERS) ? 2 : 1);
+    end
+    hop_list.push_back(LOOKUP_DROP_HOPID);
+    weight_list.push_back(9);
+    for (int s = 0; s < LANE_ADAPTERS; s++) begin
+      source[s].set_hops(hop_list, weight_list);
+      source[s].length_min = 0;
+      source[s].length_max = 12;
+      source[s].gap_percent = 0;
+      source[s].running = 1;
+    end
+    for (int s = LANE_ADAPTERS; s < ADAPTERS; s++)
+      mesh_traffic(s, 0, 255, 0);
+
+    // TRAFFIC
+    start = cycle;
+    for (int a = 0; a < ADAPTERS; a++) begin
+      last_take[a] = cycle;
+      beats_before[a] = source[a].beats_accepted;
+      packets_before[a] = source[a].packets_accepted;
+      longest_stall[a] = 0;
+      stalled[a] = 0;
+    end
+    while (cycle < start + LOOKUP_BUSY_CYCLES) begin
+      wait_cycles(1);
+      for (int a = LANE_ADAPTERS; a < ADAPTERS; a++) begin
+        if (source[a].beats_accepted != beats_before[a]) begin
+          beats_before[a] = source[a].beats_accepted;
+          last_take[a] = cycle;
+        end
+        if (cycle - last_take[a] > longest_stall[a])
+          longest_stall[a] = cycle - last_take[a];
+        if (!stalled[a] && cycle - last_take[a] > PROTOCOL_STALL_LIMIT) begin
+          stalled[a] = 1;
+          fail($sformatf("lookup_busy: %s took no beat for %0d core cycles with in_valid high while the lane ports sent one-beat packets, so its unit gets no lookup or no admission",
+                         adapter_name(a), PROTOCOL_STALL_LIMIT));
+        end
+      end
+    end
+
+    lane_packets = 0;
+    for (int s = 0; s < LANE_ADAPTERS; s++)
+      lane_packets += source[s].packets_accepted - packets_before[s];
+    $display("%t lookup_busy: lane ports took %0d one-beat packets in %0d core cycles", $realtime, lane_packets,
+             cycle - start);
+    if (lane_packets < LOOKUP_BUSY_CYCLES * 3 / 4)
+      fail($sformatf("bench: the lane ports took only %0d one-beat packets in %0d core cycles, too few to keep the table busy",
+                     lane_packets, LOOKUP_BUSY_CYCLES));
+    for (int s = LANE_ADAPTERS; s < ADAPTERS; s++)
+      $display("%t lookup_busy: %s took %0d packets, longest wait for a beat %0d core cycles", $realtime,
+               adapter_name(s), source[s].packets_accepted - packets_before[s], longest_stall[s]);
+
+    drain(8000);
+
+    // EGRESS LATENCY
+    for (int s = 0; s < ADAPTERS; s++) begin
+      longest_latency[s] = 0;
+      late[s] = 0;
+      measured[s] = 0;
+    end
+    for (int e = 0; e < ADAPTERS; e++) begin
+      foreach (sink[e].delivered[i]) begin
+        packet done;
+        longint latency;
+        done = sink[e].delivered[i];
+        if (done.source < LANE_ADAPTERS || done.accept_cycle < start || done.first_valid_cycle < 0)
+          continue;
+        latency = done.first_valid_cycle - done.accept_cycle;
+        measured[done.source]++;
+        if (latency > longest_latency[done.source])
+          longest_latency[done.source] = latency;
+        if (latency > PROTOCOL_LATENCY_LIMIT)
+          late[done.source]++;
+      end
+      sink[e].keep_delivered = 0;
+      sink[e].delivered.delete();
+    end
+    for (int s = LANE_ADAPTERS; s < ADAPTERS; s++) begin
+      $display("%t lookup_busy: %s packets out %0d core cycles after their first beat at most, %0d measured",
+               $realtime, adapter_name(s), longest_latency[s], measured[s]);
+      if (late[s] > 0)
+        fail($sformatf("lookup_busy: %0d %s packets came out more than %0d core cycles after their first beat came in (at most %0d)",
+                       late[s], adapter_name(s), PROTOCOL_LATENCY_LIMIT, longest_latency[s]));
+    end
+    check_statistics();
+    check_configuration();
+  endtask
+
   // TEST: CREDITS
   task automatic test_credits();
     longint target;
@@ -2887,6 +3019,7 @@ module huasco_sw_tb;
       "order": test_order();
       "mixed": test_mixed();
       "credits": test_credits();
+      "lookup_busy": test_lookup_busy();
       "phase": test_phase();
       "random": test_random();
       "pool_peak": test_pool_peak();
