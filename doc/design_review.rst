@@ -22,9 +22,11 @@ function of release 1.2 found in RTL simulation at the ports, and rows Q5 to
 Q11 come from the review of their repair (specification, Admission and
 Credits), which was given the requirements and the specification with the
 repair only. Row Q12 is the lost write that remained after that repair, row
-Q15 what its repair leaves, and rows Q13 and Q14 come from the review of that
+Q15 what its repair left, and rows Q13 and Q14 come from the review of that
 repair (lookup-time admission, specification Admission), which was given the
-project's documents and the change only.
+project's documents and the change only. Row Q16 comes from the review of the
+repair of Q13 and Q15, which was given the requirements, the specification
+and the RTL change.
 
 Findings
 --------
@@ -596,27 +598,40 @@ Findings
        response cycle, so a lane unit with a half cell can be checked first
        and the complete cell written a cycle later.
      - minor
-     - None in this release. It is no later than before the repair, and no
-       lost write was traced to it.
-     - None.
+     - Such a cell ranks with the complete first cells in its response cycle
+       (``cell_routed_full``, specification Admission).
+     - ``+test=short,mixed +mixed_seed=1 +mixed_windows=10`` and ``make
+       mixed-seeds``, as Q15.
    * - Q14
      - The wait of a protocol lookup is bounded only by the round robin that
-       a request joins after losing a cycle. No test holds the lane units'
+       a request joins after losing cycles. No test holds the lane units'
        lookups busy in every cycle (one-beat packets on all three lane
        ports), so a mutant that removes that rule may survive.
      - minor
-     - None in this release.
-     - None.
+     - The specification (Admission) states the bound of the wait under that
+       load.
+     - ``+test=phase,lookup_busy``: on a copy in which protocol requests
+       never join, every protocol port stops after one packet and the run
+       fails.
    * - Q15
      - Four units start packets within four cycles (seed 1, window 10 of the
        mixed test): the last lane unit's lookup comes two cycles late, its
        first cell is checked as it completes, and no admitted unit holds a
        cell in that cycle, so one write is lost.
      - serious
-     - None in this release. With one lookup and one check a cycle, four
-       packet starts within four cycles leave the last unit late. A copy with
-       protocol lookups joining after two lost cycles and Q13's ranking wrote
-       in every cycle of 2,400 windows, but it is not reviewed or laid out.
-       The specification (Sustained rates) states the case.
-     - ``+test=short,mixed +mixed_seed=1 +mixed_windows=10`` fails
-       (``signoff/pending``).
+     - A protocol lookup joins the lane requests only after losing two
+       cycles, so lane units that turn to new packets together get their
+       lookups first, and Q13's ranking.
+     - ``+test=short,mixed +mixed_seed=1 +mixed_windows=10`` passes, and
+       ``make mixed-seeds`` (seeds 1 to 200, 12 windows each) writes in every cycle
+       of the 2,400 windows.
+   * - Q16
+     - Three protocol units start one-cell packets and a lane unit's packet
+       follows four or six cycles later: the lane packet's first beat takes
+       22 core cycles, because the protocol cells are written first. The same
+       case gave 22 cycles before the change of Q15.
+     - minor
+     - None. The limit of 20 cycles holds without contention, and this case
+       has contention at the lookup and the write port.
+     - None in the project's testbench. Seen with a probe test in a copy of
+       the testbench.
