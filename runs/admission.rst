@@ -183,17 +183,57 @@ checked, so no write was granted. With one lookup and one check a cycle, four
 packet starts within four cycles leave the last of them a cycle or two late,
 and the write is lost when no admitted unit holds a cell at that moment.
 
-The bench's sign-off entry (seed 1, ten windows) is listed as a miss in
-``signoff/pending``, with the netlist runs and the mutant draw that need
-every run to pass.
+The bench's sign-off entry (seed 1, ten windows) was listed as a miss in
+``signoff/pending``, with the netlist runs, coverage and the mutant draw that
+need every run to pass, until the repair below.
 
-A copy of the RTL with two further changes was run in the sweep's build but
-not laid out: a protocol lookup joins the lane requests only after losing two
-cycles (a protocol unit's first cell completes four cycles after its first
-beat), and a first cell that is complete when its lookup response arrives
-counts as complete in that cycle (design review Q13). It wrote in every cycle
-of 2,400 windows (seeds 1 to 200 with 12 windows each), seed 1 window 10
-included, against 2 of the same 2,400 on commit 14739fa, with a mean mixed
-read of 252.97 Gb/s (252.98 on 14739fa), and all twelve runs of the
-sign-off's list passed on it. It was not reviewed, synthesized or timed, and
-the three layouts were not redone from it in this run.
+Lookup order and complete routed cells
+--------------------------------------
+
+In the traced window, ``pcie``'s lookup had lost one cycle and then joined the
+lane requests, and took the table from ``lane2``. ``lane0``'s first cell was
+complete in its response cycle but still ranked with the half cells, so
+``lane1``'s half cell could be checked ahead of it. Two changes, in commit
+e1ed0e1:
+
+* A protocol lookup joins the lane requests only after losing two cycles
+  (``passed_twice`` in the HopID unit). A protocol unit's first cell
+  completes four cycles after its first beat, so the wait seldom delays its
+  write, and with one-beat packets on every lane port the wait is still at
+  most seven cycles (specification, Admission).
+* A first cell that is complete in its response cycle ranks with the complete
+  first cells in that cycle (``cell_routed_full``, design review Q13).
+
+=============================================== ================ ================
+sweep build, seeds 1 to 200 x 12 windows        commit 14739fa   commit e1ed0e1
+=============================================== ================ ================
+windows with a lost write                       2 of 2,400       0 of 2,400
+mixed write, lowest                             255.96 Gb/s      256.00 Gb/s
+mixed read, lowest / mean / highest             248.25 / 252.98  247.94 / 252.97
+                                                / 255.74         / 255.59
+sign-off's bench entry (seed 1 x 10 windows)    window 10 lost   passes
+                                                a write
+=============================================== ================ ================
+
+The sweep of e1ed0e1 ran with the testbench of commit dd19433 before it was
+committed, whose lookup_busy test leaves the mixed test's traffic as it was. The workload over seeds 1 to 12 gives the same figures as before (write
+256.00, read 250.07 to 254.65, mean 252.42), and with paths chosen at random
+it writes 241.01 to 253.86 Gb/s (mean 248.85). The lane-to-lane first beat
+stays at 20 cycles.
+
+The change was reviewed against the requirements and the specification with
+cases worked cycle by cycle and in simulation of a copy of the testbench. The
+review found no fault in the change. It found that a lane packet that follows
+three protocol one-cell packets by four or six cycles has its first beat after
+22 core cycles, with this RTL and the one before it (design review Q16). The
+limit of 20 cycles applies without contention, and here the lookups and the
+write port are contended.
+
+In the grade's sign-off of e1ed0e1 (R21), the mixed run passed on RTL and on
+both netlists, coverage met its bars, and the mutant draw caught 26 of 30 and
+met its bars. One survivor is new: ``after_last[5]`` inverted in the HopID
+unit's round robin, which keeps ``dp``'s lookups behind the other units'
+whenever the last unit served is below it. No run of that sign-off held the
+lane units' lookups busy. The lookup_busy test (commit dd19433), added to the
+sign-off's run of the phase test, catches it: the 1.0 GHz sign-off of R21
+catches 27 of 30 and 20 of 20, with the three survivors of release 1.6.
