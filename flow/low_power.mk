@@ -55,7 +55,7 @@ LP_BENCH_FILES = $(LP_SRC)/rtl/huasco_pkg.sv $(addprefix $(LP_SRC)/tb/,bench_pkg
 LP_PICK_FILES = $(LP_SRC)/rtl/huasco_pkg.sv $(LP_SRC)/tb/bench_pkg.sv $(LP_SRC)/tb/gate/pick_credit_tb.sv
 LP_CHECK_VARS = BENCH_FILES="$(LP_BENCH_FILES)" PICK_FILES="$(LP_PICK_FILES)"
 
-lp-own-checks:
+lp-own-checks: lp-sources
 	status=0; \
 	for check in $(OWN_CHECKS); do $(LP_MAKE) $$check $(LP_CHECK_VARS) || { echo "own check failed: $$check"; status=1; }; done; \
 	exit $$status
@@ -72,7 +72,8 @@ lp-build:
 	$(MAKE) lp-final
 	$(MAKE) lp-views
 
-lp-check:
+# The sign-off reads the patched copy, so the copy is brought up to date with rtl/ and tb/ first.
+lp-check: lp-sources
 	status=0; \
 	$(LP_SIGNOFF) -j $(LP_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) lp-own-checks || status=1; \
