@@ -234,20 +234,19 @@ describes, since the reset flag stays set for 11 core cycles beyond the
 synchronized reset, 10 ns at the grade, against two ``hclk`` cycles of
 9.1 ns at 4.545 ns.
 
-Inside the block (runs R20; the grade's layout R20b is not signed off, so its
-sign-off figures are not given):
+Inside the block (runs R21):
 
 ============================== ===================== ==========================
-figure                         1.0 GHz (R20)         1.1 GHz grade (R20b)
+figure                         1.0 GHz (R21)         1.1 GHz grade (R21)
 ============================== ===================== ==========================
-setup, func, SS                +73.3 ps              +16.8 ps, flow's report
-hold, FF                       +9.8 ps               not signed off
-hold buffers                   6,206                 6,353
-SLVT share                     4.15%                 4.08%
-power on the workload          99.46 mW              not signed off
-static IR drop                 0.87%                 not signed off
-``core_clk`` insertion, SS     344.5 ps              312.9 ps of 350
-core/prot crossing skew, SS    64.5 ps               58.2 ps
+setup, func, SS                +43.2 ps              +62.5 ps
+hold, FF                       +10.1 ps              +10.6 ps
+hold buffers                   6,435                 5,865
+SLVT share                     3.21%                 4.47%
+power on the workload          99.30 mW              108.98 mW
+static IR drop                 0.87%                 0.96%
+``core_clk`` insertion, SS     339.9 ps              300.9 ps of 350
+core/prot crossing skew, SS    63.0 ps               70.1 ps
 ============================== ===================== ==========================
 
 Power and IR drop are estimates, since the macros have typical views only and
@@ -297,20 +296,20 @@ latch. Inside the block the timer checks each latch's enable path with time
 borrowing, so the worst setup slack that a flat timing run reports at the
 latches' D pins is 0.0 ps with up to 114 ps borrowed. The real margin is the
 gating check after the latch, +332 ps or more at SS in R19's layout; this
-margin was not extracted from R20's.
+margin was not extracted from R21's.
 
-Figures of the low-power layout beside the 1.0 GHz layout (runs R20):
+Figures of the low-power layout beside the 1.0 GHz layout (runs R21):
 
 =================================== ===================== =====================
-figure                              1.0 GHz (R20)         low-power (R20)
+figure                              1.0 GHz (R21)         low-power (R21)
 =================================== ===================== =====================
-power on the workload               99.46 mW              72.14 mW
-hold, FF                            +9.8 ps               +9.0 ps
-hold buffers                        6,206                 6,614
-``core_clk`` insertion, SS / FF     344.5 / 209.5 ps      340.8 / 206.4 ps
-macro clock pins, SS                inside the registers  324.4 to 336.5 ps
-core/lane crossing skew, SS / FF    27.6 / 14.5 ps        33.8 / 21.5 ps
-core/prot crossing skew, SS / FF    64.5 / 42.5 ps        59.1 / 36.0 ps
+power on the workload               99.30 mW              72.18 mW
+hold, FF                            +10.1 ps              +8.5 ps
+hold buffers                        6,435                 6,846
+``core_clk`` insertion, SS / FF     339.9 / 207.8 ps      340.8 / 204.6 ps
+macro clock pins, SS                inside the registers  325.4 to 329.1 ps
+core/lane crossing skew, SS / FF    36.5 / 18.5 ps        58.8 / 35.8 ps
+core/prot crossing skew, SS / FF    63.0 / 34.7 ps        48.2 / 30.9 ps
 =================================== ===================== =====================
 
 Power is an estimate, like the 1.0 GHz layout's, since the macros have typical

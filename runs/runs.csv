@@ -49,3 +49,9 @@ R20b,2026-12-26,14739fa+,final,16.84,0,,,0,,,"grade with the pin access points c
 R20lp,2026-12-26,14739fa,signoff,0.0,0,9.0,,0,16545,111782,"low-power layout of 14739fa (DEF b1d31bbb), whole sign-off -j 12 --record, 67 minutes: SIGNOFF FAIL on bench and coverage only, since the pending row's key for the mixed run lacked the prefix run/ and coverage had no row; open mutants, gatesim, goals; with the rows corrected, --only bench,coverage: both open; power 72.14 mW, IR 0.39%, FF hold +9.0 ps; 6614 hold buffers; own checks pass (pick-credit after 851f97b)"
 R20g,2026-12-26,14739fa,final,16.84,0,,,0,,,"grade R20b (DEF 08000c67): views written and committed, own checks pass (pick-credit after 851f97b); SS core_clk insertion 312.9 ps, crossing skew 18.3 / 58.2 ps; 6353 hold buffers; whole sign-off not run in this session"
 R20,2026-12-26,14739fa,signoff,73.3,0,9.8,,0,16528,112232,"1.0 GHz layout of 14739fa (DEF 7062fd54), whole sign-off -j 12 --record, 60 minutes: SIGNOFF OPEN, 24 passed; open: the mixed run's lost write (bench, gatesim, coverage, mutants) and the read goal; power 99.46 mW, IR 0.87%, setup +73.3 / +583.4 ps, hold +27.4 / +9.8 ps; 6206 hold buffers, SLVT 4.15%; own checks pass (SS core_clk insertion 344.5 ps, crossing skew 27.6 / 64.5 ps); figures are the 1.0 GHz layout's"
+R21a,2026-12-26,e1ed0e1,route,,,,,3,,,"grade of e1ed0e1 (protocol lookups join after two lost cycles, cell_routed_full): detailed routing left 3 markers on one net at u_link_high wdata_in[51], a V4 via on the M5 track 84 nm inside the macro whose M4 wire ran onto the macro's VSS rail; the repair's three rounds left the short and extraction stopped (RCX-0577); the 1.0 GHz and low-power layouts of the same flow routed without a marker"
+R21b,2026-12-26,7fce940,final,47.3,0,8.9,,0,,,"all three layouts of e1ed0e1 with V4 blocked over the 0.1 um strip between each register file's pin edge and its M4 obstruction: no marker after detailed routing in any, no repair round; grade flow report setup +47.3 ps, hold +8.9 ps on the routed wires; DEFs 1.0 GHz 4c14b862, grade c06b39a7, low-power e165243b"
+R21g0,2026-12-26,7fce940,signoff,,,,,0,,,"grade of R21b, whole sign-off -j 12 --record before the lookup_busy test, stopped by hand after 38 minutes: bench, coverage, gatesim and mutants failed only on the pending rows of the mixed run, under which nothing failed any more (rows removed in 5370946); mutants 26 of 30 and 20 of 20 with a new survivor, after_last[5] in the HopID round robin; the checks before them passed"
+R21,2026-12-26,7fce940,signoff,43.2,0,10.1,,0,16561,111573,"1.0 GHz layout of R21b, whole sign-off -j 12 --record, 47 minutes: SIGNOFF OPEN huasco_sw, 28 passed, only the read goal open (252.95); mixed run, lookup_busy, netlist runs, coverage (99.9% lines, 99.2% branches) and mutants (27 of 30, 20 of 20) pass; power 99.30 mW, IR 0.87%, setup +43.2 / +596.6 ps, hold +25.4 / +10.1 ps"
+R21lp,2026-12-26,7fce940,signoff,0.0,0,8.5,,0,16612,113083,"low-power layout of R21b, whole sign-off -j 12 --record, 60 minutes: SIGNOFF OPEN huasco_sw_lp, 28 passed, only the read goal open (252.95); power 72.18 mW, IR 0.45%, setup 0.0 ps at the clock-gate latches / +596.2 ps shift, hold +30.2 / +8.5 ps; but its bench read a copy of the testbench taken at 08:02 during the lookup_busy edit, so mutants caught 26 of 30 with after_last[5] surviving; own checks pass on the same copy"
+R21g,2026-12-26,4f103e1,signoff,62.5,0,10.6,,0,16543,112153,"grade of R21b (DEF c06b39a7), whole sign-off -j 12 --record with the lookup_busy test, 51 minutes: SIGNOFF OPEN huasco_sw_1g1, 28 passed, only the read goal open (253.96); mutants 27 of 30 and 20 of 20 (after_last[5] caught by lookup_busy); power 108.98 mW, IR 0.96%, setup +62.5 / +518.8 ps, hold +28.2 / +10.6 ps; 5865 hold buffers, SLVT 4.47%, SS core_clk insertion 300.9 ps, core/prot crossing skew 70.1 ps; own checks of R21b pass"
