@@ -31,8 +31,8 @@ clean-checkout run, its release run and its own checks, newest first.
 Targets by release
 ------------------
 
-The targets of runs R20 are in the README's table, and those of release 1.6
-(R19) in the README of e7d71b9. The table below
+The targets of runs R21 are in the README's table, those of runs R20 in the
+README of 454f9b3, and those of release 1.6 (R19) in the README of e7d71b9. The table below
 holds those of releases 1.2 and 1.4.
 
 Release 1.2's figures come from run R15 at a16da9d, and R16 and R17 repeated
@@ -100,6 +100,54 @@ pin order ``views/huasco_sw_pins.csv``                   the same               
 
 The integration notes say what the router top must do and may assume, what
 ``POOL_PEAK`` means for firmware, and what differs at the grade.
+
+After release 1.6: runs R21
+---------------------------
+
+Runs R21 lay out the RTL of commit e1ed0e1 (lookup order and complete routed
+cells, ``runs/admission.rst``) in the working tree in all three
+configurations, each from synthesis to GDS, and sign them off one at a time
+with ``-j 12 --record``. They are not a release and not a clean-checkout run.
+The grade's first layout (R21a) stopped in the routing stage on a short at a
+register file pin, and R21b laid out all three again with V4 blocked at the
+register files' pin edges (7fce940, ``runs/routing.rst``).
+
+* DEFs: 1.0 GHz 4c14b862, grade c06b39a7, low-power e165243b.
+* 1.0 GHz sign-off, 47 minutes: ``SIGNOFF OPEN huasco_sw``, 28 passed; open:
+  goals (read 252.95 Gb/s).
+* Low-power sign-off, 60 minutes: ``SIGNOFF OPEN huasco_sw_lp``, 28 passed;
+  open: goals. Its bench read the patched copy of the testbench in
+  ``build/lp/src``, which the layout had taken at 08:02 while the lookup_busy
+  test was being written, and the mutant draw caught 26 of 30 with the
+  round-robin mutant ``after_last[5]`` surviving. Since 4f103e1 the
+  low-power sign-off and own checks refresh the copy first. With the copy
+  refreshed, ``--only bench,gatesim,coverage,mutants`` (own ``--out``, 45
+  minutes beside the grade's sign-off) gave ``SIGNOFF PARTIAL``, all four
+  passed, and the draw caught 27 of 30 and 20 of 20 with the three survivors
+  of release 1.6.
+* Grade sign-off, 51 minutes: ``SIGNOFF OPEN huasco_sw_1g1``, 28 passed;
+  open: goals (read 253.96 Gb/s). A first grade sign-off (R21g0), started
+  before the lookup_busy test was added, was stopped after 38 minutes: bench,
+  coverage, gatesim and mutants had failed only on the pending rows of the
+  mixed run, under which nothing failed any more, and every check that had
+  finished before it passed.
+* Own checks: every check passed on all three layouts. The grade's and the
+  low-power layout's were run again with the committed testbench (the first
+  runs had read it during the lookup_busy edit), and passed again.
+
+.. code-block:: text
+
+   OPEN  goals        4 of 5 items passed
+           fail bench_read_gbps: 252.95 (at least 256)
+   SIGNOFF OPEN huasco_sw (not signed off): 28 passed; open: goals; not
+           applicable: frozen, antenna, levels, faults, record
+
+Continuous integration
+^^^^^^^^^^^^^^^^^^^^^^
+
+``bash .ci/run`` passed in a clean clone of 8aaa62c with an empty ``HOME`` in
+1,251 s (20 min 51 s), beside the 1.0 GHz sign-off's timing checks and the
+low-power sign-off.
 
 After release 1.6: runs R20
 ---------------------------
