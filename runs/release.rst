@@ -147,7 +147,8 @@ Continuous integration
 
 ``bash .ci/run`` passed in a clean clone of 8aaa62c with an empty ``HOME`` in
 1,251 s (20 min 51 s), beside the 1.0 GHz sign-off's timing checks and the
-low-power sign-off.
+low-power sign-off, and again in a clean clone of 43f8341 in 1,579 s (26 min
+19 s), with no other run on the machine.
 
 After release 1.6: runs R20
 ---------------------------

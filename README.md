@@ -141,7 +141,8 @@ The test command, which continuous integration runs, is
 It calls `make ci`, which runs four parts side by side (function, layout,
 grade and the low-power layout's placement with its early sign-off), each
 with its own log in `build/ci`, and fails if any part fails or leaves no exit
-status. It passed in a clean clone of 8aaa62c with an empty `HOME` in 20 minutes 51 seconds, beside the sign-offs of R21.
+status. It passed in a clean clone of 43f8341 with an empty `HOME` in 26 minutes
+19 seconds.
 
 `make signoff` rebuilds everything from a clean checkout. It builds the
 1.0 GHz layout, the grade and the low-power layout side by side, each from
